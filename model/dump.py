@@ -23,7 +23,8 @@ Files written to OUT (default build/model/SCENARIO):
   fft_bins.txt   FFT output: FRAME POSITION BIN I Q (position order, frames wholly after the last restart)
   visits.txt     one line a channel visit, columns named in its header; masked visits carry only
                  FRAME POSITION CHANNEL and MASKED=1; PHI..SOFT of a visit with CLEAR=1 and FIRST=1
-                 depend on the reset-less macro and must not be compared
+                 depend on the reset-less macro and must not be compared; CFO, IDLE and WINDOW
+                 are the values written back
   records.txt    every queued word: KIND CHANNEL WORD (TIMESTAMP as "ts FRAME POSITION")
 
 Scenarios:

@@ -22,9 +22,9 @@ Files written to OUT (default build/model/SCENARIO):
   samples.txt    FFT input after DC removal: FRAME N I Q
   fft_bins.txt   FFT output: FRAME POSITION BIN I Q (position order, frames wholly after the last restart)
   visits.txt     one line a channel visit, columns named in its header; masked visits carry only
-                 FRAME POSITION CHANNEL and MASKED=1; PHI..SOFT of a visit with CLEAR=1 and FIRST=1
-                 depend on the reset-less macro and must not be compared; CFO, IDLE and WINDOW
-                 are the values written back
+                 FRAME POSITION CHANNEL and MASKED=1; LAG_RE to SOFT of a visit with FIRST1=1
+                 come from the reset-less macro (the model takes it as 0) and are not compared;
+                 CFO, IDLE and WINDOW are the values written back
   records.txt    every queued word: KIND CHANNEL WORD (TIMESTAMP as "ts FRAME POSITION")
 
 Scenarios:

@@ -1,0 +1,896 @@
+savona_rx specification
+=======================
+
+savona_rx is the demodulation block of a protocol-analyzer capture ASIC. It takes complex
+baseband samples of the whole 2.402 to 2.480 GHz band from the ADC interface, cuts them into
+1 us frames of 128 samples, and turns every frame into 128 frequency bins with a streaming
+FFT. Each of the 79 Classic Bluetooth channels owns one bin. For every channel the block
+multiplies the bin by the conjugate of the same bin one frame earlier. This lag product is the
+autocorrelation detector of *Implementation and Evaluation of a Multiband OFDM Ultra Wide Band
+System*, section 4.2.1, applied to one bin, and its phase is the frequency of the channel over
+the last microsecond. The phase gives one hard bit and one soft value per channel per frame.
+The last 64 bits of every channel are matched against up to NUM_HYP loaded sync words. A
+channel that matches is followed by a packet tracker, and its bits leave the block as
+timestamped 32-bit records on a valid/ready port. Thresholds, sync words and the channel mask
+are written through a serial register ring.
+
+The block is written in SystemVerilog for IHP SG13G2 at 144 MHz. It accepts 128 samples and
+makes 79 channel decisions in every 144 core cycles, continuously. savona_rx is implemented as
+one flat level, because the clock skew schedule needs the seven macros and the registers around
+them in one clock tree. What you see at the ports and registers, with every record format, is
+in *savona_rx interface*.
+
+Data flow
+---------
+
+Samples enter on ``adc_clk`` as 32-bit words of two complex 8-bit samples. ``adc_if`` crosses
+them into the core through an 8-word FIFO, removes DC, and hands ``fft128`` one 9-bit complex
+sample per core cycle at most. ``fft128`` emits the 128 bins of each frame in bit-reversed
+order, one per sample cycle, 16 bits each for I and Q. ``disc`` maps each bin to its channel,
+skips the 49 bins that are not channels, and computes the energy, the lag product, its phase
+and the bit. ``corr`` shifts the bit into the channel's 64-bit window and compares the window
+with the sync words. ``tracker`` follows matched channels and asks ``packer`` to queue records,
+and ``packer`` drives the record port. ``ring_if`` runs the ring node on ``ring_clk`` and passes
+reads and writes to ``cfg_regs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 56 18
+
+   * - Unit
+     - Clock
+     - Function
+     - Estimate (cells)
+   * - adc_if
+     - adc_clk, core_clk
+     - ADC registers, 8-word asynchronous FIFO (Gray pointers), restart and gap detection, DC
+       removal
+     - 1,100
+   * - fft128
+     - core_clk
+     - Radix-2^2 single-path delay feedback FFT, 128 points, stage 1 delay in ``u_fft_dly``
+     - 11,000
+   * - disc
+     - core_clk
+     - Channel map, mask, energy, lag product, guard-time clear, CORDIC phase, carrier offset,
+       decision feedback, slicer
+     - 8,500
+   * - corr
+     - core_clk
+     - Bit windows in ``u_win_lo`` and ``u_win_hi``, NUM_HYP Hamming-distance compares, flag
+     - 3,600 at NUM_HYP = 8
+   * - tracker
+     - core_clk
+     - Packet state per channel in ``u_pkt_state``, timestamp counter
+     - 2,000
+   * - packer
+     - core_clk
+     - Staging queue, record buffer ``u_rec_buf``, record port, frame number
+     - 2,500
+   * - ring_if
+     - ring_clk, core_clk
+     - Ring node and its request/acknowledge crossing
+     - 450
+   * - cfg_regs
+     - core_clk
+     - Registers, sync words, counters, channel valid vectors for read-back
+     - 1,800 at NUM_HYP = 8
+   * - wrappers
+     -
+     - SRAM wrappers, clock gate, synchronizers, reset synchronizers
+     - 200
+
+The sum is about 31,000 cells before buffers against the requirement's 32,000 placed cells.
+The estimates stand until the first synthesis.
+
+Units and numbers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - ADC sample
+     - 8-bit two's complement I and Q
+     - LSB
+   * - FFT input
+     - 9-bit, symmetric range +-255
+     - LSB
+   * - FFT bin
+     - 16-bit I and Q, symmetric range
+     - sum over 128 samples (a full-scale tone gives 32,640)
+   * - Bin energy E
+     - 31-bit unsigned
+     - LSB^2
+   * - Phase, error, corrected phase
+     - 10-bit two's complement
+     - 2 pi / 1024 (512 is pi)
+   * - Carrier offset estimate
+     - 14-bit two's complement
+     - 1/16 of a phase unit per frame (+-500 kHz range)
+   * - Soft value
+     - 6-bit, -31 to 31
+     - 8 phase units
+   * - Time
+     - frames of 1 us, core cycles of 6.944 ns
+     -
+
+A symbol of 1 Msym/s GFSK with modulation index 0.32 turns the phase by 0.32 pi, which is
+164 phase units or a soft value of about 20.
+
+Exact arithmetic
+----------------
+
+The reference model ``model/savona_rx_model.py`` implements every rule in this section bit
+for bit, and the RTL must give identical results.
+
+DC removal
+~~~~~~~~~~
+
+Each component c of every sample x (I and Q separately) passes a running mean in a 21-bit
+signed accumulator:
+
+.. code-block:: text
+
+   m     = acc_c >>> 12                          (arithmetic shift, floor)
+   y     = DC_EN ? sat(x - m, -255, 255) : x     (9 bits, never -256)
+   acc_c = acc_c + x - m                         (always, wraps at 21 bits)
+
+The time constant is 4,096 samples (32 us), so the notch around DC is about 5 kHz wide. The
+accumulators clear at a core reset and at every restart.
+
+FFT
+~~~
+
+The FFT is a decimation-in-frequency radix-2^2 transform on the array a[0..127] of one frame.
+For stages s = 1 to 7 with span L = 128 >> s:
+
+1. Butterflies, exact: for every block start b (a multiple of 2L) and n below L,
+   a[b+n] = u + v and a[b+n+L] = u - v with u = a[b+n] and v = a[b+n+L].
+2. In stages 1, 3 and 5 the elements at offsets 3L/2 to 2L - 1 of every block of 2L are
+   multiplied by -j, so (re, im) becomes (im, -re).
+3. In stages 2, 4 and 6 the array splits into blocks of 4L (128, 32, 8) of four quarters of L
+   elements, and M = 128 / (4L). The element at offset o of its block, with q = o // L,
+   n3 = o % L and k = (0, 2, 1, 3)[q], is rotated by the twiddle e = (k n3 M) mod 128.
+   A twiddle of 0 leaves the value untouched.
+
+The twiddle coefficients are C[e] = floor(16384 cos(2 pi e / 128) + 0.5) and
+S[e] = floor(16384 sin(2 pi e / 128) + 0.5), and a rotation is
+
+.. code-block:: text
+
+   re = (a*C + b*S + 8192) >> 14
+   im = (b*C - a*S + 8192) >> 14
+
+with each result saturated to +-(2^(w-1) - 1), where w = 9 + s is the width after stage s
+(11, 13 and 15 bits). The hardware forms a rotation from three real products, which gives the
+same integers. Butterflies never overflow, and the output is 16 bits. After stage 7 the output
+at position p is X[bitrev7(p)], and the bins leave in position order.
+
+Inputs within +-180 never saturate a rotation, and against a floating-point FFT the output then
+differs by at most 8.3 LSB (2.2 LSB rms, ``python3 model/check_model.py``). Full-scale random
+input saturates a few values in 100,000, at the stage 2 rotation.
+
+Channel map
+~~~~~~~~~~~
+
+Channel k at 2402 + k MHz is bin (k - 39) mod 128, so channels 39 to 78 are bins 0 to 39 and
+channels 0 to 38 are bins 89 to 127. The other 49 bins make no visit. Position p carries bin
+bitrev7(p), so neighbouring channels are far apart in time and channel 39 (bin 0) comes first
+in every frame.
+
+Discriminator
+~~~~~~~~~~~~~
+
+A channel with its MASK bit at 0 gets no decision. Its visit clears the channel's second valid
+bit, leaves the tracker alone, and gives decision bit 0. Every other visit of bin X = (xi, xq)
+computes the following, where P is the channel's bin of the previous frame from
+``u_prev_bin`` and hist is its word in ``u_soft_hist``.
+
+.. code-block:: text
+
+   first1 = !v1[k]; first2 = !v2[k]; first = first1 | first2
+   hist   = first ? {cfo 0, idle 255, epres 0, soft 0} : u_soft_hist[k]
+   E      = xi*xi + xq*xq
+   epres  = E > ENERGY_THRESH
+   clear  = first | (epres & !hist.epres & hist.idle >= GUARD)
+   Lr     = xi*pi + xq*pq ;  Li = xq*pi - xi*pq          (32-bit, exact)
+   sh     = max(0, bit_length(|Lr| | |Li|) - 14)
+   x0     = Lr >>> sh ; y0 = Li >>> sh
+
+The CORDIC then finds the angle of (x0, y0) in units of 2 pi / 1024:
+
+.. code-block:: text
+
+   if x0 < 0 and y0 >= 0:  x, y, z = y0, -x0, 256
+   elif x0 < 0:            x, y, z = -y0, x0, -256
+   else:                   x, y, z = x0, y0, 0
+   for i in 0..7, ATAN = (128, 76, 40, 20, 10, 5, 3, 1):
+       if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+       else:      x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+   phi  = wrap10(z)
+   e    = wrap10(phi - (hist.cfo >>> 4))
+   fb   = (FB_WEIGHT * hist.soft) >>> 1
+   c    = wrap10(e - fb)
+   bit  = c >= 0
+   soft = sat(c >>> 3, -31, 31)
+   valid = epres & !clear
+
+Note that a zero lag product gives phi = 283, which matters only for visits that are not
+valid. The history is written back as
+
+.. code-block:: text
+
+   cfo   = clear ? 0 : valid ? wrap14(hist.cfo + ((e << 4) >>> CFO_SHIFT)) : hist.cfo
+   soft  = valid ? soft : 0
+   idle  = epres ? 0 : min(hist.idle + 1, 255)
+   epres = epres
+
+and X is written to ``u_prev_bin``. The decision bit is ``valid ? bit : 0``. The carrier loop
+moves the estimate by e / 2^CFO_SHIFT phase units per valid frame. The guard-time clear makes
+a packet that starts after at least GUARD empty frames begin from fresh history, so it never
+references the previous transmitter on that channel.
+
+Correlator
+~~~~~~~~~~
+
+The window is 64 bits with bit 0 newest. The old window is 0 on a first visit, and the new
+window is 0 when the visit clears, and otherwise the old window shifted left with the decision
+bit in bit 0. On a valid visit each hypothesis h below NUM_HYP with HYP_EN[h] set gives
+d[h] = popcount(window ^ SYNC[h]), where SYNC[h] = {SYNC_HI[h], SYNC_LO[h]} and bit 63 is sent
+first. The best hypothesis has the lowest distance, ties going to the lowest h, and the flag is
+raised when the best distance is at most CORR_THRESH. The flag carries the channel, the
+hypothesis and the timestamp of its cycle.
+
+Two random 64-bit words lie within 4 bits of each other with probability 3.7e-14, so a
+threshold of 4 gives no false match in practice. A burst is found when its sync word has at
+most 4 bit errors, which the model shows for at least 99.8% of bursts up to 75 kHz carrier
+offset with CFO_SHIFT 5 (see Demodulation limits).
+
+Channel pipeline
+----------------
+
+``disc`` and ``corr`` form one pipeline that never stalls. A bin enters when the FFT presents it,
+and its flag is registered exactly 12 core cycles later whatever bubbles surround it. Stage 0 is
+the cycle in which the bin is in the FFT output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - Bin to channel (constant table) and mask. Read address of ``u_prev_bin`` and
+       ``u_soft_hist`` registered.
+   * - 1
+     - Macro read, bin carried
+   * - 2
+     - Read data registered in the wrapper
+   * - 3 to 4
+     - Energy and lag product, two-stage three-multiply products
+   * - 5
+     - Energy threshold, guard-time test, valid vectors, clear decision
+   * - 6 to 8
+     - Normalization and CORDIC over three stages, less carrier offset and feedback. Read
+       address of ``u_win_lo`` and ``u_win_hi`` registered in stage 7.
+   * - 9
+     - Bit and soft value registered with the window read data. Write data of ``u_prev_bin``
+       and ``u_soft_hist`` registered.
+   * - 10
+     - New window registered for write-back, XOR with each sync word and four 16-bit partial
+       counts per hypothesis. The tracker reads ``u_pkt_state``.
+   * - 11
+     - Partial counts summed and compared with the threshold
+   * - 12
+     - Best hypothesis selected ahead of the flag register. Flag registered with channel,
+       hypothesis and timestamp.
+   * - 13 to 14
+     - Tracker decision, ``u_pkt_state`` written in stage 14, events to the packer
+
+A channel is visited once per frame and at least 135 cycles after its previous visit, so a
+read never meets a pending write of the same channel and the pipeline needs no bypass. The
+window is read late, in stage 7, so that no 64-bit window travels down the pipeline. The
+timestamp is the free-running core cycle count in the flag's cycle, and you subtract the
+constant FFT and pipeline latency from it.
+
+Tracker and records
+-------------------
+
+The tracker keeps each channel's state (IDLE, ACTIVE or DROP), a 12-bit bit count and up to 15
+bits not yet sent. A first1 visit reads the state as IDLE. At every unmasked visit, after the
+correlator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - State
+     - Visit
+   * - any, first2 only
+     - ACTIVE queues END(TRUNC) with count mod 16 left-over bits, DROP queues END(LOST), and
+       the state becomes IDLE.
+   * - IDLE
+     - On a flag, START and its timestamp are queued if there is room for both, and the state
+       becomes ACTIVE with count 0. Without room the packet is dropped.
+   * - ACTIVE
+     - Without energy, END(ENERGY). At count = MAX_BITS, END(LENGTH). Otherwise the bit is
+       kept and counted, and every 16th bit queues a DATA record of the 16 bits. Both ends go
+       back to IDLE.
+   * - DROP
+     - Without energy or at count = MAX_BITS, END(LOST) and IDLE. Otherwise the bit is
+       counted.
+
+The record formats, the room rule and the outcome of each refused event are in
+*savona_rx interface*, section Order and loss. The room rule counts the words in the 256-word
+``u_rec_buf`` and in the packer's 4-word staging queue, so the pipeline never waits for the
+record port. A packet is started only with room for its START and timestamp, is dropped whole
+once a DATA record is refused, and the next queued record carries the loss flag. Each frame's
+DECISION record is queued after the frame's position 127 has left the tracker, with the number
+of unmasked visits and the 79 decision bits.
+
+MAX_BITS resets to 2880 bits, enough for a five-slot packet after its access code.
+
+Memories
+--------
+
+Each macro wrapper registers the read data in the cycle that it leaves the macro and has no
+logic ahead of that register. A_DLY and B_DLY are tied high, the BIST inputs are tied off, and
+the write masks are tied high, so whole words are written. The wrapper gates the memory enables
+with scan_en, so they are held low in the shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Instance
+     - Macro
+     - Content
+   * - u_fft/u_fft_dly
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - FFT stage 1 delay line, 64 samples as 32 words of two samples, read and rewritten in
+       alternate cycles. 64 words is the smallest single-port macro of the kit.
+   * - u_disc/u_prev_bin
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Previous bin per channel: [31:16] I, [15:0] Q
+   * - u_disc/u_soft_hist
+     - same
+     - [31:18] cfo, [17:10] idle, [9] epres, [8:3] soft, [2:0] 0
+   * - u_corr/u_win_lo, u_corr/u_win_hi
+     - same
+     - Bits 31:0 and 63:32 of the bit window
+   * - u_tracker/u_pkt_state
+     - same
+     - [31:30] state, [29:18] count, [17:3] left-over bits, [2:0] 0
+   * - u_packer/u_rec_buf
+     - same
+     - Record FIFO of 256 words
+
+Port A reads and port B writes on every two-port macro, and addresses 79 to 255 of the
+per-channel macros are unused. A read address and enable presented in cycle t give read data
+in cycle t + 2, and a write presented in cycle t is written at the end of t. The macro has no
+conflict handling, so nothing reads and writes one address in one cycle. The per-channel
+macros are never reset. Two 79-bit valid vectors in flops say whose words can be used: a core
+reset clears both, a restart or a masked visit clears the second, and a channel's first visit
+treats its history as cleared and its tracker as idle, then sets both. A reset therefore needs
+no sweep of the macros.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - core_clk
+     - core_clk (north)
+     - 6.944 ns (144 MHz, 9/8 of the sample rate)
+     - main
+   * - adc_clk
+     - adc_clk (west)
+     - 15.625 ns (64 MHz)
+     - asynchronous, forwarded with adc_data
+   * - ring_clk
+     - ring_clk (south)
+     - 50 ns (20 MHz)
+     - asynchronous
+
+Three crossings join the domains. The ADC FIFO crosses Gray pointers through ``sync_2ff``. The
+ring node crosses a request toggle to the core and an acknowledge toggle back, each through
+``sync_2ff``, with the address and data held stable while the toggle crosses. Each domain's
+reset release goes through its own ``reset_sync``.
+
+Resets
+------
+
+Each domain has its own active-low asynchronous reset. ``reset_sync`` asserts it at once and
+releases it after two edges of the domain's own clock. A crossing has one ``link_reset`` at
+each side, and their handshake keeps a reset of one side from disturbing the other:
+
+1. The side in reset (S) asserts hold at once and freezes its crossing outputs. Its pointers
+   and toggles are not cleared by the asynchronous reset.
+2. The other side (O), seeing hold through its synchronizer, stops using the crossing, clears
+   its own crossing registers synchronously and asserts ack.
+3. S, seeing ack, clears its crossing registers synchronously, and drops hold once its own
+   reset is released.
+4. O, seeing hold drop, drops ack and resumes. S resumes once it sees ack drop.
+
+No crossing register is ever cleared asynchronously while the other side runs, and neither
+side resumes before both are clear. While the core-side link is held or not yet resumed, the
+FIFO takes no ADC word (the word is dropped and not counted) and the ring node refuses every
+access with status 1.
+
+A core reset alone clears every core flop, both valid vectors, the registers and counters, the
+record buffer pointers and the timestamp. Through the handshakes it also clears the ADC side's
+FIFO write pointer and the ring side's toggles, and the sample path restarts. ``rec_valid`` is
+0 while the core is in reset.
+
+An ADC reset alone clears the ADC input registers and, through the handshake, the core side of
+the FIFO. The core restarts its sample path, counts the restart in GAP_COUNT and shows
+STATUS.adc_link_up = 0 until the link is back. Records and registers are kept, and each
+channel closes its open packet with END(TRUNC) at its next visit.
+
+A ring reset alone clears the ring node and, through the handshake, the core side of the ring
+crossing. The node drives ``ring_out`` 0 and ignores ``ring_in`` until it has seen 45
+consecutive 0 bits, so a frame that was in flight as the reset ended is never misread. The
+registers keep their values.
+
+Restart and gap
+~~~~~~~~~~~~~~~
+
+A restart drops everything on the sample path from before it: the partial frame, the FFT's
+contents and the DC accumulators, and it clears the second valid bit of every channel. Bins of
+frames that did not wholly follow the restart never leave the FFT as valid, and the first
+sample after the restart is sample 0 of a new frame. A restart comes from a core reset, from
+an ADC reset that the core sees through the handshake, and from a gap of 144 consecutive core
+cycles without a sample while the FIFO is linked. The gap counter runs only after at least one
+sample since the last restart, so an idle ADC gives a single restart. GAP_COUNT counts the ADC
+and gap restarts and saturates at 65,535.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` the three clocks run at their own rates. In ``shift``
+all three clock ports carry the 25 MHz (40 ns) scan clock, and scan_en and scan_mode are 1.
+Every flop is on one of eight scan chains (scan_in and scan_out, 8 bits each), which are
+stitched after synthesis, so the RTL ties scan_out to 0. Each ``clock_gate`` is a latch-based
+gate (sg13g2_slgcp_1) whose test enable is scan_en, so it is open during shift. In scan mode
+``reset_sync`` passes the pin reset straight through, so shifting through the synchronizer
+never resets its own domain, and the reset crossing is timed in ``func`` only.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is tall, fixed at RTL freeze, and the first
+run sizes it from the synthesized cell area (scan flops included) and 56% utilization, with
+the macros counted with the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97 um (96,267 um2), six of them
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36 um (50,489 um2)
+   * - Macro area
+     - 628,091 um2
+   * - Cell area (estimate)
+     - 600,000 um2
+   * - Core area at 56%
+     - (600,000 + 628,091) / 0.56 = 2.193 mm2
+   * - Core at 1.3 : 1
+     - 1,688 x 1,299 um
+   * - East stack height
+     - 6 x 136.97 + 3 x 100 + 2 x 20 = 1,162 um
+   * - East stack width
+     - 703 um
+
+The east stack sets the least core height of 1,162 um, a core of 1,511 x 1,162 um and
+1.755 mm2. At 56% that holds 355,000 um2 of cells, so a synthesized area below that would make
+the core shorter than the stack. That means the cell estimate is wrong, and it is reported
+before the outline is frozen. Along the north edge ``u_fft_dly`` (784 um) and the stack
+(703 um) leave about 200 um for the clock, reset and scan pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - North edge, west part
+     - ``u_fft_dly`` in R0 with its pins facing south, ``fft128`` below it
+   * - West edge, upper middle
+     - ADC pins and ``adc_if``
+   * - East stack, flush with the east core edge
+     - Three facing pairs of two-port macros. In each pair the upper macro is R0 and the lower
+       MX, so both pin rows face a shared channel of about 100 um. Pairs are 20 um apart. A
+       channel holds only the macros' read and write registers, their hold delay cells and
+       tie cells.
+   * - Pair 1 (north)
+     - ``u_prev_bin`` over ``u_soft_hist``, with ``disc`` west of it
+   * - Pair 2 (middle)
+     - ``u_win_hi`` over ``u_win_lo``. The compare trees and sync words sit west of the
+       channel's mouth.
+   * - Pair 3 (south)
+     - ``u_pkt_state`` over ``u_rec_buf``, with ``tracker`` and ``packer`` west of it. The
+       record pins are on the east edge at this channel's mouth.
+   * - South edge, west of the stack
+     - Ring pins, ``ring_if`` and ``cfg_regs``
+   * - North edge, between ``u_fft_dly`` and the stack
+     - core_clk, core_rst_n and the scan pins
+
+Macro placement, pin placement, channel-mouth blockages and the power grid are scripts that
+find their instances by query. Signals route on Metal1 to Metal5. The grid uses Metal1
+followpins, horizontal Metal5 stripes, which also cross the macros' vertical Metal4 supply
+pins, and vertical TopMetal1 stripes that are the block's VDD and VSS pins. TopMetal2 is left
+to the chip. Static IR drop stays within 2% per rail, and since the drops of the block and the
+chip add, the chip's share comes out of the same 2%.
+
+Each channel of the stack carries the signals of two macros (about 150 to 180), and the macros
+block Metal1 to Metal4, so only Metal3 and Metal5 run along a channel. Global-route overflow at
+the channel mouths is the first thing to check in the placement run.
+
+Clock tree and skew schedule
+----------------------------
+
+The core tree is built from the north pin with a fanout of at most 8 (the Liberty limit), for
+an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns among sinks without a
+scheduled offset. The macros are detached before clock tree synthesis and reconnected to an
+earlier tap of the same tree afterwards, which schedules their clock pins early.
+
+At the slow corner a macro's clock-to-output is 5.28 ns. Its input hold time is 0.79 to
+0.85 ns on addresses and controls and 0.93 to 1.03 ns on data (0.28 to 0.40 ns at the fast
+corner), against 0.27 ns clock-to-output of a flop, so with no offset every macro input would
+need 0.6 to 0.8 ns of hold delay. An early offset of 0.5 to 0.65 ns on each A_CLK and B_CLK
+pays the address hold and gives the read path the same time back. The write path keeps the
+macro's negative setup time in hand. The offset is made of buffer delay and shrinks to about
+0.25 ns at the fast corner, so each of the 256 data inputs (6 x 32 + 64) is budgeted one delay
+cell, about 0.7% of the cell area. The FFT stage 1 loop and the per-channel read-modify-write
+loops run through the macros, so an offset moves slack between the read and write halves of a
+loop and never adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 36 20
+
+   * - Sinks
+     - Planned offset
+     - Path that needs it
+     - Achieved (slow, fast)
+   * - A_CLK and B_CLK of the six two-port macros
+     - -0.5 to -0.65 ns
+     - Address and control hold at the macro, read data to its register
+     - from the routed run
+   * - CLK of ``u_fft_dly``
+     - -0.5 to -0.65 ns
+     - Same, in the FFT stage 1 loop
+     - from the routed run
+   * - Flops
+     - none planned
+     - Only where a report shows a setup path that the RTL cannot fix, each checked for hold
+       at the fast corner
+     - from the routed run
+
+Every offset stays within 0.7 ns of the nominal arrival. The skew schedule table (offset, path,
+achieved arrival at both corners, hold-buffer share of cell area) is written from the routed
+database, and hold buffers stay under 8% of the standard-cell area.
+
+Timing budgets
+--------------
+
+The targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also checked at the
+fast corner. Setup uncertainty is 3% of each period (0.21 ns on core_clk), hold uncertainty
+0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - Macro read to register
+     - 6.944 + 0.55 offset - 5.28 x 1.05 - 0.21 uncertainty = 1.74 ns, less flop setup and OCV
+       on the clock, about 1.3 ns of wire
+   * - Register to macro input
+     - 6.944 - 0.55 + 0.6 negative setup, and the path holds no logic, so slack is ample
+   * - 16 x 16 multiply
+     - Two stages of about 6 ns of logic each after clock-to-output, setup, uncertainty and OCV
+   * - Window compare
+     - XOR and four 16-bit partial counts in stage 10, sum and threshold in stage 11, select
+       ahead of the flag register in stage 12. A 64-bit count in one stage misses by 0.31 ns at
+       3 fF a net. The window bits fan out to NUM_HYP compares and are buffered to a fanout of
+       8.
+   * - ADC pins to first register
+     - 15.625 - 6.0 - 0.47 = 9.16 ns, from the pin with the adc_clk tree's insertion delay
+   * - Record outputs
+     - 6.944 - 3.1 - 0.21 = 3.63 ns from the clock pin, less insertion delay and clock-to-output
+   * - rec_ready input
+     - 6.944 - 3.5 - 0.21 = 3.23 ns to the first register, plus insertion delay
+   * - Ring in and out
+     - 50 - 20 - 1.5 = 28.5 ns each
+
+A 16-bit prefix adder takes about 1.2 ns at the slow corner, so a stage has room for four of
+them.
+
+Sizing NUM_HYP
+--------------
+
+NUM_HYP sets the number of sync words and is the only sizing parameter. It is planned at 8 and
+allowed from 4 to 12, and throughput does not depend on it. Each hypothesis costs about 500
+cells (an XOR and count tree of about 340 cells, its sync-word register and read-back). The
+first synthesis counts the placed cells N8 at NUM_HYP = 8, and NUM_HYP is then set to
+8 + round((32,000 - N8) / 500), limited to 4 to 12. If the design is still off 32,000 cells with
+NUM_HYP at an end of its range, the planned size in this specification is corrected, and no
+logic is added or function cut to reach it.
+
+Demodulation limits
+-------------------
+
+The frames are not aligned to the transmitters' symbols, so a frame's lag phase mixes two
+symbols, and the rectangular 1 us frame leaks neighbouring channels into each bin. The
+reference model measures both effects with its exact arithmetic. In the tables the offset is
+the delay of the symbol edges after the frame edges, in symbols. Es/N0 is the signal-to-noise
+ratio in the 1 MHz channel, which equals the SNR of the bin. Each point is 15,840 bits of one
+long burst per stream on channel 20, with random data, phase and no carrier offset.
+
+.. list-table:: Bit error rate against frame offset
+   :header-rows: 1
+
+   * - Offset
+     - 17 dB, reset settings
+     - 17 dB, FB_WEIGHT 0
+     - 17 dB, CFO_SHIFT 5
+     - 25 dB, CFO_SHIFT 5
+   * - 0.0
+     - 1.5e-1
+     - 2.1e-1
+     - 1.4e-1
+     - 1.1e-1
+   * - 0.1
+     - 2.3e-1
+     - 1.9e-1
+     - 2.3e-1
+     - 2.3e-1
+   * - 0.2
+     - 1.7e-1
+     - 1.1e-1
+     - 1.2e-1
+     - 8.0e-2
+   * - 0.3
+     - 1.0e-1
+     - 5.6e-2
+     - 4.7e-2
+     - 1.2e-2
+   * - 0.4
+     - 4.6e-2
+     - 3.1e-2
+     - 1.3e-2
+     - 6.9e-4
+   * - 0.5
+     - 2.2e-2
+     - 1.6e-2
+     - 3.5e-3
+     - below 6e-5
+   * - 0.6
+     - 1.4e-2
+     - 2.1e-2
+     - 2.3e-3
+     - below 6e-5
+   * - 0.7
+     - 1.6e-2
+     - 3.3e-2
+     - 4.2e-3
+     - below 6e-5
+   * - 0.8
+     - 2.7e-2
+     - 6.3e-2
+     - 1.5e-2
+     - 9.5e-4
+   * - 0.9
+     - 6.5e-2
+     - 1.2e-1
+     - 4.8e-2
+     - 1.5e-2
+
+The commands were ``python3 model/sweep.py offset`` (31 s on 2 threads) and
+``python3 model/sweep.py offset --snr 25``. The reset settings are FB_WEIGHT 4 and CFO_SHIFT 3.
+Between offsets 0.5 and 0.9 the neighbouring symbol in the frame is the previous one, which the
+decision feedback removes. Below 0.5 it is the next one, which feedback cannot know, and there
+a weight of 0 does better. Averaged over a uniform offset both weights give about 8.5% at the
+reset CFO_SHIFT and 6.2% at CFO_SHIFT 5, so FB_WEIGHT 4 is kept. The limit that you can count
+on at 17 dB is a bit error rate below 3% for offsets 0.5 to 0.8 with the reset settings, and
+below 1.5% for offsets 0.4 to 0.8 with CFO_SHIFT 5. Packets whose symbol edges fall less than
+0.25 symbol after a frame edge (offsets 0 to 0.2) are mostly missed by the sync match at any
+SNR, which is the cost of frames that are not aligned to symbols.
+
+The carrier loop at the reset CFO_SHIFT of 3 follows the data modulation as well as the carrier,
+and its jitter dominates the errors at offset 0.5. ``python3 model/sweep.py settings`` (26 s)
+gives, at offset 0.5 and 17 dB:
+
+.. list-table:: Sync words found and payload bit errors against CFO_SHIFT
+   :header-rows: 1
+
+   * - CFO_SHIFT
+     - Found, 0 kHz
+     - Found, 75 kHz
+     - Found, 100 kHz
+     - Payload errors, 0 kHz
+   * - 3 (reset)
+     - 98.0%
+     - 97.3%
+     - 97.3%
+     - 2.3e-2
+   * - 4
+     - 100%
+     - 99.8%
+     - 98.0%
+     - 9.2e-3
+   * - 5
+     - 100%
+     - 99.8%
+     - 95.0%
+     - 4.1e-3
+   * - 6
+     - 100%
+     - 98.0%
+     - 79.5%
+     - 2.1e-3
+
+A burst counts as found when its sync word has at most 4 bit errors. CFO_SHIFT 5 gives five
+times fewer bit errors than the reset value and finds as many sync words up to 75 kHz, the
+carrier tolerance of Classic Bluetooth, so you write SLICER = 0x54 after reset. The other reset
+values suit their purpose. GUARD 32 frames is well under the silence of about 250 us that
+follows a single-slot packet, CORR_THRESH 4 gives no false match, and ENERGY_THRESH 0x100000 is a bin
+amplitude of 1,024, which is a tone of 8 LSB and 24 dB under a full-scale ADC tone.
+
+An interferer above the wanted channel was added at several power ratios, with the wanted
+signal at 8 LSB so that both fit the 8-bit ADC, ENERGY_THRESH lowered to 0x20000 for it, the
+wanted offset 0.5 and the interferer's offset random (``python3 model/sweep.py adjacent``,
+60 s).
+
+.. list-table:: Bit error rate of the wanted channel against an interferer, 17 dB
+   :header-rows: 1
+
+   * - Interferer over wanted
+     - 1 MHz
+     - 2 MHz
+     - 3 MHz
+     - 1 MHz, CFO_SHIFT 5
+     - 2 MHz, CFO_SHIFT 5
+     - 3 MHz, CFO_SHIFT 5
+   * - -10 dB
+     - 2.2e-2
+     - 2.2e-2
+     - 2.1e-2
+     - 4.2e-3
+     - 3.7e-3
+     - 3.7e-3
+   * - -5 dB
+     - 2.6e-2
+     - 2.3e-2
+     - 2.2e-2
+     - 6.2e-3
+     - 3.5e-3
+     - 3.8e-3
+   * - 0 dB
+     - 4.0e-2
+     - 2.6e-2
+     - 2.6e-2
+     - 1.4e-2
+     - 5.2e-3
+     - 6.3e-3
+   * - +5 dB
+     - 8.3e-2
+     - 3.3e-2
+     - 2.7e-2
+     - 5.4e-2
+     - 1.2e-2
+     - 5.4e-3
+   * - +10 dB
+     - 1.5e-1
+     - 5.4e-2
+     - 3.6e-2
+     - 1.3e-1
+     - 2.5e-2
+     - 1.2e-2
+   * - +15 dB
+     - 2.9e-1
+     - 1.1e-1
+     - 6.3e-2
+     - 2.9e-1
+     - 7.8e-2
+     - 3.5e-2
+   * - +20 dB
+     - 4.5e-1
+     - 2.5e-1
+     - 1.6e-1
+     - 4.3e-1
+     - 2.3e-1
+     - 1.3e-1
+
+With CFO_SHIFT 5, the wanted channel keeps its bit error rate below 1.5% with an interferer at
+0 dB 1 MHz away, at +5 dB 2 MHz away and at +10 dB 3 MHz away. A stronger neighbour takes the
+channel over, because no window is applied to the rectangular frame.
+
+Reference model
+---------------
+
+The model in ``model/`` is not cycle-timed. It processes a frame when its 128th sample arrives
+and treats the frame as wholly out of the FFT from then on. You import it with the repository
+root on the Python path (``from model.savona_rx_model import Receiver`` and
+``from model import signal``), because the generator's file name would otherwise hide the
+standard ``signal`` module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Call
+     - Use
+   * - ``Receiver(num_hyp=8, trace=False)``
+     - A receiver just out of core reset
+   * - ``write_reg(address, value)``, ``read_reg(address)``
+     - Register access, as the ring node would do it
+   * - ``adc_word(word)``, ``adc_words(words)``
+     - Words taken by the core, two samples each
+   * - ``restart(emitted=128)``
+     - ADC reset or gap. ``emitted`` is how many positions of the last whole frame had left
+       the FFT before it, and the rest of that frame is undone.
+   * - ``core_reset()``
+     - Core reset. The record lists start empty again.
+   * - ``channel_records(k)``
+     - Words of channel k in order, TIMESTAMP as None, with ``.starts`` giving the frame number
+       and output position of the flag of each START
+   * - ``decision_records()``
+     - (header, w0, w1, w2) of every DECISION record
+   * - ``all_records()``
+     - Every queued word in queue order, to check the loss flag
+   * - ``frames_done``
+     - Frames that wholly left the FFT since the core reset
+   * - ``use_buffer(256)``, ``drain(n)``, ``room``
+     - Loss is modelled only when you ask: ``use_buffer`` makes room() count queued words
+       against a capacity and ``drain`` frees them as the bench takes words, or ``room`` is
+       set to your own function of the word count
+   * - ``fft_frames``, ``fft_inputs``, ``visits``
+     - With ``trace=True``: the 128 (i, q) bins of every frame in position order, the FFT
+       input samples, and one entry per visit (channel, position, E, epres, clear, valid, phi,
+       c, bit, soft, cfo, window, distances, flag, hyp and more)
+
+``model/signal.py`` makes GFSK bursts (BT 0.5, h 0.32, 1 Msym/s) on any channel with a
+fractional symbol offset, a carrier offset, noise at a given Es/N0, a second transmitter at a
+power ratio and an ADC offset, and packs them into ADC words. ``packet_bits`` builds the
+preamble, the 64-bit sync word (bit 63 first) and the payload. ``python3 model/check_model.py``
+checks the model against numpy's FFT and against packets of known content, and
+``python3 model/dump.py --help`` describes the reference dumps for the unit tests.
+
+Sizes and results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells, by unit
+     - to be filled from the first synthesis
+   * - NUM_HYP
+     - to be filled from the first synthesis
+   * - Standard-cell area and utilization
+     - to be filled from the first synthesis
+   * - Core and die outline
+     - to be filled from the first synthesis
+   * - Setup and hold slack at both corners
+     - to be filled from the first synthesis
+   * - Skew schedule and hold-buffer share
+     - to be filled from the first synthesis
+   * - Static IR drop
+     - to be filled from the first synthesis
+   * - Frame cycles and decisions per frame (workload)
+     - to be filled from the first synthesis

@@ -135,7 +135,7 @@ Every finding is fixed in the specification. The last column names the testbench
      - A reset of one domain asynchronously cleared crossing flops that feed running logic
        in the other.
      - serious
-     - The crossing reset handshake: the side in reset holds, the other clears synchronously
+     - The crossing reset handshake. The side in reset holds, the other clears synchronously
        and acknowledges, and both resume only when both are clear.
      - tb reset_core, tb reset_adc, tb reset_ring
    * - R3

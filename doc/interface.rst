@@ -188,14 +188,14 @@ Frames and restarts
 ~~~~~~~~~~~~~~~~~~~
 
 Every 128 consecutive samples form one 1 us frame, and every frame gives one visit to each
-of the 79 channels. Frame alignment is set by a restart: the first sample after a restart is
-sample 0 of a frame. A restart happens on a core reset, on an ADC reset (when the core sees
+of the 79 channels. The first sample after a
+restart is sample 0 of a frame. A restart happens on a core reset, on an ADC reset (when the core sees
 the ADC side in reset), and on a gap, which is 144 consecutive core cycles without a sample
 while the crossing is linked, counted only after at least one sample since the last restart.
 An idle ADC therefore gives one restart and no more.
 
-A restart voids everything on the sample path from before it: the partial frame, the DC
-removal accumulators, and the frames still inside the FFT. Bins of a frame that did not wholly
+A restart voids everything on the sample path from before it, which is the partial frame,
+the DC removal accumulators and the frames still inside the FFT. Bins of a frame that did not wholly
 follow the restart never reach the channels, so the frame that was being output when the
 restart came is cut at that point and gets no decision record. The FFT emits a frame while the
 next frame's samples arrive, so the last frame before a gap is cut too. Every ADC or gap
@@ -477,7 +477,7 @@ Resets
 ------
 
 Each domain has its own asynchronous reset, released after two edges of its own clock. A
-crossing between two domains is cleared by a handshake: the side in reset holds the crossing,
+crossing between two domains is cleared by a handshake. The side in reset holds the crossing,
 the other side stops using it, clears its own crossing registers synchronously and
 acknowledges, and neither side uses the crossing again before both are clear and the held side
 has left reset. No crossing register is ever cleared asynchronously while the other side runs.
@@ -506,9 +506,9 @@ has left reset. No crossing register is ever cleared asynchronously while the ot
        write that had reached the core before the reset may or may not have taken effect, so
        you read it back.
 
-An access in the first cycle after a reset ends is handled by the same rules: a record port
-word is offered only from logic out of reset, an ADC word is taken only once the link is up,
-and a ring frame is served only after the 45 zero bits and once the core link is up.
+An access in the first cycle after a reset ends follows the same rules. A record port word is
+offered only from logic out of reset, an ADC word is taken only once the link is up, and a ring
+frame is served only after the 45 zero bits and once the core link is up.
 
 Requests that meet
 ------------------

@@ -372,7 +372,7 @@ Port A reads and port B writes on every two-port macro, and addresses 79 to 255 
 per-channel macros are unused. A read address and enable presented in cycle t give read data
 in cycle t + 2, and a write presented in cycle t is written at the end of t. The macro has no
 conflict handling, so nothing reads and writes one address in one cycle. The per-channel
-macros are never reset. Two 79-bit valid vectors in flops say whose words can be used: a core
+macros are never reset. Two 79-bit valid vectors in flops say whose words can be used. A core
 reset clears both, a restart or a masked visit clears the second, and a channel's first visit
 treats its history as cleared and its tracker as idle, then sets both. A reset therefore needs
 no sweep of the macros.
@@ -443,8 +443,8 @@ registers keep their values.
 Restart and gap
 ~~~~~~~~~~~~~~~
 
-A restart drops everything on the sample path from before it: the partial frame, the FFT's
-contents and the DC accumulators, and it clears the second valid bit of every channel. Bins of
+A restart drops everything on the sample path from before it, which is the partial frame, the
+FFT's contents and the DC accumulators, and it clears the second valid bit of every channel. Bins of
 frames that did not wholly follow the restart never leave the FFT as valid, and the first
 sample after the restart is sample 0 of a new frame. A restart comes from a core reset, from
 an ADC reset that the core sees through the handshake, and from a gap of 144 consecutive core

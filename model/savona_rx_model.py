@@ -89,7 +89,7 @@ def unpack_adc_word(word):
 
 
 def dc_step(sample, accumulator, enable):
-    # One component of one sample; returns the output and the new accumulator
+    # Apply to one component of one sample
     mean = accumulator >> 12
     if enable:
         output = max(-255, min(255, sample - mean))
@@ -99,7 +99,7 @@ def dc_step(sample, accumulator, enable):
 
 
 def dc_block(samples, accumulator, enable):
-    # Same rule on arrays of shape (streams, n), looping over n
+    # Apply to arrays of shape (streams, n)
     samples = np.asarray(samples, dtype=np.int64)
     accumulator = np.array(accumulator, dtype=np.int64)
     output = np.empty_like(samples)

@@ -99,11 +99,11 @@ module tracker (
     end
   end
 
-  // Register the state read address in stage 10
-  always_ff @(posedge core_clk) begin
-    read_en <= lookup_valid;
-    read_addr <= {1'b0, lookup_ch};
-  end
+  // Read the state in stage 10
+  // The lookup comes from the discriminator's stage 10 registers, which drive the macro's
+  // read port with no logic between, so the word is out in stage 12 beside the visit.
+  assign read_en = lookup_valid;
+  assign read_addr = {1'b0, lookup_ch};
 
   sram_2p256x32 u_pkt_state (
     .clk     (core_clk),

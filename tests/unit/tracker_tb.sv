@@ -218,8 +218,8 @@ module tracker_tb;
         $display("ERROR period %0d: long %b for %s", period, event_long, kind_name(exp_kind));
         errors++;
       end
-      if (exp_kind == EV_START && event_stamp !== 32'(index + 3)) begin
-        $display("ERROR period %0d: stamp %0d, expected %0d", period, event_stamp, index + 3);
+      if (exp_kind == EV_START && event_stamp !== 32'(index + 2)) begin
+        $display("ERROR period %0d: stamp %0d, expected %0d", period, event_stamp, index + 2);
         errors++;
       end
       outcome = "refused";
@@ -249,7 +249,7 @@ module tracker_tb;
     ch = 0;
     for (tries = 0; tries < 8 && !valid; tries++) begin
       ch = $urandom_range(CHANNELS - 1);
-      valid = (index - last_lookup[ch]) >= 6;
+      valid = (index - last_lookup[ch]) >= 5;
     end
     if (!valid) begin
       return;
@@ -276,7 +276,7 @@ module tracker_tb;
     int late;
     lookup_valid = sched_valid[index];
     lookup_ch = sched_ch[index];
-    late = index - 3;
+    late = index - 2;
     if (late >= 0 && sched_valid[late] && sched_unmasked[late]) begin
       visit_valid = 1'b1;
       visit_ch = sched_ch[late];
@@ -352,8 +352,8 @@ module tracker_tb;
         errors++;
       end
       expect_drop = 0;
-      if (period >= 4 && sched_valid[period - 4]) begin
-        check_stage13(period - 4);
+      if (period >= 3 && sched_valid[period - 3]) begin
+        check_stage13(period - 3);
       end else if (event_push || event_lost) begin
         $display("ERROR period %0d: event with no visit", period);
         errors++;

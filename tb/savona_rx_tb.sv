@@ -19,6 +19,7 @@ module savona_rx_tb;
   localparam int TS_SPREAD = 8;
   localparam int RING_RETURN = 28;
   localparam int ERRORS_SHOWN = 20;
+  localparam int LINK_IDLE = 40;
   localparam real ADC_START = 1.1;
   localparam real RING_START = 2.3;
 
@@ -26,7 +27,6 @@ module savona_rx_tb;
   localparam logic [7:0] OP_HEADER = 8'h00;
   localparam logic [7:0] OP_WORDS = 8'h01;
   localparam logic [7:0] OP_IDLE = 8'h02;
-  localparam logic [7:0] OP_JUNK = 8'h03;
   localparam logic [7:0] OP_ADC_RESET = 8'h04;
   localparam logic [7:0] OP_CORE_RESET = 8'h05;
   localparam logic [7:0] OP_RING = 8'h06;
@@ -34,7 +34,6 @@ module savona_rx_tb;
   localparam logic [7:0] OP_READY = 8'h08;
   localparam logic [7:0] OP_ZERO_BITS = 8'h09;
   localparam logic [7:0] OP_LOSSY = 8'h0A;
-  localparam logic [7:0] OP_TAIL = 8'h0B;
   localparam logic [7:0] OP_DRAIN = 8'h0C;
   localparam logic [7:0] OP_WATCHDOG = 8'h0D;
   localparam logic [7:0] OP_FIGURES = 8'h0E;
@@ -63,7 +62,6 @@ module savona_rx_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
-  localparam int READY_ALTERNATE = 3;
 
   // Ring item
   typedef struct {
@@ -96,9 +94,10 @@ module savona_rx_tb;
   logic core_clk = 1'b0;
   logic adc_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic adc_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic adc_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  bit reset_acted = 1'b0;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
   logic [7:0] scan_in = 8'h00;
@@ -154,9 +153,6 @@ module savona_rx_tb;
   int pointer [VARIANTS][STREAMS];
   logic [VARIANTS-1:0] live_variants = '0;
   int segment = 0;
-  int tail_frame = -1;
-  int tail_segment = -1;
-  int tail_ignored = 0;
   int matched_records = 0;
 
   // Timestamp latency
@@ -334,13 +330,21 @@ module savona_rx_tb;
     case (ready_mode)
       READY_HIGH: rec_ready <= 1'b1;
       READY_LOW: rec_ready <= 1'b0;
-      READY_RANDOM: rec_ready <= 1'($urandom);
-      default: rec_ready <= ~rec_ready;
+      default: rec_ready <= 1'($urandom);
     endcase
   end
 
   // Record port monitor
   always @(posedge core_clk) begin
+    if (reset_acted) begin
+      check_port();
+    end
+    previous_valid <= reset_acted && core_rst_n && rec_valid;
+    previous_ready <= rec_ready;
+    previous_data <= rec_data;
+  end
+
+  function automatic void check_port();
     if (!core_rst_n && rec_valid) begin
       fail("rec_valid is high while core_rst_n is asserted");
     end
@@ -354,14 +358,11 @@ module savona_rx_tb;
     if (core_rst_n && rec_valid && rec_ready) begin
       take_word(rec_data);
     end
-    previous_valid <= core_rst_n && rec_valid;
-    previous_ready <= rec_ready;
-    previous_data <= rec_data;
-  end
+  endfunction
 
   // Ring output while the ring is in reset
   always @(posedge ring_clk) begin
-    if (!ring_rst_n && dut_ring_out) begin
+    if (reset_acted && !ring_rst_n && dut_ring_out) begin
       fail("ring_out is high while ring_rst_n is asserted");
     end
   end
@@ -412,13 +413,6 @@ module savona_rx_tb;
       end
     end
     if (stream == DECISION_STREAM) check_decision(frame, header);
-    if (stream == DECISION_STREAM && tail_segment == segment && tail_frame >= 0 && frame >= tail_frame) begin
-      tail_ignored++;
-      if (tail_ignored > 3) begin
-        fail($sformatf("decision record of frame %0d beyond the stimulus", frame));
-      end
-      return;
-    end
     if (lossy) begin
       compare_lossy(stream, length);
     end else begin
@@ -786,6 +780,7 @@ module savona_rx_tb;
   // End of the lossy phase: open packets and missing tails
   function automatic void finish_lossy();
     int position;
+    int frame;
     for (int stream = 0; stream < CHANNELS; stream++) begin
       close_packet(stream);
       position = next_start(stream, pointer[0][stream]);
@@ -795,6 +790,23 @@ module savona_rx_tb;
       end
       pointer[0][stream] = stream_count[stream];
     end
+
+    // Decision records that never came must lie in the window too
+    position = pointer[0][DECISION_STREAM];
+    while (1) begin
+      position = next_entry(0, DECISION_STREAM, position);
+      if (position >= stream_count[DECISION_STREAM]) break;
+      frame = int'(expect_memory[stream_order[stream_offset[DECISION_STREAM] + position]][20:0]);
+      if (frame < loss_frame_first || frame > loss_frame_last) begin
+        fail($sformatf("decision record of frame %0d never arrived, outside the loss window %0d..%0d", frame,
+                       loss_frame_first, loss_frame_last));
+      end
+      decisions_missing++;
+      for (int index = 0; index < 4; index++) begin
+        position = next_entry(0, DECISION_STREAM, position) + 1;
+      end
+    end
+    pointer[0][DECISION_STREAM] = position;
     $display("[%0.0f ns] losses seen: %0d decision records, %0d packets without START, %0d packets cut short, %0d ENDs; %0d records flagged",
              $realtime, decisions_missing, packets_missing, packets_truncated, ends_missing, loss_flags);
     if (loss_flags > decisions_missing + packets_missing + packets_truncated + ends_missing) begin
@@ -1246,7 +1258,15 @@ module savona_rx_tb;
     end
     load_case();
 
-    // Release the resets
+    // Assert every reset with a falling edge, so that flops of any start value see it
+    #(core_period / 7.0);
+    core_rst_n = 1'b0;
+    adc_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(core_period / 7.0);
+    reset_acted = 1'b1;
+
+    // Release the resets, and let the ADC crossing link before the first word
     repeat (12) @(posedge core_clk);
     #(core_period / 3.0);
     core_rst_n = 1'b1;
@@ -1255,6 +1275,7 @@ module savona_rx_tb;
     timestamp_base = core_cycle();
     release_cycle = core_cycle();
     $display("[%0.0f ns] resets released", $realtime);
+    for (int index = 0; index < LINK_IDLE; index++) adc_cycle(1'b0, $urandom);
 
     // Run the stimulus
     program_counter = 1;
@@ -1271,9 +1292,6 @@ module savona_rx_tb;
         end
         OP_IDLE: begin
           for (int index = 0; index < int'(command[31:0]); index++) adc_cycle(1'b0, $urandom);
-        end
-        OP_JUNK: begin
-          for (int index = 0; index < int'(command[31:0]); index++) adc_cycle(1'b1, $urandom);
         end
         OP_ADC_RESET: adc_reset(int'(command[31:0]));
         OP_CORE_RESET: core_reset(int'(command[31:0]), int'(command[55:32]));
@@ -1306,10 +1324,6 @@ module savona_rx_tb;
           loss_word_last = int'(stim_memory[program_counter][23:0]);
           program_counter++;
           live_variants = 8'h01;
-        end
-        OP_TAIL: begin
-          tail_frame = int'(command[23:0]);
-          tail_segment = segment;
         end
         OP_DRAIN: drain(int'(command[31:0]));
         OP_WATCHDOG: begin

@@ -1,0 +1,114 @@
+# savona_rx build flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := savona_rx
+BUILD := build/flow
+THREADS := 8
+PERIOD_PS := 6944
+PYTHON := python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+export DESIGN BUILD THREADS PERIOD_PS
+export FLOW_DIR := flow
+export CONSTRAINTS_DIR := constraints
+export YOSYS_MAX_THREADS := $(THREADS)
+export TMPDIR := /tmp
+
+# Kit views for synthesis
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SLOW_CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_MACRO_LIBS := $(SRAM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# RTL from design.json, with the kit's clock gate in place of the behavioural one
+ifneq ($(wildcard design.json),)
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(filter-out rtl/clock_gate.sv,$(DESIGN_FILES)) flow/clock_gate_cell.v
+else
+RTL_FILES ?= $(error design.json is missing, so give RTL_FILES)
+endif
+
+# Tools, whose versions are part of every stamp
+YOSYS_VERSION := $(shell yosys -V)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | tail -1)
+OPENROAD := openroad -no_init -exit
+
+STAMP := $(PYTHON) scripts/stamp.py
+SETUP_INPUTS := flow/setup.tcl $(PLATFORM)/setRC.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP_INPUTS) \
+  constraints/func.sdc /opt/signoff/sdc.tcl
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
+  constraints/func.sdc /opt/signoff/sdc.tcl
+
+.PHONY: all synth floorplan place congestion images check early ci-flow ci clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/logs $(BUILD)/reports:
+	mkdir -p $@
+
+# Synthesis
+$(BUILD)/1_synth.stamp: FORCE | $(BUILD)/logs $(BUILD)/reports
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl scripts/synth_units.py $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS) \
+	  --value "$(RTL_FILES)" --value "$(THREADS) $(PERIOD_PS)" --value "$(YOSYS_VERSION)"
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+	$(PYTHON) scripts/synth_units.py $(BUILD)/reports/synth_stat.json $(DESIGN) $(SLOW_MACRO_LIBS) \
+	  | tee $(BUILD)/reports/synth_units.txt
+
+# Floorplan, pins and power grid
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+# Placement
+$(BUILD)/3_place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(PLACE_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+
+# Global routing estimate of congestion, with the GUI's heat map
+congestion: $(BUILD)/reports/3_congestion.csv
+
+$(BUILD)/reports/3_congestion.csv: $(BUILD)/3_place.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/3_congestion.log
+	grep -A2 "Final congestion report" $(BUILD)/logs/3_congestion.log | tail -1 > $(BUILD)/reports/3_congestion.txt
+	test -s $@
+
+# Pictures of the placement and its congestion
+images: $(BUILD)/reports/3_congestion.csv
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/reports/3_place.png
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/reports/3_congestion.png \
+	  --heatmap $(BUILD)/reports/3_congestion.csv
+
+# Floorplan and scan targets
+check: $(BUILD)/3_place.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb \
+	  2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# Constraints and taps before routing
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+
+# Flow part of continuous integration
+ci-flow: place check early
+
+# Continuous integration
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,383 @@
+# Floorplan of savona_rx
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_timing_views
+read_verilog $build/1_synth.v
+link_design $design
+read_constraints func
+set block [ord::get_db_block]
+
+# Remove the buffers that synthesis inserted
+# Repair after placement buffers from real wire lengths instead.
+set synth_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_buf_*]]
+remove_buffers
+puts "floorplan: removed $synth_buffers synthesis buffers"
+
+# Replace every flop by its scan flop
+# On this kit scan_replace fails once the power grid exists, so it runs first.
+scan_replace
+
+# Give each scan flop back its register's name
+# scan_replace appends a number to the name, which equivalence checking would have to undo.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [regexp {^(.*\$_[A-Z0-9]*DFF[A-Z0-9_]*_)_[0-9]+$} $name -> register]} {
+    $inst rename $register
+  }
+}
+
+# Sum cell and macro areas
+proc area_um2 {inst} {
+  set master [$inst getMaster]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set flop_count 0
+set scan_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_um2 $inst]}]
+  } else {
+    set cell_area [expr {$cell_area + [area_um2 $inst]}]
+    incr cell_count
+    if {[string match sg13g2_*df* [$master getName]]} {
+      incr flop_count
+      if {[string match sg13g2_sdf* [$master getName]]} {
+        incr scan_count
+      }
+    }
+  }
+}
+puts [format "floorplan: %d cells, %.0f um2 (%d flops, %d scan), macros %.0f um2" \
+  $cell_count $cell_area $flop_count $scan_count $macro_area]
+if {$scan_count != $flop_count} {
+  error "[expr {$flop_count - $scan_count}] flops have no scan twin"
+}
+
+# Size the core for the starting utilization, macros counted with cells
+set utilization 0.56
+set aspect 1.3
+set site_width 0.48
+set row_height 3.78
+set margin_x 10.08
+set margin_y 11.34
+set core_need [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * (4.0 * $margin_x * $margin_y - $core_need))) / (2.0 * $aspect)}]
+
+# Hold the core to the east stack's height
+# Three facing pairs of 2P macros with 100 um channels and 20 um between pairs.
+set macro_height_2p 136.97
+set channel 100.0
+set pair_gap 20.0
+set stack_height [expr {6 * $macro_height_2p + 3 * $channel + 2 * $pair_gap}]
+set core_height [expr {ceil(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+puts [format "floorplan: 56%% utilization gives a core %.2f um tall, the east stack needs %.2f um" $core_height $stack_height]
+if {$core_height < $stack_height} {
+  puts "floorplan: the stack sets the core height; the cell area is below the plan's estimate"
+  set core_height [expr {ceil($stack_height / $row_height) * $row_height}]
+}
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {round($aspect * $die_height * 100.0) / 100.0}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_top [expr {$margin_y + $core_height}]
+set core_right [expr {$margin_x + $core_width}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y $core_right $core_top]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Find a macro by its hierarchical instance name
+proc find_macro {path} {
+  set inst [$::block findInst [string map {/ .} $path]/u_mem]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {/ .} $path].u_mem]
+  }
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "no macro at $path/u_mem"
+  }
+  return $inst
+}
+
+# Find the edge that holds a master's signal pins
+proc pin_edge {master} {
+  set edges {}
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$mterm getBBox]
+    set distances [dict create \
+      south [$box yMin] north [expr {$height - [$box yMax]}] \
+      west [$box xMin] east [expr {$width - [$box xMax]}]]
+    lappend edges [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  }
+  set edges [lsort -unique $edges]
+  if {[llength $edges] != 1} {
+    error "[$master getName] has signal pins on edges $edges"
+  }
+  return $edges
+}
+
+# Orient a macro so that its pins face one way
+proc facing {inst direction} {
+  set edge [pin_edge [$inst getMaster]]
+  set turns [dict create south,south R0 north,north R0 south,north MX north,south MX]
+  if {![dict exists $turns $edge,$direction]} {
+    error "cannot turn pins on the $edge edge to face $direction"
+  }
+  return [dict get $turns $edge,$direction]
+}
+
+# Place a macro with its lower left corner at x y
+proc put_macro {path x y direction} {
+  set inst [find_macro $path]
+  set orientation [facing $inst $direction]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-22s %s at %.2f %.2f, pins face %s" $path $orientation $x $y $direction]
+}
+
+# Place the FFT delay line in the north-west corner
+set fft_master [[find_macro u_fft/u_fft_dly] getMaster]
+set fft_width [ord::dbu_to_microns [$fft_master getWidth]]
+set fft_height [ord::dbu_to_microns [$fft_master getHeight]]
+put_macro u_fft/u_fft_dly $margin_x [expr {$core_top - $fft_height}] south
+
+# Stack three facing pairs flush with the east core edge
+# Each upper macro faces south and each lower one north, so both pin rows face the pair's channel.
+set stack_master [[find_macro u_disc/u_prev_bin] getMaster]
+set stack_width [ord::dbu_to_microns [$stack_master getWidth]]
+set stack_x [expr {$core_right - $stack_width}]
+set pairs {
+  {u_disc/u_prev_bin u_disc/u_soft_hist}
+  {u_corr/u_win_hi u_corr/u_win_lo}
+  {u_tracker/u_pkt_state u_packer/u_rec_buf}
+}
+set channels {}
+set pair_top $core_top
+foreach pair $pairs {
+  lassign $pair upper lower
+  set channel_top [expr {$pair_top - $macro_height_2p}]
+  set channel_bottom [expr {$channel_top - $channel}]
+  put_macro $upper $stack_x $channel_top south
+  put_macro $lower $stack_x [expr {$channel_bottom - $macro_height_2p}] north
+  lappend channels [list $channel_bottom $channel_top $upper $lower]
+  set pair_top [expr {$channel_bottom - $macro_height_2p - $pair_gap}]
+}
+set stack_bottom [expr {$pair_top + $pair_gap}]
+
+# Check that every macro is legal
+proc check_macros {} {
+  set core [$::block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "[$inst getName] lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      error "[$inst getName] is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "[$inst getName] is not fixed"
+    }
+    foreach {name other} $boxes {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+          [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        error "[$inst getName] overlaps $name"
+      }
+    }
+    lappend boxes [$inst getName] $box
+  }
+  puts "floorplan: [expr {[llength $boxes] / 2}] macros inside the core, on grid, apart"
+}
+check_macros
+
+# Cut rows under the macros with a halo for pin access
+set halo 4.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Block the gaps between pairs
+# A strip 20 um tall between two blind macro edges can hold nothing useful.
+set stack_left [expr {$stack_x - $halo}]
+foreach index {1 2} {
+  set gap_top [expr {$core_top - $index * (2 * $macro_height_2p + $channel) - ($index - 1) * $pair_gap}]
+  create_blockage -region [list $stack_left [expr {$gap_top - $pair_gap}] $core_right $gap_top]
+}
+
+# Soften the placement at the channel mouths
+# Logic piled at a mouth blocks the 150 to 180 signals that leave each channel.
+set mouth_depth 30.0
+foreach channel $channels {
+  lassign $channel bottom top
+  create_blockage -soft -region [list [expr {$stack_left - $mouth_depth}] $bottom $stack_left $top]
+}
+
+# Tie each constant input with its own cell near the pin
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+
+# Fence each channel for its macros' own registers
+# Only the read data registers, the registers and gates that drive the macro inputs, and tie
+# cells may sit in a channel; everything else is kept out by the fence.
+proc macro_side_cells {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+      set name [[$cell getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        if {[string match sg13g2_*df* $name]} {
+          lappend found $cell
+        }
+      } elseif {[$other isOutputSignal]} {
+        lappend found $cell
+        if {![string match sg13g2_*df* $name] && ![string match sg13g2_tie* $name]} {
+          foreach input [$cell getITerms] {
+            set source [$input getNet]
+            if {![$input isInputSignal] || $source eq "NULL"} continue
+            foreach driver [$source getITerms] {
+              if {[$driver isOutputSignal] && [string match sg13g2_*df* [[[$driver getInst] getMaster] getName]]} {
+                lappend found [$driver getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique [concat $found [ties_of $found]]]
+}
+
+# Find the tie cells that hold inputs of some cells
+proc ties_of {cells} {
+  set ties {}
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          lappend ties [$other getInst]
+        }
+      }
+    }
+  }
+  return $ties
+}
+foreach channel $channels {
+  lassign $channel bottom top upper lower
+  set name fence_[lindex [split $upper /] end]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $stack_x] [ord::microns_to_dbu [expr {$bottom + $halo}]] \
+    [ord::microns_to_dbu $core_right] [ord::microns_to_dbu [expr {$top - $halo}]]
+  set group [odb::dbGroup_create $region $name]
+  set members [lsort -unique [concat [macro_side_cells [find_macro $upper]] [macro_side_cells [find_macro $lower]]]]
+  foreach cell $members {
+    $group addInst $cell
+  }
+  puts [format "floorplan: channel %.2f to %.2f holds %d cells of %s and %s" $bottom $top [llength $members] $upper $lower]
+}
+
+# Place the pins of one interface evenly along part of an edge
+proc place_edge_pins {edge names from to} {
+  set die [$::block getDieArea]
+  set layer [dict get {north Metal2 south Metal2 east Metal3 west Metal3} $edge]
+  set pitch [dict get {north 0.48 south 0.48 east 0.42 west 0.42} $edge]
+  set step [expr {($to - $from) / [llength $names]}]
+  set position [expr {$from + $step / 2.0}]
+  foreach name $names {
+    set track [expr {round($position / $pitch) * $pitch}]
+    switch $edge {
+      north {set location [list $track [ord::dbu_to_microns [$die yMax]]]}
+      south {set location [list $track 0]}
+      east {set location [list [ord::dbu_to_microns [$die xMax]] $track]}
+      west {set location [list 0 $track]}
+    }
+    if {$edge in {north south}} {
+      set size {0.2 1.0}
+    } else {
+      set size {1.0 0.2}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    set position [expr {$position + $step}]
+  }
+}
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Place clock, reset and scan pins on the north edge between the FFT macro and the stack
+set north_from [expr {$margin_x + $fft_width + 5.0}]
+set north_to [expr {$stack_x - 5.0}]
+place_edge_pins north [concat core_rst_n scan_mode scan_en [bus scan_in 8] core_clk [bus scan_out 8]] $north_from $north_to
+
+# Place the ADC pins on the upper middle of the west edge
+set west_top [expr {$core_top - $fft_height - 40.0}]
+place_edge_pins west [concat adc_clk adc_rst_n adc_valid [bus adc_data 32]] [expr {$west_top - 300.0}] $west_top
+
+# Place the record pins at the mouth of the third channel
+lassign [lindex $channels 2] record_bottom record_top
+place_edge_pins east [concat rec_ready rec_valid [bus rec_data 32]] [expr {$record_bottom + $halo}] [expr {$record_top - $halo}]
+
+# Place the ring pins on the south edge west of the stack
+place_edge_pins south {ring_clk ring_rst_n ring_in ring_out} [expr {$stack_x - 400.0}] [expr {$stack_x - 200.0}]
+
+# Check that every port has a pin
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin"
+  }
+}
+
+save_stage 2_1_macros
+
+# Build the power grid
+source $::env(FLOW_DIR)/pdn.tcl
+
+# Report the floorplan
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "die_um %.2f %.2f" $die_width $die_height]
+puts $report [format "core_um %.2f %.2f" $core_width $core_height]
+puts $report [format "stack_height_um %.2f" $stack_height]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report "cells $cell_count"
+puts $report "scan_flops $scan_count"
+puts $report "synthesis_buffers_removed $synth_buffers"
+close $report
+
+save_stage 2_floorplan

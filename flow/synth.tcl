@@ -1,0 +1,71 @@
+# Synthesis of savona_rx
+
+yosys -import
+
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set threads $::env(THREADS)
+set cell_lib $::env(SLOW_CELL_LIB)
+set macro_libs $::env(SLOW_MACRO_LIBS)
+
+# Keep ABC off the clock gate and the cells with no place in logic
+set dont_use {}
+foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+              sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+  lappend dont_use -dont_use $cell
+}
+
+# Read cells and macros as black boxes
+read_liberty -lib $cell_lib
+foreach lib $macro_libs {
+  read_liberty -lib $lib
+}
+
+# Read the RTL
+# The behavioural clock gate is replaced by flow/clock_gate_cell.v in the file list.
+read_slang -j $threads -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# Run the coarse steps with the hierarchy kept
+synth -top $design -booth -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -booth -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Name every flop after the register it holds
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# Map flops
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+setundef -zero
+
+# Map logic for delay
+# The kit flow's area script maps with &nf and SOP balancing, which is the faster mapping on this kit.
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_2"
+puts $constraints "set_load 15.0"
+close $constraints
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use -constr $build/abc.constr -D $::env(PERIOD_PS)
+splitnets
+opt_clean -purge
+
+# Tie constants
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+opt_clean -purge
+
+# Report cells by unit
+tee -o $build/reports/synth_check.txt check
+tee -o $build/reports/synth_hier_stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+tee -q -o $build/reports/synth_stat.json stat -json -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+
+# Flatten into one netlist
+# Cells that mapping left unnamed get names from their nets first, so that each keeps its unit's prefix.
+autoname
+flatten
+opt_clean -purge
+check -assert -mapped
+tee -o $build/reports/synth_stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

@@ -22,8 +22,11 @@ foreach lib $macro_libs {
 }
 
 # Read the RTL
-# The behavioural clock gate is replaced by flow/clock_gate_cell.v in the file list.
-read_slang -j $threads -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
+# The behavioural clock gate is replaced by flow/clock_gate_cell.v in the file list. Every
+# memory is a macro, so arrays are read as registers; an array written on two gated clocks
+# would otherwise stay an unmapped memory.
+read_slang -j $threads -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memories \
+  --top $design {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 

@@ -100,12 +100,12 @@ module packer (
 
   // Void the bits of a frame cut by a restart
   // Bins already in the pipeline keep arriving for 12 cycles after the restart, and the
-  // next frame's first bin needs at least 128 samples, so the clear waits 14 cycles.
+  // next frame's first bin needs at least 128 samples, so the clear waits 15 cycles.
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       void_delay <= '0;
     end else if (restart) begin
-      void_delay <= 4'd14;
+      void_delay <= 4'd15;
     end else if (void_delay != 4'd0) begin
       void_delay <= void_delay - 4'd1;
     end

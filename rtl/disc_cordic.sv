@@ -1,0 +1,60 @@
+// CORDIC vectoring iterations
+
+module disc_cordic #(
+  parameter int FIRST = 0,
+  parameter int COUNT = 2
+) (
+  input  logic        [15:0] x_in,
+  input  logic signed [16:0] y_in,
+  input  logic signed [10:0] z_in,
+  output logic        [15:0] x_out,
+  output logic signed [16:0] y_out,
+  output logic signed [10:0] z_out
+);
+
+  // Arctangent of 2^-i in units of 2*pi/1024
+  function automatic logic signed [10:0] angle(input int shift);
+    case (shift)
+      0: return 11'sd128;
+      1: return 11'sd76;
+      2: return 11'sd40;
+      3: return 11'sd20;
+      4: return 11'sd10;
+      5: return 11'sd5;
+      6: return 11'sd3;
+      default: return 11'sd1;
+    endcase
+  endfunction
+
+  // x never goes negative after the quadrant rotation, and K * sqrt(2) * 2^14
+  // stays below 2^16, so x is unsigned 16 bits and y signed 17 bits.
+  logic        [15:0] x [COUNT+1];
+  logic signed [16:0] y [COUNT+1];
+  logic signed [10:0] z [COUNT+1];
+
+  assign x[0] = x_in;
+  assign y[0] = y_in;
+  assign z[0] = z_in;
+
+  // Rotate towards y = 0, one iteration per step
+  for (genvar step = 0; step < COUNT; step++) begin : g_step
+    localparam int SHIFT = FIRST + step;
+    localparam logic signed [10:0] TURN = angle(SHIFT);
+
+    logic               up;
+    logic signed [16:0] y_shifted;
+    logic signed [16:0] x_shifted;
+
+    assign up = !y[step][16];
+    assign y_shifted = y[step] >>> SHIFT;
+    assign x_shifted = 17'(x[step] >> SHIFT);
+    assign x[step + 1] = up ? x[step] + 16'(y_shifted) : x[step] - 16'(y_shifted);
+    assign y[step + 1] = up ? y[step] - x_shifted : y[step] + x_shifted;
+    assign z[step + 1] = up ? z[step] + TURN : z[step] - TURN;
+  end
+
+  assign x_out = x[COUNT];
+  assign y_out = y[COUNT];
+  assign z_out = z[COUNT];
+
+endmodule

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Discriminator and correlator unit test against the reference model
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+build="${UNIT_BUILD:-build/unit}/disc_corr"
+sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+mkdir -p "$build"
+
+# Compile with the kit's functional SRAM model
+echo "disc_corr: compiling"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
+  --top-module disc_corr_tb -Mdir "$build/obj" \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  rtl/sram_2p256x32.sv rtl/clock_gate.sv \
+  rtl/disc_csa_tree.sv rtl/disc_multiply.sv rtl/disc_energy.sv rtl/disc_cordic.sv rtl/disc.sv \
+  rtl/corr_popcount.sv rtl/corr.sv tests/unit/disc_corr_tb.sv > "$build/compile.log"
+
+# Run each scenario against its model vectors
+run() {
+  local scenario=$1 frames=$2 seed=$3 bubbles=$4
+  local vectors="$build/$scenario-$seed"
+  python3 tests/unit/disc_corr_vectors.py --scenario "$scenario" --frames "$frames" --seed "$seed" --out "$vectors"
+  echo "disc_corr: running $scenario, seed $seed, $bubbles% bubbles"
+  "$build/obj/Vdisc_corr_tb" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
+    +seed="$seed" +bubbles="$bubbles" | tee "$build/$scenario-$seed.log"
+  grep -q '^DISC_CORR PASS$' "$build/$scenario-$seed.log"
+}
+
+run packets 300 1 11
+run random 120 2 11
+run random 60 3 0
+run random 60 4 60
+echo "disc_corr: all scenarios passed"

@@ -83,9 +83,11 @@ module packer (
   logic [2:0]  ahead_count;
   logic [1:0]  ahead_tail;
   logic [2:0]  port_words;
+  logic        next_ready;
+  logic [31:0] next_word;
   logic        take;
+  logic        load;
   logic        take_ahead;
-  logic        take_arrival;
   logic        hold_arrival;
   logic        consume;
 
@@ -304,13 +306,18 @@ module packer (
     .wr_data (buffer_write_data)
   );
 
+  // Prepare the port register's next word before rec_ready arrives
+  // rec_ready comes late in the cycle, so it only gates the load of a word chosen from flops.
+  assign next_ready = (ahead_count != 3'd0) | fetch_arrive;
+  assign next_word = (ahead_count != 3'd0) ? ahead_word[ahead_head] : buffer_read_data;
+
   // Load the port register from the read-ahead queue, else from the arriving word
   // Reads run three cycles ahead, so the queue holds up to four words while rec_ready is low.
   assign consume = rec_valid & rec_ready;
   assign take = ~rec_valid | rec_ready;
-  assign take_ahead = take & (ahead_count != 3'd0);
-  assign take_arrival = take & (ahead_count == 3'd0) & fetch_arrive;
-  assign hold_arrival = fetch_arrive & ~take_arrival;
+  assign load = take & next_ready;
+  assign take_ahead = load & (ahead_count != 3'd0);
+  assign hold_arrival = fetch_arrive & ~(load & (ahead_count == 3'd0));
   assign ahead_tail = ahead_head + ahead_count[1:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
@@ -321,7 +328,7 @@ module packer (
       port_words <= '0;
     end else begin
       if (take) begin
-        rec_valid <= take_ahead | take_arrival;
+        rec_valid <= next_ready;
       end
       ahead_head <= ahead_head + {1'b0, take_ahead};
       ahead_count <= ahead_count + {2'd0, hold_arrival} - {2'd0, take_ahead};
@@ -330,10 +337,8 @@ module packer (
   end
 
   always_ff @(posedge core_clk) begin
-    if (take_ahead) begin
-      rec_data <= ahead_word[ahead_head];
-    end else if (take_arrival) begin
-      rec_data <= buffer_read_data;
+    if (load) begin
+      rec_data <= next_word;
     end
     for (int i = 0; i < 4; i++) begin
       if (hold_arrival && ahead_tail == 2'(i)) begin

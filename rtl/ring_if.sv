@@ -292,7 +292,7 @@ module ring_if (
     end
   end
 
-  // Core side: see the request toggle
+  // Synchronize the request toggle to the core
   sync_2ff #(
     .WIDTH (1)
   ) u_req_sync (

@@ -17,7 +17,7 @@ module fft128 (
 
   // Samples between an element's entry into a stage and its entry into the next
   // A butterfly stage delays by its span plus its output register, a twiddle by its pipeline.
-  localparam int TWIDDLE_DEPTH = 4;
+  localparam int TWIDDLE_DEPTH = 3;
   localparam int AT_STAGE_2 = 64 + 1;
   localparam int AT_TWIDDLE_2 = AT_STAGE_2 + 32 + 1;
   localparam int AT_STAGE_3 = AT_TWIDDLE_2 + TWIDDLE_DEPTH;
@@ -195,6 +195,8 @@ module fft128 (
   );
 
   // Stages 5 and 6, twiddle after stage 6
+  // Stage 6 turns places 3 and 7 of each block of eight by -j, the quarter turn of their
+  // twiddles, so the twiddle after it only multiplies by cos(pi/4).
   fft_stage #(
     .SPAN_LOG2 (2),
     .WIDTH     (13),
@@ -213,7 +215,7 @@ module fft128 (
   fft_stage #(
     .SPAN_LOG2 (1),
     .WIDTH     (14),
-    .ROTATE    (1'b0)
+    .ROTATE    (1'b1)
   ) u_stage_6 (
     .core_clk (core_clk),
     .scan_en  (scan_en),
@@ -225,9 +227,8 @@ module fft128 (
     .out_q    (stage_6_q)
   );
 
-  fft_twiddle #(
-    .SPAN_LOG2 (1),
-    .WIDTH     (15)
+  fft_twiddle_45 #(
+    .WIDTH (15)
   ) u_twiddle_6 (
     .core_clk (core_clk),
     .scan_en  (scan_en),

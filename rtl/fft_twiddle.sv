@@ -15,7 +15,7 @@ module fft_twiddle #(
 );
 
   localparam int STEP_LOG2 = 5 - SPAN_LOG2;
-  localparam int PRODUCT = WIDTH + 17;
+  localparam int PRODUCT = WIDTH + 16;
   localparam int ROUNDED = PRODUCT - 14;
   localparam logic signed [ROUNDED-1:0] LIMIT = ROUNDED'((1 << (WIDTH - 1)) - 1);
 
@@ -40,13 +40,6 @@ module fft_twiddle #(
   logic signed [15:0]       coef_cos;
   logic signed [15:0]       coef_diff;
   logic signed [15:0]       coef_sum;
-
-  logic signed [WIDTH+9:0]  part_sum_low;
-  logic signed [WIDTH+8:0]  part_sum_high;
-  logic signed [WIDTH+8:0]  part_q_low;
-  logic signed [WIDTH+7:0]  part_q_high;
-  logic signed [WIDTH+8:0]  part_i_low;
-  logic signed [WIDTH+7:0]  part_i_high;
 
   logic signed [PRODUCT-1:0] product_sum;
   logic signed [PRODUCT-1:0] product_q;
@@ -155,21 +148,11 @@ module fft_twiddle #(
     coef_sum <= cosine + sine;
   end
 
-  // Multiply by the coefficient's low and high bytes
+  // Multiply
   always_ff @(posedge twiddle_clk) begin
-    part_sum_low <= sum_in * signed'({1'b0, coef_cos[7:0]});
-    part_sum_high <= sum_in * signed'(coef_cos[15:8]);
-    part_q_low <= in_q_1 * signed'({1'b0, coef_diff[7:0]});
-    part_q_high <= in_q_1 * signed'(coef_diff[15:8]);
-    part_i_low <= in_i_1 * signed'({1'b0, coef_sum[7:0]});
-    part_i_high <= in_i_1 * signed'(coef_sum[15:8]);
-  end
-
-  // Join the byte products
-  always_ff @(posedge twiddle_clk) begin
-    product_sum <= (PRODUCT'(part_sum_high) <<< 8) + PRODUCT'(part_sum_low);
-    product_q <= (PRODUCT'(part_q_high) <<< 8) + PRODUCT'(part_q_low);
-    product_i <= (PRODUCT'(part_i_high) <<< 8) + PRODUCT'(part_i_low);
+    product_sum <= sum_in * coef_cos;
+    product_q <= in_q_1 * coef_diff;
+    product_i <= in_i_1 * coef_sum;
   end
 
   // Round, shift by 14 and saturate to the stage width

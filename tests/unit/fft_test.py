@@ -15,11 +15,11 @@ import numpy as np
 from model import savona_rx_model as model
 
 # Samples from a restart until the first bin of a whole frame leaves the FFT
-FILL = 145
+FILL = 142
 
 SRAM = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 RTL = ["rtl/clock_gate.sv", "rtl/sram_1p64x64.sv", "rtl/fft_stage.sv", "rtl/fft_twiddle.sv",
-       "rtl/fft_ram_stage.sv", "rtl/fft128.sv"]
+       "rtl/fft_twiddle_45.sv", "rtl/fft_ram_stage.sv", "rtl/fft128.sv"]
 MACRO = [SRAM / "RM_IHPSG13_1P_64x64_c2_bm_bist.v", SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 

@@ -138,12 +138,11 @@ module corr #(
   // Each window bit drives one XOR per hypothesis and the write register, so
   // buffering it is a plain fanout tree.
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_hyp
-    for (genvar part = 0; part < 4; part++) begin : g_part
-      corr_popcount u_count (
-        .bits  (window_new[16 * part +: 16] ^ sync_words[64 * h + 16 * part +: 16]),
-        .count (partial[h][part])
-      );
-    end
+    corr_distance u_distance (
+      .window    (window_new),
+      .sync_word (sync_words[64 * h +: 64]),
+      .counts    (partial[h])
+    );
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin

@@ -101,9 +101,6 @@ module disc (
   logic signed [16:0]      s3_sum_x;
   logic signed [16:0]      s3_diff_x;
   logic                    s3_first;
-  logic signed [15:0]      prev_i;
-  logic signed [15:0]      prev_q;
-  logic signed [16:0]      diff_p;
   logic signed [13:0]      hist_cfo;
   logic [7:0]              hist_idle;
   logic                    hist_epres;
@@ -187,10 +184,6 @@ module disc (
   logic signed [9:0]       s6_offset;
   logic signed [14:0]      s6_x0;
   logic signed [14:0]      s6_y0;
-  logic                    left;
-  logic                    below;
-  logic signed [15:0]      negated_x0;
-  logic signed [15:0]      negated_y0;
   logic [15:0]             rotated_x;
   logic signed [16:0]      rotated_y;
   logic signed [10:0]      rotated_z;
@@ -456,44 +449,18 @@ module disc (
   assign s3_valid = s3_epres & ~s3_clear;
   assign s3_idle_next = s3_epres ? 8'd0 : ((hist_idle == 8'd255) ? 8'd255 : hist_idle + 8'd1);
 
-  // Multiply by the conjugate of the previous bin with three products
-  // lag_re = p1 + p2 and lag_im = p1 + p3, where
-  // p1 = xi * (pi - pq), p2 = pq * (xi + xq), p3 = pi * (xq - xi).
-  assign prev_i = prev_data[31:16];
-  assign prev_q = prev_data[15:0];
-  assign diff_p = prev_i - prev_q;
-
-  disc_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16),
-    .WIDTH   (32)
-  ) u_product1 (
-    .a     (diff_p),
-    .b     (s3_i),
-    .sum   (product1_sum),
-    .carry (product1_carry)
-  );
-
-  disc_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16),
-    .WIDTH   (32)
-  ) u_product2 (
-    .a     (s3_sum_x),
-    .b     (prev_q),
-    .sum   (product2_sum),
-    .carry (product2_carry)
-  );
-
-  disc_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16),
-    .WIDTH   (32)
-  ) u_product3 (
-    .a     (s3_diff_x),
-    .b     (prev_i),
-    .sum   (product3_sum),
-    .carry (product3_carry)
+  // Multiply by the conjugate of the previous bin
+  disc_lag_product u_lag (
+    .bin_i          (s3_i),
+    .sum_x          (s3_sum_x),
+    .diff_x         (s3_diff_x),
+    .previous       (prev_data),
+    .product1_sum   (product1_sum),
+    .product1_carry (product1_carry),
+    .product2_sum   (product2_sum),
+    .product2_carry (product2_carry),
+    .product3_sum   (product3_sum),
+    .product3_carry (product3_carry)
   );
 
   clock_gate u_gate_s4 (
@@ -599,33 +566,19 @@ module disc (
     s6_y0 <= shifted_im[14:0];
   end
 
-  // Stage 6: rotate into the right half plane, CORDIC iterations 0 and 1
+  // Stage 6: quadrant rotation, CORDIC iterations 0 and 1
 
-  assign negated_x0 = -16'(s6_x0);
-  assign negated_y0 = -16'(s6_y0);
-
-  assign left = s6_x0[14];
-  assign below = s6_y0[14];
-
-  always_comb begin
-    if (left && !below) begin
-      rotated_x = 16'(s6_y0);
-      rotated_y = 17'(negated_x0);
-      rotated_z = 11'sd256;
-    end else if (left) begin
-      rotated_x = negated_y0;
-      rotated_y = 17'(s6_x0);
-      rotated_z = -11'sd256;
-    end else begin
-      rotated_x = 16'(s6_x0);
-      rotated_y = 17'(s6_y0);
-      rotated_z = 11'sd0;
-    end
-  end
+  disc_cordic_start u_cordic_start (
+    .x_in  (s6_x0),
+    .y_in  (s6_y0),
+    .x_out (rotated_x),
+    .y_out (rotated_y),
+    .z_out (rotated_z)
+  );
 
   disc_cordic #(
-    .FIRST (0),
-    .COUNT (2)
+    .FIRST (1),
+    .COUNT (1)
   ) u_cordic_s6 (
     .x_in  (rotated_x),
     .y_in  (rotated_y),

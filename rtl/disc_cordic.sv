@@ -41,16 +41,17 @@ module disc_cordic #(
     localparam int SHIFT = FIRST + step;
     localparam logic signed [10:0] TURN = angle(SHIFT);
 
-    logic               up;
-    logic signed [16:0] y_shifted;
-    logic signed [16:0] x_shifted;
+    logic               down;
+    logic [15:0]        y_term;
+    logic [16:0]        x_term;
 
-    assign up = !y[step][16];
-    assign y_shifted = y[step] >>> SHIFT;
-    assign x_shifted = 17'(x[step] >> SHIFT);
-    assign x[step + 1] = up ? x[step] + 16'(y_shifted) : x[step] - 16'(y_shifted);
-    assign y[step + 1] = up ? y[step] - x_shifted : y[step] + x_shifted;
-    assign z[step + 1] = up ? z[step] + TURN : z[step] - TURN;
+    // Add or subtract with one adder each: invert the term and carry in one
+    assign down = y[step][16];
+    assign y_term = 16'(y[step] >>> SHIFT) ^ {16{down}};
+    assign x_term = 17'(x[step] >> SHIFT) ^ {17{!down}};
+    assign x[step + 1] = x[step] + y_term + 16'(down);
+    assign y[step + 1] = y[step] + $signed(x_term) + 17'(!down);
+    assign z[step + 1] = z[step] + (down ? -TURN : TURN);
   end
 
   assign x_out = x[COUNT];

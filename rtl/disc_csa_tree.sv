@@ -1,18 +1,22 @@
 // Carry-save adder tree
 
 module disc_csa_tree #(
-  parameter int ROWS = 3,
-  parameter int WIDTH = 32
+  parameter int                          ROWS = 3,
+  parameter int                          WIDTH = 32,
+  parameter logic [ROWS-1:0][WIDTH-1:0] LIVE = '1,
+  parameter logic [WIDTH-1:0]            CONSTANT = '0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
   output logic [WIDTH-1:0]           sum,
   output logic [WIDTH-1:0]           carry
 );
 
-  // Rows left after each level of 3:2 compression
+  // Rows left after each level of 3:2 compression, the constant row included
+  localparam int TOTAL = ROWS + 1;
+
   function automatic int rows_after(input int levels);
     int count;
-    count = ROWS;
+    count = TOTAL;
     for (int level = 0; level < levels; level++) begin
       count = 2 * (count / 3) + count % 3;
     end
@@ -30,9 +34,17 @@ module disc_csa_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] level_rows;
+  logic [LEVELS:0][TOTAL-1:0][WIDTH-1:0] level_rows;
 
-  assign level_rows[0] = rows;
+  // Tie the bits that are known to be zero
+  // Synthesis keeps this module apart from its caller, so the caller's zeros
+  // and constants are passed as parameters to let the tree shrink to its
+  // live columns.
+  for (genvar row = 0; row < ROWS; row++) begin : g_live
+    assign level_rows[0][row] = rows[row] & LIVE[row];
+  end
+
+  assign level_rows[0][ROWS] = CONSTANT;
 
   // Compress each group of three rows into a sum row and a carry row
   // The sum is taken modulo 2^WIDTH, so carries out of the top bit are dropped.
@@ -61,7 +73,7 @@ module disc_csa_tree #(
     end
 
     // Tie off the rows no longer used
-    for (genvar row = OUT_ROWS; row < ROWS; row++) begin : g_unused
+    for (genvar row = OUT_ROWS; row < TOTAL; row++) begin : g_unused
       assign level_rows[level + 1][row] = '0;
     end
   end

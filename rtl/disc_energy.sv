@@ -7,6 +7,20 @@ module disc_energy (
   output logic        [31:0] carry
 );
 
+  // Bits that each row can set
+  // Row n of a square sets bit 2n and bits 2n+2 to n+15, and the last row of
+  // each component sets bits 0 to 15.
+  function automatic logic [31:0][31:0] live_bits();
+    logic [31:0][31:0] live;
+    for (int part = 0; part < 2; part++) begin
+      for (int n = 0; n < 15; n++) begin
+        live[16 * part + n] = ((32'd1 << (n + 16)) - (32'd1 << (2 * n + 2))) | (32'd1 << (2 * n));
+      end
+      live[16 * part + 15] = 32'h0000_FFFF;
+    end
+    return live;
+  endfunction
+
   logic [1:0][15:0] components;
   logic [31:0][31:0] rows;
 
@@ -37,7 +51,8 @@ module disc_energy (
   // Reduce the rows to two
   disc_csa_tree #(
     .ROWS  (32),
-    .WIDTH (32)
+    .WIDTH (32),
+    .LIVE  (live_bits())
   ) u_tree (
     .rows  (rows),
     .sum   (sum),

@@ -10,7 +10,6 @@ module fft128 (
   input  logic               restart,
   output logic               bin_valid,
   output logic [6:0]         bin_pos,
-  output logic               bin_last,
   output logic signed [15:0] bin_i,
   output logic signed [15:0] bin_q
 );
@@ -261,12 +260,10 @@ module fft128 (
     if (!core_rst_n_sync) begin
       bin_valid <= 1'b0;
       bin_pos <= 7'd0;
-      bin_last <= 1'b0;
     end else begin
       bin_valid <= advance & primed;
       if (advance) begin
         bin_pos <= count - 7'(FILL);
-        bin_last <= count == 7'(FILL + 127);
       end
     end
   end

@@ -14,7 +14,6 @@ module fft_tb;
   logic               restart = 1'b0;
   logic               bin_valid;
   logic [6:0]         bin_pos;
-  logic               bin_last;
   logic signed [15:0] bin_i;
   logic signed [15:0] bin_q;
 
@@ -37,7 +36,6 @@ module fft_tb;
     .restart         (restart),
     .bin_valid       (bin_valid),
     .bin_pos         (bin_pos),
-    .bin_last        (bin_last),
     .bin_i           (bin_i),
     .bin_q           (bin_q)
   );
@@ -45,7 +43,7 @@ module fft_tb;
   // Record every valid bin with its cycle
   always @(posedge core_clk) begin
     if (core_rst_n_sync && bin_valid) begin
-      $fdisplay(results, "%0d %0d %0d %0d %0d", cycles, bin_pos, bin_last, bin_i, bin_q);
+      $fdisplay(results, "%0d %0d %0d %0d", cycles, bin_pos, bin_i, bin_q);
       bin_count++;
     end
     if (core_rst_n_sync && $isunknown(bin_valid)) begin

@@ -102,8 +102,7 @@ def expected_bins(samples):
     for frame in range(frames):
         for position in range(128):
             if 128 * frame + FILL + position < len(samples):
-                result.append((position, int(position == 127), int(bins_i[frame, position]),
-                               int(bins_q[frame, position])))
+                result.append((position, int(bins_i[frame, position]), int(bins_q[frame, position])))
     return result
 
 
@@ -151,8 +150,8 @@ def simulate(stimulus, build, simulator):
     recorded = []
     for line in output.read_text().split("\n"):
         if line.strip():
-            cycle, position, last, value_i, value_q = (int(field) for field in line.split())
-            recorded.append((position, last, value_i, value_q, cycle))
+            cycle, position, value_i, value_q = (int(field) for field in line.split())
+            recorded.append((position, value_i, value_q, cycle))
     return recorded
 
 
@@ -160,10 +159,10 @@ def compare(recorded, expected):
     """Count mismatches between recorded and expected bins and show the first few."""
     errors = 0
     for number, (got, want) in enumerate(zip(recorded, expected)):
-        if got[:4] != want:
+        if got[:3] != want:
             if errors < 10:
-                print(f"bin {number} (cycle {got[4]}): got position {got[0]} last {got[1]} ({got[2]}, {got[3]}),"
-                      f" expected position {want[0]} last {want[1]} ({want[2]}, {want[3]})")
+                print(f"bin {number} (cycle {got[3]}): got position {got[0]} ({got[1]}, {got[2]}),"
+                      f" expected position {want[0]} ({want[1]}, {want[2]})")
             errors += 1
     if len(recorded) != len(expected):
         print(f"got {len(recorded)} bins, expected {len(expected)}")
@@ -210,7 +209,7 @@ def main():
 
     # Check the model's own dumps against the bins of whole frames of their segments
     first = expected[:len(expected_bins(random_samples))]
-    dumped = [(p, int(p == 127), int(random_bins[f, p, 0]), int(random_bins[f, p, 1]))
+    dumped = [(p, int(random_bins[f, p, 0]), int(random_bins[f, p, 1]))
               for f in range(len(random_bins)) for p in range(128) if 128 * f + FILL + p < len(random_samples)]
     if first != dumped:
         raise SystemExit("fft_test: expected bins disagree with the model dump")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ADC interface unit test against the reference model
 
+import argparse
 import os
 import pathlib
 import subprocess
@@ -39,19 +40,34 @@ def check_log(path):
     return count, errors
 
 
+def build_testbench(build, simulator):
+    """Compile the testbench and return the command that runs it."""
+    print(f"adc_if_test: compiling with {simulator}", flush=True)
+    if simulator == "icarus":
+        image = build / "adc_if_tb.vvp"
+        subprocess.run(["iverilog", "-g2012", "-o", str(image), *RTL, "tests/unit/adc_if_tb.sv"], check=True, cwd=ROOT)
+        return ["vvp", "-n", str(image)]
+    folder = build / "verilator"
+    subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2",
+                    "--top-module", "adc_if_tb", "--Mdir", str(folder), "-o", "adc_if_tb", *RTL,
+                    "tests/unit/adc_if_tb.sv"], check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
+    return [str(folder / "adc_if_tb")]
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Check adc_if against the reference model's DC removal.")
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    arguments = parser.parse_args()
     build = pathlib.Path(os.environ.get("UNIT_BUILD", ROOT / "build/unit")).resolve() / "adc_if"
     build.mkdir(parents=True, exist_ok=True)
-    image = build / "adc_if_tb.vvp"
-    print("adc_if_test: compiling", flush=True)
-    subprocess.run(["iverilog", "-g2012", "-o", str(image), *RTL, "tests/unit/adc_if_tb.sv"], check=True, cwd=ROOT)
+    command = build_testbench(build, arguments.simulator)
     failed = 0
 
     # Run at the ADC clock, and with a fast ADC clock that overflows the FIFO
     for period in ("15.625", "5.0"):
         log = build / f"samples_{period}.txt"
         print(f"adc_if_test: running with the ADC clock at {period} ns", flush=True)
-        result = subprocess.run(["vvp", "-n", str(image), f"+adc_period={period}", f"+log={log}"], cwd=ROOT,
+        result = subprocess.run([*command, f"+adc_period={period}", f"+log={log}"], cwd=ROOT,
                                 capture_output=True, text=True)
         print(result.stdout, end="", flush=True)
         if result.returncode != 0 or "ADC_IF PASS" not in result.stdout.split("\n"):

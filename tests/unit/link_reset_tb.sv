@@ -93,7 +93,11 @@ module link_reset_tb;
   // The arrival keeps the order of changes.
   function automatic realtime arrival(input realtime last, input real period);
     realtime due;
-    due = $realtime + ($urandom % int'(period * 1000.0)) / 1000.0;
+    int      span_ps;
+    int      late_ps;
+    span_ps = int'(period * 1000.0);
+    late_ps = int'($urandom % span_ps);
+    due = $realtime + late_ps / 1000.0;
     if (due < last) begin
       due = last;
     end

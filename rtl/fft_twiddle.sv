@@ -41,9 +41,9 @@ module fft_twiddle #(
   logic signed [15:0]       coef_diff;
   logic signed [15:0]       coef_sum;
 
-  logic signed [PRODUCT-1:0] product_sum;
-  logic signed [PRODUCT-1:0] product_q;
-  logic signed [PRODUCT-1:0] product_i;
+  logic signed [PRODUCT-1:0] product_shared;
+  logic signed [PRODUCT-1:0] product_re;
+  logic signed [PRODUCT-1:0] product_im;
 
   logic signed [PRODUCT-1:0] full_i;
   logic signed [PRODUCT-1:0] full_q;
@@ -58,7 +58,7 @@ module fft_twiddle #(
     .gclk    (twiddle_clk)
   );
 
-  // Quarter-wave cosine table, Q1.14, indexed 0 to 32
+  // Quarter-wave cosine table, floor(16384 cos(2 pi step / 128) + 0.5) for step 0 to 32
   function automatic logic [14:0] cosine_table(input logic [5:0] step);
     case (step)
       6'd0:    cosine_table = 15'd16384;
@@ -150,14 +150,14 @@ module fft_twiddle #(
 
   // Multiply
   always_ff @(posedge twiddle_clk) begin
-    product_sum <= sum_in * coef_cos;
-    product_q <= in_q_1 * coef_diff;
-    product_i <= in_i_1 * coef_sum;
+    product_shared <= sum_in * coef_cos;
+    product_re <= in_q_1 * coef_diff;
+    product_im <= in_i_1 * coef_sum;
   end
 
   // Round, shift by 14 and saturate to the stage width
-  assign full_i = product_sum + product_q + PRODUCT'(8192);
-  assign full_q = product_sum - product_i + PRODUCT'(8192);
+  assign full_i = product_shared + product_re + PRODUCT'(8192);
+  assign full_q = product_shared - product_im + PRODUCT'(8192);
   assign round_i = full_i[PRODUCT-1:14];
   assign round_q = full_q[PRODUCT-1:14];
 

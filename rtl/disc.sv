@@ -159,13 +159,8 @@ module disc (
   logic signed [9:0]       s5_offset;
   logic signed [31:0]      s5_lag_re;
   logic signed [31:0]      s5_lag_im;
-  logic [31:0]             magnitude_re;
-  logic [31:0]             magnitude_im;
-  logic [31:0]             magnitude;
-  logic [5:0]              length;
-  logic [4:0]              shift;
-  logic signed [32:0]      shifted_re;
-  logic signed [32:0]      shifted_im;
+  logic signed [14:0]      x0;
+  logic signed [14:0]      y0;
 
   // Stage 6
   logic                    clock_s6;
@@ -233,7 +228,9 @@ module disc (
   logic signed [10:0]      s8_z_in;
   logic [15:0]             s8_x;
   logic signed [16:0]      s8_y;
-  logic signed [10:0]      s8_z;
+  logic [1:0]              s8_turns;
+  logic signed [9:0]       s8_error_base;
+  logic signed [9:0]       s8_corrected_base;
 
   // Stage 9
   logic                    clock_s9;
@@ -249,13 +246,12 @@ module disc (
   logic                    s9_valid;
   logic [7:0]              s9_idle_next;
   logic signed [13:0]      s9_cfo;
-  logic signed [9:0]       s9_offset;
-  logic signed [9:0]       s9_z;
-  logic signed [9:0]       error;
-  logic signed [9:0]       corrected;
-  logic signed [6:0]       coarse;
-  logic signed [5:0]       slice_soft;
-  logic signed [13:0]      cfo_step;
+  logic [15:0]             s9_x;
+  logic signed [16:0]      s9_y;
+  logic [1:0]              s9_turns;
+  logic signed [9:0]       s9_error_base;
+  logic signed [9:0]       s9_corrected_base;
+  logic                    decision;
   logic signed [13:0]      cfo_next;
   logic signed [5:0]       soft_next;
 
@@ -525,23 +521,12 @@ module disc (
 
   // Stage 5: normalize the lag product to 14 bits
 
-  assign magnitude_re = s5_lag_re[31] ? -s5_lag_re : s5_lag_re;
-  assign magnitude_im = s5_lag_im[31] ? -s5_lag_im : s5_lag_im;
-  assign magnitude = magnitude_re | magnitude_im;
-
-  // Find the bit length of the magnitude
-  always_comb begin
-    length = 6'd0;
-    for (int b = 0; b < 32; b++) begin
-      if (magnitude[b]) begin
-        length = 6'(b + 1);
-      end
-    end
-  end
-
-  assign shift = (length > 6'd14) ? 5'(length - 6'd14) : 5'd0;
-  assign shifted_re = $signed({s5_lag_re[31], s5_lag_re}) >>> shift;
-  assign shifted_im = $signed({s5_lag_im[31], s5_lag_im}) >>> shift;
+  disc_normalize u_normalize (
+    .lag_re (s5_lag_re),
+    .lag_im (s5_lag_im),
+    .x0     (x0),
+    .y0     (y0)
+  );
 
   clock_gate u_gate_s6 (
     .clk     (core_clk),
@@ -562,8 +547,8 @@ module disc (
     s6_idle_next <= s5_idle_next;
     s6_cfo <= s5_cfo;
     s6_offset <= s5_offset;
-    s6_x0 <= shifted_re[14:0];
-    s6_y0 <= shifted_im[14:0];
+    s6_x0 <= x0;
+    s6_y0 <= y0;
   end
 
   // Stage 6: quadrant rotation, CORDIC iterations 0 and 1
@@ -585,7 +570,8 @@ module disc (
     .z_in  (rotated_z),
     .x_out (s6_x),
     .y_out (s6_y),
-    .z_out (s6_z)
+    .z_out (s6_z),
+    .turns ()
   );
 
   clock_gate u_gate_s7 (
@@ -612,18 +598,19 @@ module disc (
     s7_z_in <= s6_z;
   end
 
-  // Stage 7: CORDIC iterations 2 to 4, window read request
+  // Stage 7: CORDIC iterations 2 and 3, window read request
 
   disc_cordic #(
     .FIRST (2),
-    .COUNT (3)
+    .COUNT (2)
   ) u_cordic_s7 (
     .x_in  (s7_x_in),
     .y_in  (s7_y_in),
     .z_in  (s7_z_in),
     .x_out (s7_x),
     .y_out (s7_y),
-    .z_out (s7_z)
+    .z_out (s7_z),
+    .turns ()
   );
 
   assign win_read = s7_visit;
@@ -653,20 +640,26 @@ module disc (
     s8_z_in <= s7_z;
   end
 
-  // Stage 8: CORDIC iterations 5 to 7
-  // The last iteration only adds its angle, so x and y of iterations 6 and 7 go unused.
+  // Stage 8: CORDIC iterations 4 and 5, phase references
 
   disc_cordic #(
-    .FIRST (5),
-    .COUNT (3)
+    .FIRST (4),
+    .COUNT (2),
+    .ANGLE (1'b0)
   ) u_cordic_s8 (
     .x_in  (s8_x_in),
     .y_in  (s8_y_in),
     .z_in  (s8_z_in),
     .x_out (s8_x),
     .y_out (s8_y),
-    .z_out (s8_z)
+    .z_out (),
+    .turns (s8_turns)
   );
+
+  // Refer the angle so far to the carrier estimate and to the slicer offset
+  // The remaining turns of +-10, +-5, +-3 and +-1 are added in stage 9.
+  assign s8_error_base = s8_z_in[9:0] - s8_cfo[13:4];
+  assign s8_corrected_base = s8_z_in[9:0] - s8_offset;
 
   clock_gate u_gate_s9 (
     .clk     (core_clk),
@@ -686,39 +679,29 @@ module disc (
     s9_valid <= s8_valid;
     s9_idle_next <= s8_idle_next;
     s9_cfo <= s8_cfo;
-    s9_offset <= s8_offset;
-    s9_z <= s8_z[9:0];
+    s9_x <= s8_x;
+    s9_y <= s8_y;
+    s9_turns <= s8_turns;
+    s9_error_base <= s8_error_base;
+    s9_corrected_base <= s8_corrected_base;
   end
 
-  // Stage 9: slice the phase, update the carrier estimate
+  // Stage 9: CORDIC iterations 6 and 7, slice the phase, update the carrier estimate
 
-  assign error = s9_z - s9_cfo[13:4];
-  assign corrected = s9_z - s9_offset;
-  assign coarse = corrected[9:3];
-
-  always_comb begin
-    if (coarse > 7'sd31) begin
-      slice_soft = 6'sd31;
-    end else if (coarse < -7'sd31) begin
-      slice_soft = -6'sd31;
-    end else begin
-      slice_soft = 6'(coarse);
-    end
-  end
-
-  assign cfo_step = $signed({error, 4'b0000}) >>> cfo_shift;
-
-  always_comb begin
-    if (s9_clear) begin
-      cfo_next = 14'sd0;
-    end else if (s9_valid) begin
-      cfo_next = s9_cfo + cfo_step;
-    end else begin
-      cfo_next = s9_cfo;
-    end
-  end
-
-  assign soft_next = s9_valid ? slice_soft : 6'sd0;
+  disc_slicer u_slicer (
+    .x_in           (s9_x),
+    .y_in           (s9_y),
+    .turns          (s9_turns),
+    .error_base     (s9_error_base),
+    .corrected_base (s9_corrected_base),
+    .cfo            (s9_cfo),
+    .cfo_shift      (cfo_shift),
+    .clear          (s9_clear),
+    .valid          (s9_valid),
+    .decision       (decision),
+    .soft_next      (soft_next),
+    .cfo_next       (cfo_next)
+  );
 
   clock_gate u_gate_s10 (
     .clk     (core_clk),
@@ -735,7 +718,7 @@ module disc (
     disc_epres <= s9_epres;
     disc_clear <= s9_clear;
     disc_valid <= s9_valid;
-    disc_bit <= s9_valid & ~corrected[9];
+    disc_bit <= decision;
     prev_write <= {s9_i, s9_q};
     hist_write <= {cfo_next, s9_idle_next, s9_epres, soft_next, 3'b000};
   end

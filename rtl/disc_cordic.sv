@@ -2,14 +2,16 @@
 
 module disc_cordic #(
   parameter int FIRST = 0,
-  parameter int COUNT = 2
+  parameter int COUNT = 2,
+  parameter bit ANGLE = 1'b1
 ) (
-  input  logic        [15:0] x_in,
-  input  logic signed [16:0] y_in,
-  input  logic signed [10:0] z_in,
-  output logic        [15:0] x_out,
-  output logic signed [16:0] y_out,
-  output logic signed [10:0] z_out
+  input  logic        [15:0]      x_in,
+  input  logic signed [16:0]      y_in,
+  input  logic signed [10:0]      z_in,
+  output logic        [15:0]      x_out,
+  output logic signed [16:0]      y_out,
+  output logic signed [10:0]      z_out,
+  output logic        [COUNT-1:0] turns
 );
 
   // Arctangent of 2^-i in units of 2*pi/1024
@@ -47,11 +49,18 @@ module disc_cordic #(
 
     // Add or subtract with one adder each: invert the term and carry in one
     assign down = y[step][16];
+    assign turns[step] = down;
     assign y_term = 16'(y[step] >>> SHIFT) ^ {16{down}};
     assign x_term = 17'(x[step] >> SHIFT) ^ {17{!down}};
     assign x[step + 1] = x[step] + y_term + 16'(down);
     assign y[step + 1] = y[step] + $signed(x_term) + 17'(!down);
-    assign z[step + 1] = z[step] + (down ? -TURN : TURN);
+
+    // Track the angle unless the caller takes the turns instead
+    if (ANGLE) begin : g_angle
+      assign z[step + 1] = z[step] + (down ? -TURN : TURN);
+    end else begin : g_no_angle
+      assign z[step + 1] = z[step];
+    end
   end
 
   assign x_out = x[COUNT];

@@ -14,7 +14,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   rtl/sram_2p256x32.sv rtl/clock_gate.sv \
   rtl/disc_csa_tree.sv rtl/disc_booth_multiply.sv rtl/disc_lag_product.sv rtl/disc_energy.sv \
-  rtl/disc_cordic_start.sv rtl/disc_cordic.sv rtl/disc.sv \
+  rtl/disc_normalize.sv rtl/disc_cordic_start.sv rtl/disc_cordic.sv rtl/disc_slicer.sv rtl/disc.sv \
   rtl/corr_popcount.sv rtl/corr_distance.sv rtl/corr.sv tests/unit/disc_corr_tb.sv > "$build/compile.log"
 
 # Run each scenario against its model vectors

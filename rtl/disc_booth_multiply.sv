@@ -30,15 +30,18 @@ module disc_booth_multiply #(
   // Bits that each row can set
   // Row k holds partial product k at weight 4^k and the negation bit of
   // digit k-1 two places below it; the last row holds the last negation bit.
-  function automatic logic [DIGITS:0][WIDTH-1:0] live_bits();
-    logic [DIGITS:0][WIDTH-1:0] live;
+  function automatic logic [(DIGITS+1)*WIDTH-1:0] live_bits();
+    logic [(DIGITS+1)*WIDTH-1:0] live;
+    logic [WIDTH-1:0]            row;
+    live = '0;
     for (int k = 0; k < DIGITS; k++) begin
-      live[k] = WIDTH'({{WIDTH{1'b0}}, {PRODUCT_WIDTH{1'b1}}} << (2 * k));
+      row = WIDTH'({{WIDTH{1'b0}}, {PRODUCT_WIDTH{1'b1}}} << (2 * k));
       if (k > 0) begin
-        live[k] = live[k] | (WIDTH'(1) << (2 * k - 2));
+        row = row | (WIDTH'(1) << (2 * k - 2));
       end
+      live[WIDTH * k +: WIDTH] = row;
     end
-    live[DIGITS] = WIDTH'(1) << (2 * DIGITS - 2);
+    live[WIDTH * DIGITS +: WIDTH] = WIDTH'(1) << (2 * DIGITS - 2);
     return live;
   endfunction
 

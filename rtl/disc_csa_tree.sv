@@ -3,7 +3,7 @@
 module disc_csa_tree #(
   parameter int                          ROWS = 3,
   parameter int                          WIDTH = 32,
-  parameter logic [ROWS-1:0][WIDTH-1:0] LIVE = '1,
+  parameter logic [ROWS*WIDTH-1:0]      LIVE = '1,
   parameter logic [WIDTH-1:0]            CONSTANT = '0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
@@ -34,14 +34,14 @@ module disc_csa_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [LEVELS:0][TOTAL-1:0][WIDTH-1:0] level_rows;
+  logic [WIDTH-1:0] level_rows [LEVELS+1][TOTAL];
 
   // Tie the bits that are known to be zero
   // Synthesis keeps this module apart from its caller, so the caller's zeros
   // and constants are passed as parameters to let the tree shrink to its
   // live columns.
   for (genvar row = 0; row < ROWS; row++) begin : g_live
-    assign level_rows[0][row] = rows[row] & LIVE[row];
+    assign level_rows[0][row] = rows[row] & LIVE[WIDTH * row +: WIDTH];
   end
 
   assign level_rows[0][ROWS] = CONSTANT;

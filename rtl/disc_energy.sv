@@ -10,13 +10,13 @@ module disc_energy (
   // Bits that each row can set
   // Row n of a square sets bit 2n and bits 2n+2 to n+15, and the last row of
   // each component sets bits 0 to 15.
-  function automatic logic [31:0][31:0] live_bits();
-    logic [31:0][31:0] live;
+  function automatic logic [1023:0] live_bits();
+    logic [1023:0] live;
     for (int part = 0; part < 2; part++) begin
       for (int n = 0; n < 15; n++) begin
-        live[16 * part + n] = ((32'd1 << (n + 16)) - (32'd1 << (2 * n + 2))) | (32'd1 << (2 * n));
+        live[32 * (16 * part + n) +: 32] = ((32'd1 << (n + 16)) - (32'd1 << (2 * n + 2))) | (32'd1 << (2 * n));
       end
-      live[16 * part + 15] = 32'h0000_FFFF;
+      live[32 * (16 * part + 15) +: 32] = 32'h0000_FFFF;
     end
     return live;
   endfunction

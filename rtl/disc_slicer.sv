@@ -19,6 +19,7 @@ module disc_slicer (
   logic [16:0]        x_term;
   logic signed [16:0] y7;
   logic               down7;
+  logic [2:0]         directions;
   logic signed [9:0]  turned;
   logic signed [9:0]  error_up;
   logic signed [9:0]  error_down;
@@ -40,8 +41,10 @@ module disc_slicer (
   assign down7 = y7[16];
 
   // Add the turns of iterations 4 to 6, known from registers
+  assign directions = {turns[0], turns[1], down6};
+
   always_comb begin
-    case ({turns[0], turns[1], down6})
+    case (directions)
       3'b000: turned = 10'sd18;
       3'b001: turned = 10'sd12;
       3'b010: turned = 10'sd8;

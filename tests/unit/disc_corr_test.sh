@@ -7,29 +7,41 @@ build="${UNIT_BUILD:-build/unit}/disc_corr"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$build"
 
-# Compile with the kit's functional SRAM model
+# Sources of the testbench
+sources=(
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  rtl/sram_2p256x32.sv rtl/clock_gate.sv
+  rtl/disc_csa_tree.sv rtl/disc_booth_multiply.sv rtl/disc_lag_product.sv rtl/disc_energy.sv
+  rtl/disc_normalize.sv rtl/disc_cordic_start.sv rtl/disc_cordic.sv rtl/disc_slicer.sv rtl/disc.sv
+  rtl/corr_popcount.sv rtl/corr_distance.sv rtl/corr.sv tests/unit/disc_corr_tb.sv
+)
+
+# Compile with the kit's functional SRAM model, two-state and four-state
 echo "disc_corr: compiling"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
-  --top-module disc_corr_tb -Mdir "$build/obj" \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  rtl/sram_2p256x32.sv rtl/clock_gate.sv \
-  rtl/disc_csa_tree.sv rtl/disc_booth_multiply.sv rtl/disc_lag_product.sv rtl/disc_energy.sv \
-  rtl/disc_normalize.sv rtl/disc_cordic_start.sv rtl/disc_cordic.sv rtl/disc_slicer.sv rtl/disc.sv \
-  rtl/corr_popcount.sv rtl/corr_distance.sv rtl/corr.sv tests/unit/disc_corr_tb.sv > "$build/compile.log"
+  --top-module disc_corr_tb -Mdir "$build/obj" "${sources[@]}" > "$build/compile.log" 2>&1
+iverilog -g2012 -DFUNCTIONAL -s disc_corr_tb -o "$build/disc_corr_tb.vvp" "${sources[@]}" 2>&1 | tee -a "$build/compile.log"
 
-# Run each scenario against its model vectors
+# Run a scenario against its model vectors
 run() {
-  local scenario=$1 frames=$2 seed=$3 bubbles=$4
+  local simulator=$1 scenario=$2 frames=$3 seed=$4 bubbles=$5
   local vectors="$build/$scenario-$seed"
+  local log="$build/$scenario-$seed-$simulator.log"
   python3 tests/unit/disc_corr_vectors.py --scenario "$scenario" --frames "$frames" --seed "$seed" --out "$vectors"
-  echo "disc_corr: running $scenario, seed $seed, $bubbles% bubbles"
-  "$build/obj/Vdisc_corr_tb" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
-    +seed="$seed" +bubbles="$bubbles" | tee "$build/$scenario-$seed.log"
-  grep -q '^DISC_CORR PASS$' "$build/$scenario-$seed.log"
+  echo "disc_corr: running $scenario on $simulator, seed $seed, $bubbles% bubbles"
+  if [ "$simulator" = verilator ]; then
+    "$build/obj/Vdisc_corr_tb" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
+      +seed="$seed" +bubbles="$bubbles" | tee "$log"
+  else
+    vvp -n "$build/disc_corr_tb.vvp" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
+      +seed="$seed" +bubbles="$bubbles" | tee "$log"
+  fi
+  grep -q '^DISC_CORR PASS$' "$log"
 }
 
-run packets 300 1 11
-run random 120 2 11
-run random 60 3 0
-run random 60 4 60
+run verilator packets 300 1 11
+run verilator random 120 2 11
+run verilator random 60 3 0
+run verilator random 60 4 60
+run icarus random 30 5 11
 echo "disc_corr: all scenarios passed"

@@ -104,6 +104,8 @@ module corr #(
   end
 
   // Stages 8 and 9: read the window
+  // The write of stage 11 never meets a read of its own channel, since visits
+  // of one channel are at least 128 cycles apart.
 
   sram_2p256x32 u_win_lo (
     .clk     (core_clk),

@@ -360,6 +360,9 @@ module disc (
 
   // Stage 1: read the history, square the bin
 
+  // Write back in stage 10, on port B
+  // Visits of one channel are at least 128 cycles apart, so a write never meets
+  // a read of its own channel and the history needs no bypass.
   sram_2p256x32 u_prev_bin (
     .clk     (core_clk),
     .scan_en (scan_en),

@@ -43,8 +43,8 @@ module disc_normalize (
 
   assign select[0] = ~above[14];
 
-  for (genvar shift = 1; shift < SHIFTS; shift++) begin : g_select
-    assign select[shift] = above[shift + 13] & ~above[shift + 14];
+  for (genvar amount = 1; amount < SHIFTS; amount++) begin : g_select
+    assign select[amount] = above[amount + 13] & ~above[amount + 14];
   end
 
   // Encode the shift and shift right with floor

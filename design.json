@@ -14,7 +14,6 @@
     "rtl/corr_popcount.sv",
     "rtl/disc.sv",
     "rtl/disc_booth_multiply.sv",
-    "rtl/disc_cfo_update.sv",
     "rtl/disc_cordic.sv",
     "rtl/disc_cordic_start.sv",
     "rtl/disc_csa_tree.sv",

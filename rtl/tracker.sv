@@ -99,11 +99,20 @@ module tracker (
     end
   end
 
-  // Read the state in stage 10
-  // The lookup comes from the discriminator's stage 10 registers, which drive the macro's
-  // read port with no logic between, so the word is out in stage 12 beside the visit.
-  assign read_en = lookup_valid;
-  assign read_addr = {1'b0, lookup_ch};
+  // Register the lookup in stage 10
+  // The discriminator's outputs are one cycle ahead of the packet state read, so one flop
+  // stage here puts the word out of the macro in the cycle that shows the stage-12 visit.
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      read_en <= 1'b0;
+    end else begin
+      read_en <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_addr <= {1'b0, lookup_ch};
+  end
 
   sram_2p256x32 u_pkt_state (
     .clk     (core_clk),

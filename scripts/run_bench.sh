@@ -65,6 +65,6 @@ printf '%s\n' $tests | xargs -P $threads -I{} bash -c 'run_one {}' | tee "$build
 passed=$(grep -c '^PASS' "$build/summary.txt" || true)
 failed=$(grep -c '^FAIL' "$build/summary.txt" || true)
 total=$(sed -n 's/.*(cpu \([0-9.]*\) s).*/\1/p' "$build/summary.txt" | awk '{sum += $1} END {printf "%.1f", sum}')
-echo "simulation time of all runs: $total s (the specification's bound for the bench is 40 s)"
+echo "simulation time of all runs: $total s (sign-off aims at 40 s)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

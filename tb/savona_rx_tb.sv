@@ -128,6 +128,7 @@ module savona_rx_tb;
 
   // Result keeping
   int errors = 0;
+  string first_error = "";
   bit finished = 1'b0;
   int ready_mode = READY_HIGH;
   int word_pointer = 0;
@@ -245,6 +246,9 @@ module savona_rx_tb;
   // Report one error
   function automatic void fail(string message);
     errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
     if (errors <= ERRORS_SHOWN) begin
       $display("ERROR at %0.0f ns: %s", $realtime, message);
     end
@@ -597,7 +601,7 @@ module savona_rx_tb;
         end
       end
     end
-    $display("[%0.0f ns] core reset: %0d expected record words of segment %0d were still queued and are dropped (at most %0d allowed)",
+    $display("[%0.0f ns] core reset: %0d record words of segment %0d were still queued and are dropped (at most %0d allowed)",
              $realtime, dropped, segment, allowed);
     if (dropped > allowed) begin
       fail($sformatf("%0d expected record words never left the port before the core reset; at most %0d were queued", dropped, allowed));
@@ -833,7 +837,7 @@ module savona_rx_tb;
       if (remaining == 0) best = variant;
     end
     if (best >= 0) begin
-      $display("[%0.0f ns] every expected record arrived (variant %0d of the stimulus)", $realtime, best);
+      $display("[%0.0f ns] every record of the model arrived (variant %0d of the stimulus)", $realtime, best);
       return;
     end
     for (int variant = 0; variant < VARIANTS; variant++) begin
@@ -908,8 +912,8 @@ module savona_rx_tb;
       packet_state[channel] = '{in_packet: 1'b0, data_seen: 0, data_expected: 0, start_entry: 0};
     end
     for (int index = 0; index < 16; index++) ring_status[index] = 1'b0;
-    $display("[%0.0f ns] test %s: %0d ADC words, %0d expected record words, variants 0x%02h", $realtime, test_name, adc_words,
-             expect_entries, live_variants);
+    $display("[%0.0f ns] test %s: %0d ADC words, %0d record words of the model to compare, variants 0x%02h", $realtime,
+             test_name, adc_words, expect_entries, live_variants);
   endtask
 
   // Step past an edge before driving
@@ -1226,7 +1230,7 @@ module savona_rx_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in test %s, first: %s", errors, test_name, first_error);
     end
     $finish;
   endtask

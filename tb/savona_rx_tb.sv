@@ -1201,6 +1201,8 @@ module savona_rx_tb;
     if (zero_channel >= 0 && zero_frames != zero_last - zero_first + 1) begin
       fail($sformatf("channel %0d idle check saw %0d of the decision records of frames %0d..%0d", zero_channel, zero_frames,
                      zero_first, zero_last));
+    end else if (zero_channel >= 0) begin
+      $display("[%0.0f ns] channel %0d decided 0 in each of frames %0d..%0d", $realtime, zero_channel, zero_first, zero_last);
     end
     if (timestamps_checked > 0) begin
       $display("[%0.0f ns] %0d timestamps, latency %0d..%0d core cycles after the reference word", $realtime, timestamps_checked,

@@ -735,8 +735,12 @@ def backpressure():
     rng = np.random.default_rng(606)
     case = Case("backpressure")
     words = sync_words(rng)
+    # Bursts that flag while the buffer fills take its last words, so later STARTs and DATA find no room
     transmitters = [burst(rng, words[0], 10, 2, 50, amplitude=38.0),
-                    burst(rng, words[1], 50, 20, 30, amplitude=36.0),
+                    burst(rng, words[1], 40, 13, 20, amplitude=37.0),
+                    burst(rng, words[2], 60, 14, 20, amplitude=36.0),
+                    burst(rng, words[3], 20, 15, 20, amplitude=39.0),
+                    burst(rng, words[1], 50, 22, 30, amplitude=36.0),
                     burst(rng, words[2], 30, 40, 30, amplitude=37.0),
                     burst(rng, words[3], 70, 44, 26, amplitude=39.0)]
     run = Run(case, capture(rng, 150, transmitters, snr_db=28))

@@ -14,6 +14,10 @@ module savona_rx_tb;
   localparam int ADC_WORDS_MAX = 65536;
   localparam int STIM_MAX = 16384;
   localparam int EXPECT_MAX = 32768;
+  // A START's timestamp must fall 12 to 76 core cycles after the cycle in which the bench presented the ADC
+  // word carrying sample 127 + p of the flagged frame (p the output position), since the FFT emits position p
+  // as that sample arrives, and the crossing and the FFT pipeline add a fixed latency. Across a run the latency
+  // may vary by 8 cycles at most, for the crossing's jitter.
   localparam int TS_EARLIEST = 12;
   localparam int TS_LATEST = 76;
   localparam int TS_SPREAD = 8;
@@ -84,7 +88,7 @@ module savona_rx_tb;
     bit in_packet;
     int data_seen;
     int data_expected;
-    int start_entry;
+    int start_word;
   } packet_state_t;
 
   // Clocks and ports
@@ -133,7 +137,6 @@ module savona_rx_tb;
   int ready_mode = READY_HIGH;
   int word_pointer = 0;
   int num_hyp = 8;
-  bit num_hyp_learned = 1'b0;
 
   // Record assembly
   logic [31:0] record_words [0:3];
@@ -174,7 +177,6 @@ module savona_rx_tb;
   int decisions_missing = 0;
   int loss_flags = 0;
   bit loss_flag_since_decision = 1'b0;
-  int last_decision_frame = -1;
   int highest_frame = -1;
 
   // Channel idle check
@@ -334,7 +336,8 @@ module savona_rx_tb;
     case (ready_mode)
       READY_HIGH: rec_ready <= 1'b1;
       READY_LOW: rec_ready <= 1'b0;
-      default: rec_ready <= 1'($urandom);
+      READY_RANDOM: rec_ready <= 1'($urandom);
+      default: rec_ready <= 1'b1;
     endcase
   end
 
@@ -668,7 +671,6 @@ module savona_rx_tb;
       position++;
     end
     pointer[0][DECISION_STREAM] = position;
-    last_decision_frame = frame;
     matched_records++;
   endfunction
 
@@ -746,7 +748,7 @@ module savona_rx_tb;
       packet_state[stream].in_packet = 1'b1;
       packet_state[stream].data_seen = 0;
       packet_state[stream].data_expected = packet_data(stream, position);
-      packet_state[stream].start_entry = word_index;
+      packet_state[stream].start_word = word_index;
       pointer[0][stream] = next_entry(0, stream, position + 1) + 1;
       matched_records++;
       return;
@@ -768,7 +770,7 @@ module savona_rx_tb;
       return;
     end
     if (header[20:19] == 2'd3 && header[18:0] == 19'h0 && packet_state[stream].data_seen < packet_state[stream].data_expected) begin
-      if (packet_state[stream].start_entry > loss_word_last) begin
+      if (packet_state[stream].start_word > loss_word_last) begin
         fail($sformatf("%s ends LOST, but its packet started after the loss window", stream_name(stream)));
       end
       packets_truncated++;
@@ -909,7 +911,7 @@ module savona_rx_tb;
       for (int stream = 0; stream < STREAMS; stream++) pointer[variant][stream] = 0;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      packet_state[channel] = '{in_packet: 1'b0, data_seen: 0, data_expected: 0, start_entry: 0};
+      packet_state[channel] = '{in_packet: 1'b0, data_seen: 0, data_expected: 0, start_word: 0};
     end
     for (int index = 0; index < 16; index++) ring_status[index] = 1'b0;
     $display("[%0.0f ns] test %s: %0d ADC words, %0d record words of the model to compare, variants 0x%02h", $realtime,
@@ -1062,7 +1064,7 @@ module savona_rx_tb;
             host_out = 1'b0;
           end
         end
-        default: begin
+        RING_WAIT_CORE_RESET: begin
           while (core_rst_n) begin
             ring_edge();
             host_out = 1'b0;
@@ -1072,6 +1074,7 @@ module savona_rx_tb;
             host_out = 1'b0;
           end
         end
+        default: fail($sformatf("stim.hex holds the unknown ring item %0d", item.kind));
       endcase
     end
   end
@@ -1123,7 +1126,6 @@ module savona_rx_tb;
         fail($sformatf("ID reads 0x%08h, not 0x535200NN with NUM_HYP 4..12", data));
       end else begin
         num_hyp = int'(data[7:0]);
-        num_hyp_learned = 1'b1;
         $display("[%0.0f ns] ID reads 0x%08h, NUM_HYP %0d", $realtime, data, num_hyp);
       end
       item.expected[32:1] = data;
@@ -1227,8 +1229,8 @@ module savona_rx_tb;
         end
       end
     end
-    $display("[%0.0f ns] %0d records matched, %0d ring frames checked, %0d errors", $realtime, matched_records, ring_frames_checked,
-             errors);
+    $display("[%0.0f ns] %0d records (%0d words) taken, %0d matched, %0d ring frames checked, %0d errors", $realtime,
+             port_records, port_words, matched_records, ring_frames_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

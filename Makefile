@@ -41,7 +41,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 SETUP_INPUTS := flow/setup.tcl $(PLATFORM)/setRC.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth floorplan place congestion images check early ci-flow ci clean FORCE
@@ -84,7 +84,8 @@ congestion: $(BUILD)/reports/3_congestion.csv
 
 $(BUILD)/reports/3_congestion.csv: $(BUILD)/3_place.odb flow/congestion.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/3_congestion.log
-	grep -A2 "Final congestion report" $(BUILD)/logs/3_congestion.log | tail -1 > $(BUILD)/reports/3_congestion.txt
+	grep -A12 "Final congestion report" $(BUILD)/logs/3_congestion.log | grep -E "^(Layer|Metal|Total)" \
+	  > $(BUILD)/reports/3_congestion.txt
 	test -s $@
 
 # Pictures of the placement and its congestion

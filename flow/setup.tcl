@@ -63,6 +63,18 @@ proc read_constraints {mode} {
   puts "constraints: read $mode.sdc"
 }
 
+# Leave the scan controls free in the flow
+# Under the functional mode's case analysis their nets are constant, so repair would leave
+# them unbuffered and shift paths untimed. Sign-off's modes hold them by case analysis; the
+# flow times them as core inputs with the scan data ports' budget.
+proc free_scan_controls {} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  set_input_delay -clock core_clk -max 2.0 $controls
+  set_input_delay -clock core_clk -min 0.0 $controls
+  puts "constraints: scan_en and scan_mode left free for the flow"
+}
+
 # Estimate wires with the kit's layer values
 proc set_wire_estimates {} {
   source $::platform/setRC.tcl

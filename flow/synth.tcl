@@ -64,8 +64,8 @@ tee -o $build/reports/synth_hier_stat.txt stat -liberty $cell_lib {*}[concat {*}
 tee -q -o $build/reports/synth_stat.json stat -json -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 
 # Flatten into one netlist
-# Cells that mapping left unnamed get names from their nets first, so that each keeps its unit's prefix.
-autoname
+# Cells that mapping left unnamed are numbered first, so that each keeps its unit's prefix.
+yosys rename -enumerate
 flatten
 opt_clean -purge
 check -assert -mapped

@@ -124,6 +124,7 @@ module savona_rx_tb;
   logic [79:0] expect_memory [0:EXPECT_MAX-1];
   int adc_words = 0;
   int expect_entries = 0;
+  int case_num_hyp = 8;
   longint word_cycle [0:ADC_WORDS_MAX-1];
 
   // Time keeping
@@ -873,6 +874,7 @@ module savona_rx_tb;
       $finish;
     end
     adc_words = int'(stim_memory[0][55:32]);
+    case_num_hyp = int'(stim_memory[0][31:24]);
     expect_entries = int'(stim_memory[0][23:0]);
     if (expect_entries > EXPECT_MAX || adc_words > ADC_WORDS_MAX
         || (expect_entries > 0 && expect_memory[expect_entries - 1] === '1)
@@ -1127,6 +1129,10 @@ module savona_rx_tb;
       end else begin
         num_hyp = int'(data[7:0]);
         $display("[%0.0f ns] ID reads 0x%08h, NUM_HYP %0d", $realtime, data, num_hyp);
+        if (num_hyp != case_num_hyp && expect_entries > 0) begin
+          fail($sformatf("the case was generated for NUM_HYP %0d, but the design has %0d; rerun gen_cases.py --num-hyp %0d",
+                         case_num_hyp, num_hyp, num_hyp));
+        end
       end
       item.expected[32:1] = data;
     end

@@ -168,6 +168,8 @@ class BenchNode:
 class Case:
     """Stimulus, ADC words and expected records of one bench run."""
 
+    num_hyp = 8
+
     def __init__(self, name):
         self.name = name
         self.commands = []
@@ -302,7 +304,7 @@ class Case:
     def save(self):
         folder = HERE / self.name
         folder.mkdir(exist_ok=True)
-        header = (OP_HEADER << 56) | (len(self.words) << 32) | len(self.expected)
+        header = (OP_HEADER << 56) | (len(self.words) << 32) | (self.num_hyp << 24) | len(self.expected)
         watchdog = self.watchdog_us or int(max(self.now_ns(), self.ring_free_ns) / 1000 * 1.5) + 200
         commands = [header, (OP_WATCHDOG << 56) | watchdog] + self.commands
         write_hex(folder / "stim.hex", commands, 16)
@@ -320,7 +322,7 @@ class Run:
         self.case = case
         self.capture = [int(word) for word in capture]
         self.cursor = 0
-        self.models = [model.Receiver(num_hyp=8, trace=True) for _ in range(variants)]
+        self.models = [model.Receiver(num_hyp=Case.num_hyp, trace=True) for _ in range(variants)]
         self.entries = [[] for _ in range(variants)]
         self.segment = 0
         self.restarts = [(0, 0)]
@@ -505,10 +507,36 @@ def capture(rng, frames, transmitters, snr_db=28, dc=0j):
     return gfsk.adc_stream(frames, transmitters, snr_db=snr_db, dc=dc, rng=rng)
 
 
+def random_phase(run, rng, frames):
+    """Full-scale random words with every channel deciding and flags drawn near the correlator threshold.
+
+    The stream stops first, so that the gap restarts the sample path and the registers change while no
+    visit is in flight.
+    """
+    case = run.case
+    run.send(CUT_WORDS)
+    run.gap(GAP_IDLE)
+    for address, value in ((CTRL, 0x2), (ENERGY_THRESH, 0x1000), (SLICER, 0x2B), (GUARD, 3), (MAX_BITS, 24)):
+        run.configure(address, value)
+
+    # A threshold of 24 of 64 flags a random window about once in 30 per hypothesis
+    load_sync(run, sync_words(rng, Case.num_hyp), threshold=24)
+    case.ring_wait()
+    words = [int(word) for word in rng.integers(0, 1 << 32, frames * FRAME_WORDS)]
+    run.capture[run.cursor:run.cursor + len(words)] = words
+    run.send_frames(frames)
+
+    # Zero words without DC removal leave every bin empty, so the packets end and the closing cut finds no activity
+    quiet = 3 * FRAME_WORDS + CUT_WORDS
+    run.capture[run.cursor:run.cursor + quiet] = [0] * quiet
+    run.send_frames(3)
+
+
 def final_reads(run, extra=()):
     """Registers whose values the model knows once the stream has stopped."""
     case = run.case
     case.ring_wait()
+    case.read(ID)
     for address in (GAP_COUNT, PKT_DROP, DEC_DROP, VALID1, VALID1 + 1, VALID1 + 2, VALID2, VALID2 + 1,
                     VALID2 + 2, STATUS) + tuple(extra):
         case.read(address, value=run.reference.read_reg(address))
@@ -608,16 +636,24 @@ def packets():
                           cfo_hz=float(rng.uniform(-20e3, 20e3)))
                     for index, (channel, hyp, start, payload) in enumerate(plan)]
     frames = 120
-    run = Run(case, capture(rng, frames + 2, transmitters, snr_db=28))
+    random_frames = 80
+    run = Run(case, capture(rng, frames + random_frames + 8, transmitters, snr_db=28))
     run.configure(MAX_BITS, 40)
     load_sync(run, words)
     run.send_frames(frames)
+    random_phase(run, rng, random_frames)
     run.finish()
     starts, ends = run.describe()
-    if sorted(channel for channel, _ in starts) != sorted(channel for channel, *_ in plan):
+    planned = sorted(channel for channel, *_ in plan)
+    if sorted(channel for channel, _ in starts[:len(plan)]) != planned:
         raise RuntimeError("packets: not every burst was found by the model")
     if (33, model.END_LENGTH) not in ends:
         raise RuntimeError("packets: the long burst did not end at MAX_BITS")
+    hypotheses = {hyp for _, hyp in starts[len(plan):]}
+    counts = [hyp for _, hyp in starts[len(plan):]]
+    print(f"  random words: {len(counts)} flags, by hypothesis {[counts.count(hyp) for hyp in range(Case.num_hyp)]}")
+    if len(hypotheses) < min(Case.num_hyp, 6):
+        raise RuntimeError("packets: the random words flag too few hypotheses")
     case.drain(300)
     final_reads(run, (MAX_BITS, CORR))
     case.end()
@@ -772,6 +808,13 @@ def backpressure():
     case.read(PKT_DROP, flags=FLAG_PKT_DROP)
     case.read(DEC_DROP, flags=FLAG_DEC_DROP)
     case.read(GAP_COUNT, value=run.reference.read_reg(GAP_COUNT))
+    case.ring_wait()
+
+    # A core reset clears the counters that the losses raised
+    case.core_reset(20, 0)
+    case.idle(LINK_IDLE)
+    for address in (PKT_DROP, DEC_DROP, GAP_COUNT, FRAME):
+        case.read(address, value=0)
     case.ring_wait()
     case.end()
 
@@ -929,7 +972,9 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Generate the bench cases of savona_rx from the reference model.")
     parser.add_argument("cases", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("--num-hyp", type=int, default=8, help="NUM_HYP of the design (default 8)")
     arguments = parser.parse_args()
+    Case.num_hyp = arguments.num_hyp
     for name in arguments.cases or CASES:
         CASES[name]()
 

@@ -48,6 +48,7 @@ module corr #(
   logic [31:0]                window_lo;
   logic [31:0]                window_hi;
   logic [63:0]                window_old;
+  logic [63:0]                window_shift;
   logic [63:0]                window_new;
   logic                       write_en;
   logic [6:0]                 write_ch;
@@ -131,17 +132,20 @@ module corr #(
 
   // Stage 10: shift the decision into the window and count mismatches
 
-  // Shift the window, or clear it
+  // Shift the window, or clear it for write-back
   // A first visit always clears, so the unwritten words of a fresh channel are never used.
   assign window_old = {window_hi, window_lo};
-  assign window_new = disc_clear ? 64'd0 : {window_old[62:0], disc_bit};
+  assign window_shift = {window_old[62:0], disc_bit};
+  assign window_new = disc_clear ? 64'd0 : window_shift;
 
   // Count mismatches in four 16-bit parts per hypothesis
+  // The counts take the shifted window without the clear, since a cleared visit is never
+  // valid and so never flags; this keeps disc_clear off the 64 x NUM_HYP compare inputs.
   // Each window bit drives one XOR per hypothesis and the write register, so
   // buffering it is a plain fanout tree.
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_hyp
     corr_distance u_distance (
-      .window    (window_new),
+      .window    (window_shift),
       .sync_word (sync_words[64 * h +: 64]),
       .counts    (partial[h])
     );

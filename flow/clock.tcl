@@ -1,6 +1,7 @@
 # Clock tree of savona_rx
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 
 # Place a macro's clock buffer in its channel, beside its clock pins
 proc macro_buffer_site {inst iterms} {
@@ -106,29 +107,77 @@ proc branch_arrival {iterms} {
 }
 
 # Hang one macro on the tap and branch nearest the aim
-# Taps within 1,000 um of the clock pins that arrive 0.15 to 0.9 ns ahead of the aim are
-# tried with each pair of buffer sizes, and the one nearest the aim is kept.
+# Taps within 1,500 um of the clock pins that arrive 0.15 to 0.9 ns ahead of the aim are
+# tried, nearest first, with each pair of buffer sizes, until one lands within 10 ps of the
+# aim. Otherwise the nearest to the aim is kept.
 proc schedule_macro {name iterms branch taps aim} {
   lassign [[lindex $branch 1] getLocation] x y
-  set best {}
+  set near {}
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    if {$distance > 1000.0 || $arrival < $aim - 0.9 || $arrival > $aim - 0.15} continue
-    foreach cells {{sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_16 sg13g2_buf_4}
-                   {sg13g2_buf_4 sg13g2_buf_8} {sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8}} {
+    if {$distance <= 1500.0 && $arrival > $aim - 0.9 && $arrival < $aim - 0.15} {
+      lappend near [list $distance $tap]
+    }
+  }
+  set best {}
+  foreach entry [lsort -real -index 0 $near] {
+    set tap [lindex $entry 1]
+    foreach cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4}
+                   {sg13g2_buf_16 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8} {sg13g2_buf_4 sg13g2_buf_8}
+                   {sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8}} {
       hang_branch $branch $tap $cells
       set arrival [branch_arrival $iterms]
       if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 2] - $aim)} {
         set best [list $tap $cells $arrival]
       }
+      if {abs($arrival - $aim) <= 0.01} break
     }
+    if {abs([lindex $best 2] - $aim) <= 0.01} break
   }
   if {$best eq ""} {
     error "no tap of the core trunk near $name arrives 0.15 to 0.9 ns ahead of [format %.3f $aim] ns"
   }
   hang_branch $branch {*}[lrange $best 0 1]
   return $best
+}
+
+# Group a clock's flops by the net that clocks them, with their mean slow arrival
+# The builder hangs some flops on trunk nets beside the next level's buffers, so a group
+# is the flops of a net, whatever else it drives.
+proc flop_groups {clock} {
+  set groups [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm [pin_arrival $pin slow $clock]]
+  }
+  set result {}
+  dict for {name members} $groups {
+    set times [lmap member $members {lindex $member 1}]
+    lappend result [list $name [lmap member $members {lindex $member 0}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return $result
+}
+
+# Delay a group of flops by a buffer between their net and their clock pins
+proc delay_group {name iterms index} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set buffer [add_buffer balance_$index]
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm X] getNet]
+  }
+  [$buffer findITerm A] connect [[ord::get_db_block] findNet $name]
+  est::estimate_parasitic_net [get_nets $name]
+  est::estimate_parasitic_net [get_nets [[[$buffer findITerm X] getNet] getName]]
 }
 
 # Pick the pass
@@ -151,8 +200,7 @@ if {$pass eq "shift"} {
 
   # Repair hold along the chains and legalise
   repair_timing -hold -hold_margin 0.05
-  detailed_placement
-  check_placement -verbose
+  legalize
   estimate_parasitics -placement
   foreach corner {slow fast} {
     puts "clock: worst shift hold slack at the $corner corner [worst_slack min $corner] ns"
@@ -168,6 +216,7 @@ if {$pass eq "shift"} {
   set block [ord::get_db_block]
   read_timing_views
   read_constraints func
+  free_scan_controls
   set_wire_estimates
   set_dont_use $dont_use_cells
 
@@ -187,16 +236,17 @@ if {$pass eq "shift"} {
   }
 
   # Build the trees of all three clocks
-  # The Liberty fanout limit of 8 binds the tree, so clusters hold at most 8 sinks. With two
+  # The Liberty fanout limit of 8 binds the tree, so clusters hold at most 8 sinks. Strong
+  # buffers 400 um apart keep the insertion delay under 2.7 ns across the die. With two
   # corners loaded the builder finds no layout for its dummy loads (CTS-0118), so it goes
   # without them.
   clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 150 \
+    -distance_between_buffers 400 \
     -repair_clock_nets \
     -dont_use_dummy_load \
     -apply_ndr none
@@ -205,9 +255,30 @@ if {$pass eq "shift"} {
   # Time the trees as built
   set ::clock_tree_built 1
   read_constraints func
+  free_scan_controls
   estimate_parasitics -placement
-  set nominal [dict get [register_arrivals core_clk] mean]
-  puts [format "clock: nominal core arrival %.3f ns slow, %.3f ns fast" [dict get $nominal slow] [dict get $nominal fast]]
+  set arrivals [register_arrivals core_clk]
+  puts [format "clock: core flops arrive %.3f to %.3f ns at the slow corner" [dict get $arrivals min slow] [dict get $arrivals max slow]]
+
+  # Delay the earliest flops
+  # The builder balances the branches behind clock gates only coarsely, so the flops of a
+  # net that arrive over 0.5 ns ahead of the latest flop get a buffer of their own, up to
+  # twice.
+  set index 0
+  for {set round 0} {$round < 2} {incr round} {
+    set latest [dict get [register_arrivals core_clk] max slow]
+    foreach group [flop_groups core_clk] {
+      lassign $group name iterms arrival
+      if {$arrival >= $latest - 0.5} continue
+      delay_group $name $iterms $index
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [register_arrivals core_clk]
+  set nominal [dict get $arrivals mean]
+  puts [format "clock: %d groups delayed, core flops arrive %.3f to %.3f ns, nominal %.3f ns slow, %.3f ns fast" $index \
+    [dict get $arrivals min slow] [dict get $arrivals max slow] [dict get $nominal slow] [dict get $nominal fast]]
 
   # Hang each macro on an earlier tap of the core trunk
   # The offset is aimed at the middle of the 0.5 to 0.65 ns window at the slow corner. A second
@@ -261,8 +332,7 @@ if {$pass eq "shift"} {
   puts "clock: repaired in [expr {[clock seconds] - $started}] s"
 
   # Legalise
-  detailed_placement
-  check_placement -verbose
+  legalize
   estimate_parasitics -placement
 
   # Report the schedule and the slack after repair

@@ -1,6 +1,7 @@
 # Scan chains of savona_rx
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 
 # Read the placement
 read_db $build/3_place.odb
@@ -221,10 +222,10 @@ close $report
 puts -nonewline [exec cat $build/reports/scan_chains.txt]
 
 # Buffer the scan enable and the long chain wires, and legalise
+free_scan_controls
 estimate_parasitics -placement
 repair_design
-detailed_placement
-check_placement -verbose
+legalize
 puts "scan: stitched in [expr {[clock seconds] - $started}] s"
 
 # Write the stitched database and netlist

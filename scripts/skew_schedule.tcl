@@ -100,6 +100,7 @@ proc cell_areas {} {
   set total 0.0
   set hold 0.0
   set holds 0
+  set at_macros 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
@@ -108,9 +109,15 @@ proc cell_areas {} {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
       set hold [expr {$hold + $area}]
       incr holds
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          incr at_macros
+          break
+        }
+      }
     }
   }
-  return [list $total $hold $holds]
+  return [list $total $hold $holds $at_macros]
 }
 
 # Path that each macro offset serves
@@ -159,12 +166,12 @@ proc write_schedule {file} {
       [expr {[dict get $other max slow] - [dict get $other min slow]}] \
       [expr {[dict get $other max fast] - [dict get $other min fast]}]]
   }
-  lassign [cell_areas] total hold holds
+  lassign [cell_areas] total hold holds at_macros
   puts $stream ""
-  puts $stream [format "hold buffers %d, %.0f um2 of %.0f um2 standard-cell area, %.2f%%" $holds $hold $total \
-    [expr {100.0 * $hold / $total}]]
+  puts $stream [format "hold buffers %d (%d at macro inputs), %.0f um2 of %.0f um2 standard-cell area, %.2f%%" \
+    $holds $at_macros $hold $total [expr {100.0 * $hold / $total}]]
   close $stream
-  puts -nonewline [exec cat $file]
+  puts [exec cat $file]
 }
 
 # Worst slack of one kind at one corner, in ns

@@ -57,14 +57,14 @@ def check_cordic():
     ones = np.ones(4000, dtype=np.int64)
     result = model.disc_visits(lag[0], lag[1], ones, 0 * ones, np.zeros(4000, dtype=bool), 0 * ones,
                                0 * ones, np.ones(4000, dtype=bool), 0 * ones,
-                               {"energy_thresh": 0, "guard": 32, "fb_weight": 4, "cfo_shift": 3})
+                               {"energy_thresh": 0, "guard": 32, "fb_weight": 4, "cfo_shift": 5})
     angle = np.angle(lag[0] + 1j * lag[1]) * 512 / np.pi
     error = np.abs(model.wrap(np.round(angle).astype(np.int64) - result["phi"], 10))
     check("cordic phase", error.max() <= 4, f"max {error.max()} units")
 
 
 def configured_receiver(sync_word, trace=False):
-    receiver = model.Receiver(num_hyp=8, trace=trace)
+    receiver = model.Receiver(num_hyp=4, trace=trace)
     receiver.write_reg(model.REG_SYNC_BASE + 6, sync_word & 0xFFFFFFFF)
     receiver.write_reg(model.REG_SYNC_BASE + 7, sync_word >> 32)
     receiver.write_reg(model.REG_CORR, 4 | (1 << (16 + 3)))
@@ -169,7 +169,7 @@ def check_loss():
 
 def check_registers():
     receiver = model.Receiver(num_hyp=6)
-    expected = {0x00: 0x53520006, 0x01: 3, 0x03: 0x100000, 0x04: 32, 0x05: 0x34, 0x06: 4, 0x07: 2880,
+    expected = {0x00: 0x53520006, 0x01: 3, 0x03: 0x100000, 0x04: 32, 0x05: 0x54, 0x06: 4, 0x07: 2880,
                 0x08: 0xFFFFFFFF, 0x09: 0xFFFFFFFF, 0x0A: 0x7FFF, 0x0B: 0, 0x0C: 0, 0x0D: 0, 0x0E: 0}
     check("register reset values", all(receiver.read_reg(address) == value for address, value in expected.items()))
     receiver.write_reg(0x03, 0xFFFFFFFF)

@@ -252,7 +252,7 @@ def correlate(windows, sync_words, hyp_enable, threshold, valid):
 class Receiver:
     """Untimed model of savona_rx from ADC words to records."""
 
-    def __init__(self, num_hyp=8, trace=False):
+    def __init__(self, num_hyp=4, trace=False):
         if not 1 <= num_hyp <= 12:
             raise ValueError("num_hyp must be 1 to 12")
         self.num_hyp = num_hyp
@@ -270,7 +270,7 @@ class Receiver:
         self.ctrl = 0x3
         self.energy_thresh = 0x0010_0000
         self.guard = 32
-        self.slicer = 0x34
+        self.slicer = 0x54
         self.corr_thresh = 4
         self.hyp_en = 0
         self.max_bits = 2880
@@ -568,14 +568,14 @@ class Receiver:
                                  "channel": channel, "frame": frame, "position": position})
         self.occupancy += 1 + len(raw_words)
 
-    def _queue_end(self, channel, reason, count, partial):
+    def _queue_end(self, channel, position, reason, count, partial):
         if not self._room(1):
             self.loss_pending = True
             return
         npartial = count % 16 if reason != END_LOST else 0
         bits = (partial & ((1 << npartial) - 1)) << (15 - npartial)
         header = (REC_END << 29) | (channel << 21) | (reason << 19) | (npartial << 15) | bits
-        self._queue(header, channel, "end", self.frame_number, None)
+        self._queue(header, channel, "end", self.frame_number, position)
 
     def _track(self, channel, position, first1, first2, epres, bit, flag, hyp):
         if first1:
@@ -586,9 +586,9 @@ class Receiver:
         # Close a packet left open by a restart or a mask
         if first2 and not first1 and state != IDLE:
             if state == ACTIVE:
-                self._queue_end(channel, END_TRUNC, count, partial)
+                self._queue_end(channel, position, END_TRUNC, count, partial)
             else:
-                self._queue_end(channel, END_LOST, 0, 0)
+                self._queue_end(channel, position, END_LOST, 0, 0)
             state = IDLE
         elif state == IDLE:
             if flag:
@@ -601,10 +601,10 @@ class Receiver:
                     self.loss_pending = True
         elif state == ACTIVE:
             if not epres:
-                self._queue_end(channel, END_ENERGY, count, partial)
+                self._queue_end(channel, position, END_ENERGY, count, partial)
                 state = IDLE
             elif count == self.max_bits:
-                self._queue_end(channel, END_LENGTH, count, partial)
+                self._queue_end(channel, position, END_LENGTH, count, partial)
                 state = IDLE
             else:
                 data = ((partial << 1) | bit) & 0xFFFF
@@ -613,14 +613,14 @@ class Receiver:
                 if count % 16 == 0:
                     if self._room(1):
                         header = (REC_DATA << 29) | (channel << 21) | data
-                        self._queue(header, channel, "data", self.frame_number, None)
+                        self._queue(header, channel, "data", self.frame_number, position)
                     else:
                         state = DROP
                         self.pkt_drop = min(self.pkt_drop + 1, 0xFFFF)
                         self.loss_pending = True
         else:
             if not epres or count == self.max_bits:
-                self._queue_end(channel, END_LOST, 0, 0)
+                self._queue_end(channel, position, END_LOST, 0, 0)
                 state = IDLE
             else:
                 count += 1

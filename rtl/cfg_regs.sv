@@ -1,7 +1,7 @@
 // Configuration and status registers
 
 module cfg_regs #(
-  parameter int NUM_HYP = 8
+  parameter int NUM_HYP = 4
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n_sync,
@@ -84,7 +84,7 @@ module cfg_regs #(
       dec_en <= 1'b1;
       guard <= 8'd32;
       fb_weight <= 4'd4;
-      cfo_shift <= 3'd3;
+      cfo_shift <= 3'd5;
       corr_thresh <= 7'd4;
       hyp_en <= '0;
       max_bits <= 12'd2880;

@@ -1,7 +1,7 @@
 // Sync-word correlator
 
 module corr #(
-  parameter int NUM_HYP = 8
+  parameter int NUM_HYP = 4
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n_sync,

@@ -1,7 +1,7 @@
 // savona_rx top level
 
 module savona_rx #(
-  parameter int NUM_HYP = 8
+  parameter int NUM_HYP = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -93,7 +93,7 @@ VALID1 = model.REG_VALID1
 VALID2 = model.REG_VALID2
 MAX_HYP = 16
 
-RESET_VALUES = {CTRL: 0x3, STATUS: 0x1, ENERGY_THRESH: 0x0010_0000, GUARD: 32, SLICER: 0x34, CORR: 0x4,
+RESET_VALUES = {CTRL: 0x3, STATUS: 0x1, ENERGY_THRESH: 0x0010_0000, GUARD: 32, SLICER: 0x54, CORR: 0x4,
                 MAX_BITS: 2880, MASK0: 0xFFFF_FFFF, MASK1: 0xFFFF_FFFF, MASK2: 0x7FFF}
 WRITE_MASKS = {CTRL: 0x3, ENERGY_THRESH: 0x7FFF_FFFF, GUARD: 0xFF, SLICER: 0x7F, CORR: 0x0FFF_007F, MAX_BITS: 0xFFF,
                MASK0: 0xFFFF_FFFF, MASK1: 0xFFFF_FFFF, MASK2: 0x7FFF}
@@ -109,6 +109,12 @@ FRAME_WORDS = 64
 CUT_WORDS = 16
 LINK_IDLE = 40
 GAP_IDLE = 120
+
+# Staging queue of the packer; a decision record holds its drain for four cycles, all of them
+# before the visit at position 12 of the next frame
+STAGING_WORDS = 4
+DECISION_PAUSE = 4
+DECISION_REACH = 12
 
 
 def frame(write, hop, address, data, status=0):
@@ -168,7 +174,7 @@ class BenchNode:
 class Case:
     """Stimulus, ADC words and expected records of one bench run."""
 
-    num_hyp = 8
+    num_hyp = 4
 
     def __init__(self, name):
         self.name = name
@@ -429,6 +435,7 @@ class Run:
     def collect(self):
         """Turn each variant's queued records of this segment into expected entries."""
         for number, receiver in enumerate(self.models):
+            self.check_staging(receiver.records)
             entries = self.entries[number]
             stream = None
             for record in receiver.records:
@@ -466,6 +473,37 @@ class Run:
                 for entry in sequence[common:]:
                     self.case.expect(entry[0], entry[1], 1 << number, entry[2], entry[3], entry[4])
         self.case.save()
+
+    def check_staging(self, records):
+        """Refuse stimulus whose packet events could overflow the packer's staging queue.
+
+        The model does not know the staging queue, so events must stay sparse enough that it never
+        refuses one. Each visit is taken one cycle after the last, with no bubbles, and the drain pauses
+        for the previous frame's decision record wherever that is worst.
+        """
+        events = {}
+        for record in records:
+            if record["kind"] in ("start", "data", "end"):
+                words = 2 if record["kind"] == "start" else 1
+                events.setdefault(record["frame"], {})[record["position"]] = words
+        carry = 0
+        last_frame = None
+        for frame_number in sorted(events):
+            if frame_number != last_frame:
+                carry = 0 if last_frame is None or frame_number != last_frame + 1 else carry
+            worst = 0
+            for pause in range(-DECISION_PAUSE + 1, DECISION_REACH - DECISION_PAUSE + 1):
+                count = carry
+                for cycle in range(model.FRAME_SAMPLES):
+                    words = events[frame_number].get(cycle, 0)
+                    if count + words > STAGING_WORDS:
+                        raise RuntimeError(f"{self.case.name}: the events of frame {frame_number} could overflow the "
+                                           f"staging queue at position {cycle}")
+                    paused = pause <= cycle < pause + DECISION_PAUSE
+                    count += words - (1 if count > 0 and not paused else 0)
+                worst = max(worst, count)
+            carry = worst
+            last_frame = frame_number
 
     # Inspection for the generator's own checks
     def starts(self, number=0):
@@ -511,7 +549,7 @@ def random_phase(run, rng, frames):
     """Full-scale random words with every channel deciding and flags drawn near the correlator threshold.
 
     The stream stops first, so that the gap restarts the sample path and the registers change while no
-    visit is in flight.
+    visit is in flight. Returns the hypotheses of each flag that started a packet, tied ones included.
     """
     case = run.case
     run.send(CUT_WORDS)
@@ -519,17 +557,33 @@ def random_phase(run, rng, frames):
     for address, value in ((CTRL, 0x2), (ENERGY_THRESH, 0x1000), (SLICER, 0x2B), (GUARD, 3), (MAX_BITS, 24)):
         run.configure(address, value)
 
-    # A threshold of 24 of 64 flags a random window about once in 30 per hypothesis
-    load_sync(run, sync_words(rng, Case.num_hyp), threshold=24)
+    # Place every sync word two bits away from a common base, so that hypotheses tie for the best distance
+    # A threshold of 24 of 64 flags a random window about once in 30.
+    base = gfsk.random_sync_word(rng)
+    flips = [int(bit) for bit in rng.choice(64, 2 * (Case.num_hyp - 1), replace=False)]
+    words = [base] + [base ^ (1 << flips[2 * n]) ^ (1 << flips[2 * n + 1]) for n in range(Case.num_hyp - 1)]
+    load_sync(run, words, threshold=24)
     case.ring_wait()
+    first_frame = run.frame_number()
     words = [int(word) for word in rng.integers(0, 1 << 32, frames * FRAME_WORDS)]
     run.capture[run.cursor:run.cursor + len(words)] = words
     run.send_frames(frames)
+
+    # Note the best hypotheses of every flag that started a packet
+    flagged = {(visit["frame"], visit["position"]): visit for visit in run.reference.visits
+               if visit["frame"] >= first_frame and not visit["masked"] and visit["flag"]}
+    starts = []
+    for record in run.reference.records:
+        visit = flagged.get((record["frame"], record["position"]))
+        if record["kind"] == "start" and visit is not None:
+            best = min(visit["distances"].values())
+            starts.append((visit["hyp"], [hyp for hyp, distance in visit["distances"].items() if distance == best]))
 
     # Zero words without DC removal leave every bin empty, so the packets end and the closing cut finds no activity
     quiet = 3 * FRAME_WORDS + CUT_WORDS
     run.capture[run.cursor:run.cursor + quiet] = [0] * quiet
     run.send_frames(3)
+    return starts
 
 
 def final_reads(run, extra=()):
@@ -641,7 +695,7 @@ def packets():
     run.configure(MAX_BITS, 40)
     load_sync(run, words)
     run.send_frames(frames)
-    random_phase(run, rng, random_frames)
+    random_starts = random_phase(run, rng, random_frames)
     run.finish()
     starts, ends = run.describe()
     planned = sorted(channel for channel, *_ in plan)
@@ -649,11 +703,21 @@ def packets():
         raise RuntimeError("packets: not every burst was found by the model")
     if (33, model.END_LENGTH) not in ends:
         raise RuntimeError("packets: the long burst did not end at MAX_BITS")
-    hypotheses = {hyp for _, hyp in starts[len(plan):]}
-    counts = [hyp for _, hyp in starts[len(plan):]]
-    print(f"  random words: {len(counts)} flags, by hypothesis {[counts.count(hyp) for hyp in range(Case.num_hyp)]}")
-    if len(hypotheses) < min(Case.num_hyp, 6):
-        raise RuntimeError("packets: the random words flag too few hypotheses")
+    if [hyp for _, hyp in starts[len(plan):]] != [hyp for hyp, _ in random_starts]:
+        raise RuntimeError("packets: the random-word starts do not match their flags")
+
+    # Every hypothesis starts packets, and every pair ties for the best distance at some start
+    counts = [hyp for hyp, _ in random_starts]
+    pairs = {(low, high) for _, tied in random_starts for low in tied for high in tied if low < high}
+    missing = [(low, high) for low in range(Case.num_hyp) for high in range(low + 1, Case.num_hyp)
+               if (low, high) not in pairs]
+    ties = sum(1 for _, tied in random_starts if len(tied) > 1)
+    print(f"  random words: {len(counts)} starts, by hypothesis {[counts.count(hyp) for hyp in range(Case.num_hyp)]}, "
+          f"{ties} of them on a tie, pairs never tied {missing}")
+    if len(set(counts)) < Case.num_hyp:
+        raise RuntimeError("packets: the random words start packets on too few hypotheses")
+    if missing:
+        raise RuntimeError("packets: some pairs of hypotheses never tie at a start")
     case.drain(300)
     final_reads(run, (MAX_BITS, CORR))
     case.end()
@@ -929,7 +993,7 @@ def offset_interferer():
         rng = np.random.default_rng(909 + attempt)
         case = Case("offset_interferer")
         words = sync_words(rng, 2)
-        aligned = burst(rng, words[0], 20, 2, 48, offset=0.04 + 0.01 * (attempt % 5), amplitude=40.0)
+        aligned = burst(rng, words[0], 20, 2, 48, offset=0.01 * (attempt % 5), amplitude=40.0)
         wanted = burst(rng, words[1], 50, 3, 48, offset=0.5, amplitude=36.0)
         neighbour = gfsk.interferer(wanted, 2, 5.0, rng.integers(0, 2, 140).tolist(), offset=0.3, phase=1.0)
         run = Run(case, capture(rng, frames + 2, [aligned, wanted, neighbour], snr_db=30))
@@ -972,7 +1036,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Generate the bench cases of savona_rx from the reference model.")
     parser.add_argument("cases", nargs="*", help="cases to build (default: all)")
-    parser.add_argument("--num-hyp", type=int, default=8, help="NUM_HYP of the design (default 8)")
+    parser.add_argument("--num-hyp", type=int, default=4, help="NUM_HYP of the design (default 4)")
     arguments = parser.parse_args()
     Case.num_hyp = arguments.num_hyp
     for name in arguments.cases or CASES:

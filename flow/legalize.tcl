@@ -1,37 +1,48 @@
 # Channel-aware legalization
 
-# Let the channels keep the repair cells of their own registers and ports
+# Let the channels keep the repair cells that serve only their own registers and ports
 # Ties and buffers added after the fences were drawn belong to no group, so detailed placement
-# would have to push them out of the channel, away from the register or pin they serve. The
-# record pins sit at the third channel's east mouth, so their port buffers stay there too.
+# would have to push them out of the channel, away from the register or pin they serve. A
+# buffer that also drives logic outside stays out, or the outside branch would detour through
+# the channel. The record pins sit at the third channel's east mouth, so their port buffers
+# stay there too. Adoption repeats so that a chain of buffers joins from its far end.
+proc serves_only {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne $group} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 proc adopt_channel_cells {} {
   set block [ord::get_db_block]
   foreach region [$block getRegions] {
     if {[$region getRegionType] ne "EXCLUSIVE"} continue
     set group [lindex [$region getGroups] 0]
     set box [lindex [$region getBoundaries] 0]
-    set adopted 0
+    set candidates {}
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x y
       if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-      if {![regexp {^sg13g2_(buf|inv|tie|dlygate)} [[$inst getMaster] getName]]} continue
-      set serves 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[llength [$net getBTerms]]} {
-          set serves 1
-        }
-        foreach other [$net getITerms] {
-          if {[[$other getInst] getGroup] eq $group} {
-            set serves 1
-          }
-        }
+      if {[regexp {^sg13g2_(buf|inv|tie|dlygate)} [[$inst getMaster] getName]]} {
+        lappend candidates $inst
       }
-      if {$serves} {
-        $group addInst $inst
-        incr adopted
+    }
+    set adopted 0
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst $candidates {
+        if {[$inst getGroup] eq "NULL" && [serves_only $inst $group]} {
+          $group addInst $inst
+          incr adopted
+          set changed 1
+        }
       }
     }
     puts "place: [$region getName] adopted $adopted repair cells"

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 read_timing_views
 read_constraints func
 free_scan_controls
+limit_slew
 set_wire_estimates
 set_dont_use $dont_use_cells
 check_constrained
@@ -25,9 +26,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Place in rows, then repair setup on the legal placement
+# Legalizing moves repair buffers out of the channels, which can stretch the nets they drive,
+# so a second round repairs what the first round's legalization undid.
 legalize
-repair_timing -setup -skip_pin_swap -max_passes 5
+repair_timing -setup -skip_pin_swap
+legalize
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_pin_swap
 legalize
 optimize_mirroring
 

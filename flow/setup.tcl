@@ -75,35 +75,50 @@ proc free_scan_controls {} {
   puts "constraints: scan_en and scan_mode left free for the flow"
 }
 
+# Hold signal slews to 1 ns in the flow
+# The kit's limit of 2.5 ns lets repair leave long unbuffered nets that cost a nanosecond each.
+proc limit_slew {} {
+  set_max_transition 1.0 [current_design]
+}
+
 # Estimate wires with the kit's layer values
 proc set_wire_estimates {} {
   source $::platform/setRC.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
-# Fail on any unconstrained endpoint
-# Scan inputs of flops are left unconnected until the chains are stitched; those are counted apart.
+# Fail on any unconstrained endpoint or port
+# Scan inputs of flops are left unconnected until the chains are stitched, and an asynchronous
+# input is bounded by a set_max_delay instead of an input delay; both are counted apart.
 proc check_constrained {} {
   sta::with_output_to_variable report {
-    check_setup -unconstrained_endpoints -verbose
+    check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -verbose
   }
   set loose 0
-  set endpoints {}
-  foreach line [lrange [split $report \n] 1 end] {
+  set bounded 0
+  set missing {}
+  foreach line [split $report \n] {
     set name [string trim $line]
-    if {$name eq ""} continue
-    set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+    if {$name eq "" || [string match Warning:* $name]} continue
+    set port [lindex [sta::find_ports_matching $name 0 0] 0]
+    if {$port ne ""} {
+      set ends [find_timing_paths -from [get_ports $name] -group_path_count 1]
+      if {[llength $ends] && [[lindex $ends 0] is_path_delay]} {
+        incr bounded
+      } else {
+        lappend missing $name
+      }
+    } elseif {[[sta::find_pin $name] net] eq "NULL"} {
       incr loose
     } else {
-      lappend endpoints $name
+      lappend missing $name
     }
   }
-  if {[llength $endpoints]} {
-    puts [join [lrange $endpoints 0 49] \n]
-    error "[llength $endpoints] unconstrained endpoints"
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 49] \n]
+    error "[llength $missing] unconstrained endpoints or ports"
   }
-  puts "constraints: every endpoint is constrained, $loose unconnected scan pins set aside"
+  puts "constraints: every endpoint and port is constrained; $bounded asynchronous inputs bounded, $loose unconnected scan pins set aside"
 }
 
 # Write a stage database

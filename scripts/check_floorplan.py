@@ -187,22 +187,25 @@ ALLOWED = re.compile(r"sg13g2_(s?dfr|tie|buf|inv|dlygate|and|nand|nor|or)")
 regions = {region.getName(): region for region in block.getRegions()}
 
 
-def reached(inst, depth=3):
-    """Names of the instances that share a net with inst, through up to depth buffers or inverters."""
-    seen, frontier = set(), [inst]
+def reached(inst, depth=4):
+    """Names of the instances that share a net with inst, through one gate and any buffers or inverters."""
+    seen, frontier = set(), [(inst, False)]
     for _ in range(depth):
         following = []
-        for cell in frontier:
+        for cell, crossed in frontier:
             for iterm in cell.getITerms():
                 net = iterm.getNet()
                 if net is None or iterm.getSigType() != "SIGNAL":
                     continue
                 for other in net.getITerms():
                     name = other.getInst().getName()
-                    if name not in seen:
-                        seen.add(name)
-                        if re.match(r"sg13g2_(buf|inv)", other.getInst().getMaster().getName()):
-                            following.append(other.getInst())
+                    if name in seen:
+                        continue
+                    seen.add(name)
+                    master = other.getInst().getMaster()
+                    buffer = re.match(r"sg13g2_(buf|inv)", master.getName()) is not None
+                    if not master.isBlock() and (buffer or not crossed):
+                        following.append((other.getInst(), crossed or not buffer))
         frontier = following
     return seen
 for number, (upper, lower) in enumerate(PAIRS, 1):

@@ -216,7 +216,6 @@ if {$pass eq "shift"} {
   set block [ord::get_db_block]
   read_timing_views
   read_constraints func
-  free_scan_controls
   set_wire_estimates
   set_dont_use $dont_use_cells
 
@@ -253,9 +252,10 @@ if {$pass eq "shift"} {
   puts "clock: trees built in [expr {[clock seconds] - $started}] s"
 
   # Time the trees as built
+  # scan_en stays under the functional case analysis here: left free, it would time its own
+  # input budget against every clock gate. The chains' hold is repaired in the shift pass.
   set ::clock_tree_built 1
   read_constraints func
-  free_scan_controls
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk]
   puts [format "clock: core flops arrive %.3f to %.3f ns at the slow corner" [dict get $arrivals min slow] [dict get $arrivals max slow]]

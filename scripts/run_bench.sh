@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=build/bench
-threads=2
+threads=${BENCH_THREADS:-2}
 period_ns=6.944
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 all_tests="workload packets reset_core reset_adc reset_ring ring_nodes backpressure dc_offset gap_mask offset_interferer"

@@ -61,6 +61,7 @@ module savona_rx_tb;
   localparam int FLAG_DEC_DROP = 8;
   localparam int FLAG_STRICT = 9;
   localparam int FLAG_FRAME = 10;
+  localparam int FLAG_CORE_PAUSE = 11;
 
   // Record port modes
   localparam int READY_HIGH = 0;
@@ -96,6 +97,7 @@ module savona_rx_tb;
   real adc_period;
   real ring_period;
   logic core_clk = 1'b0;
+  bit core_paused = 1'b0;
   logic adc_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -310,8 +312,12 @@ module savona_rx_tb;
       adc_period = core_period * 15.625 / 6.944;
     end
     ring_period = core_period * 50.0 / 6.944;
+    // A paused core clock stays low and resumes on its own grid
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_period / 2.0);
+        if (!core_paused || core_clk) core_clk = ~core_clk;
+      end
       begin
         #(ADC_START);
         forever #(adc_period / 2.0) adc_clk = ~adc_clk;
@@ -1010,6 +1016,15 @@ module savona_rx_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Stop the core clock for a number of ring cycles
+  task automatic core_pause(int cycles);
+    $display("[%0.0f ns] core clock stopped for %0d ring cycles", $realtime, cycles);
+    core_paused = 1'b1;
+    repeat (cycles) @(posedge ring_clk);
+    core_paused = 1'b0;
+    $display("[%0.0f ns] core clock running again", $realtime);
+  endtask
+
   // Send one frame, noting what must come back
   task automatic ring_send(ring_item_t item);
     for (int position = 0; position < 45; position++) begin
@@ -1020,7 +1035,11 @@ module savona_rx_tb;
         if (!item.flags[FLAG_NO_RETURN] && !item.flags[FLAG_LOST]) ring_outstanding++;
       end
       host_out = item.frame[44 - position];
-      if (position == item.reset_bit) begin
+      if (position == item.reset_bit && item.flags[FLAG_CORE_PAUSE]) begin
+        fork
+          core_pause(item.reset_length);
+        join_none
+      end else if (position == item.reset_bit) begin
         fork
           ring_reset_pulse(item.reset_length);
         join_none

@@ -56,6 +56,7 @@ FLAG_PKT_DROP = 1 << 7
 FLAG_DEC_DROP = 1 << 8
 FLAG_STRICT = 1 << 9
 FLAG_FRAME = 1 << 10
+FLAG_CORE_PAUSE = 1 << 11
 
 # Record port modes
 READY_HIGH = 0
@@ -261,8 +262,11 @@ class Case:
         self.ring_item(RING_WAIT_CORE_RESET, cycles, length=cycles)
 
     def access(self, hop, write, address, data=0, status=0, mask=FRAME_ALL, flags=0, refused=False, applied=True,
-               value=None, **extra):
-        """Send one frame through the three nodes and predict what comes back; returns its start time in ns."""
+               late=False, value=None, **extra):
+        """Send one frame through the three nodes and predict what comes back; returns its start time in ns.
+
+        A late write is refused for its late acknowledge, but its request still reaches the registers.
+        """
         sent = frame(write, hop, address, data, status)
         returned = sent
         node_flags = 0
@@ -275,6 +279,8 @@ class Case:
             current_hop = 15
             if node == 1 and refused:
                 returned |= STATUS_FIELD
+                if write and late:
+                    self.design.write(address, data)
                 continue
             returned &= ~STATUS_FIELD
             if node == 1:
@@ -647,6 +653,16 @@ def ring_nodes():
     case.ring_idle(1)
     case.write(CORR, 0x0003_0004)
     case.read(CORR)
+
+    # Stop the core clock under a write, so that its acknowledge comes back late
+    # The write is refused yet taken once the clock runs again, and the frame right behind it is
+    # refused, since the node takes no frame while its request is open.
+    case.ring_idle(4)
+    case.write(GUARD, 0x0000_005A, refused=True, late=True, flags=FLAG_CORE_PAUSE, reset_bit=30, reset_length=50)
+    case.read(MAX_BITS, refused=True)
+    case.ring_idle(60)
+    case.read(GUARD)
+    case.read(MAX_BITS)
     case.ring_wait()
     case.end()
     case.save()
@@ -686,7 +702,17 @@ def packets():
     # a payload of exactly 16 bits, and the band edges
     plan = [(2, 0, 3, 30), (33, 1, 2, 60), (50, 2, 5, 16), (76, 3, 4, 25), (12, 1, 3, 33), (0, 2, 6, 21),
             (78, 0, 7, 38)]
-    transmitters = [burst(rng, words[hyp], channel, start, payload, amplitude=34.0 + 2 * index,
+
+    # Channels at three adjacent output positions, the middle one 16 frames ahead, so that one frame
+    # queues START, DATA and START there and the DATA word is still staged at the second START
+    # The start frames are chosen so that the four DATA words fall in the four places of the staging queue.
+    triples = [(19, 67, 3, 4), (17, 65, 1, 9), (21, 69, 5, 14), (20, 68, 4, 17)]
+    for number, (first, middle, last, start) in enumerate(triples):
+        if [channel_position(channel) - channel_position(first) for channel in (middle, last)] != [1, 2]:
+            raise RuntimeError(f"packets: channels {first}, {middle} and {last} are not in adjacent positions")
+        plan += [(middle, number % 4, start, 20), (first, (number + 1) % 4, start + 16, 12),
+                 (last, (number + 2) % 4, start + 16, 12)]
+    transmitters = [burst(rng, words[hyp], channel, start, payload, amplitude=34.0 + 2 * (index % 7),
                           cfo_hz=float(rng.uniform(-20e3, 20e3)))
                     for index, (channel, hyp, start, payload) in enumerate(plan)]
     frames = 120
@@ -695,6 +721,22 @@ def packets():
     run.configure(MAX_BITS, 40)
     load_sync(run, words)
     run.send_frames(frames)
+
+    # Find the adjacent events and the place of each DATA word
+    places = set()
+    staged = 0
+    events = {(record["frame"], record["channel"], record["kind"]) for record in run.reference.records}
+    for record in run.reference.records:
+        for first, middle, last, _ in triples:
+            if (record["kind"], record["channel"]) == ("data", middle) and \
+                    {(record["frame"], first, "start"), (record["frame"], last, "start")} <= events:
+                places.add(staged % STAGING_WORDS)
+                print(f"  frame {record['frame']}: START, DATA and START of channels {first}, {middle} and {last}, "
+                      f"DATA word in place {staged % STAGING_WORDS} of the staging queue")
+        if record["kind"] in ("start", "data", "end"):
+            staged += 2 if record["kind"] == "start" else 1
+    if len(places) < STAGING_WORDS:
+        raise RuntimeError("packets: the adjacent START, DATA and START leave some places of the staging queue out")
     random_starts = random_phase(run, rng, random_frames)
     run.finish()
     starts, ends = run.describe()

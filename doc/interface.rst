@@ -261,9 +261,12 @@ or DECISION header are raw and carry neither.
 
 A packet begins at the visit that raises the sync-match flag (the last sync word bit). Its
 bits are the decision bits of the channel's following visits, in order, one per frame. The
-timestamp is the count of core cycles since the core reset was released (0 in the first cycle
-after release, wrapping at 2^32), sampled exactly 12 core cycles after the flagged bin left the
-FFT. You subtract the constant FFT and pipeline latency to get the time of the sync word's end.
+timestamp is the count of core cycles since the core reset was released, wrapping at 2^32. It
+is 0 in the first cycle after the release, which is the cycle after the second ``core_clk``
+edge that follows the rise of core_rst_n. It is taken in the cycle after the correlator's flag
+register loads, and that cycle begins exactly 12 core cycles after the flagged bin left the
+FFT's output register. You subtract the constant FFT and pipeline latency to get the time of
+the sync word's end.
 
 One DECISION record is queued per frame when CTRL.DEC_EN is 1, after the frame's position 127
 has left the tracker. Its decision bit for a channel is the hard bit of a valid visit, and 0
@@ -277,9 +280,18 @@ The records of one channel keep their visit order, and DECISION records keep fra
 the packet records of frame f + 1 interleave with the DECISION record of frame f is free.
 
 Records wait in a 256-word buffer behind a 4-word staging queue, so the pipeline never waits
-for the port. An event of n words is queued only while the buffer and the staging queue
-together hold at most 256 - n words and the staging queue holds at most 4 - n. Otherwise it
-is refused as follows, and the next queued record carries the loss flag.
+for the port. The staging queue takes up to two words a cycle from the channel visits and
+passes one word a cycle to the buffer. A packet event of n words is queued only while the
+buffer and the staging queue together hold at most 256 - n words and the staging queue holds
+at most 4 - n. Otherwise it is refused as the table below gives, and the next queued record
+carries the loss flag.
+
+A DECISION record waits in its own holding registers, so it needs room in the buffer alone.
+It is queued while the buffer and the staging queue together hold at most 252 words. It is
+written to the buffer after the staging words already queued when it is taken, and the staging
+queue passes no word on during the four cycles of that write. A packet event in the cycle that
+a DECISION record is taken comes after the record, needs its n words of room on top of the
+record's 4, and leaves a pending loss flag to the record.
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +309,18 @@ is refused as follows, and the next queued record carries the loss flag.
      - 1
      - The channel goes idle all the same.
    * - DECISION
-     - 4
+     - 4, in the buffer only
      - The frame's record is lost. DEC_DROP counts 1. The frame number still advances.
 
 The host sees a gap in the DECISION frame numbers, a packet that ends with END(LOST), or a
 START of a channel while that channel's previous packet is still open, and the loss flag tells
 it where records are missing.
+
+A START brings two words, and the staging queue stops passing words on while a DECISION record
+is written. STARTs of channels in adjacent output positions can therefore fill the staging
+queue, and a START or DATA that follows them closely is refused under the rules above although
+the buffer has room. The reference model does not predict such a refusal, so the testbench
+keeps the packet events of every frame sparse enough that the staging queue never fills.
 
 Register ring
 -------------
@@ -352,10 +370,13 @@ An acting node does the following.
        the core's acknowledge is not back before the node outputs data bit 12 (read) or the
        status bit (write).
 
-The node waits for the core's acknowledge, which normally takes a few core cycles against the
-9 ring cycles available. After a ring reset the node drives ``ring_out`` 0 and ignores
-``ring_in`` until it has seen 45 consecutive 0 bits, so a frame in flight is never misread.
-Frames that arrive before that are not forwarded.
+The node waits for the core's acknowledge, which normally takes a few core cycles against the 9
+ring cycles available. A write refused because its acknowledge came back late has still been
+passed to the core and may take effect. The acknowledge is that late only when the core clock is
+stopped or much slower than 144 MHz, or around a core reset, and you then read the register back
+to see whether the write took effect. After a ring reset the node drives ``ring_out`` 0 and
+ignores ``ring_in`` until it has seen 45 consecutive 0 bits, so a frame in flight is never
+misread. Frames that arrive before that are not forwarded.
 
 Registers
 ---------
@@ -400,7 +421,7 @@ Fields not listed read 0.
    * - 0x05
      - SLICER
      - RW
-     - 0x0000_0034
+     - 0x0000_0054
      - [3:0] FB_WEIGHT, [6:4] CFO_SHIFT
    * - 0x06
      - CORR
@@ -470,8 +491,8 @@ Fields not listed read 0.
 
 HYP_EN resets to 0, so no sync word is matched until you load the words and enable them. A
 cleared bit window holds zeros, so an enabled sync word with at most CORR_THRESH ones matches
-the first valid bit after every clear. A core reset does not count in GAP_COUNT. The ID value
-for NUM_HYP = 8 is 0x5352_0008.
+the first valid bit after every clear. A core reset does not count in GAP_COUNT. NUM_HYP is 4,
+so ID reads 0x5352_0004, sync words exist for h = 0 to 3, and HYP_EN is CORR[19:16].
 
 Resets
 ------
@@ -524,6 +545,9 @@ Requests that meet
        core reset is then reset with the rest of the registers.
    * - Ring access during or right after a ring reset
      - The frame is not forwarded (ring_out stays 0) until 45 zero bits have been seen.
+   * - Ring write whose acknowledge comes back late
+     - Returned with status 1, but the register may still be written. Only a stopped or slowed
+       core clock or a core reset delays the acknowledge that much.
    * - Record buffer full
      - The loss rules of Order and loss. The pipeline never stops.
    * - ADC word with the FIFO full
@@ -541,7 +565,9 @@ Requests that meet
        the first visit clears the history and ends an open packet with END(TRUNC).
    * - DECISION record of frame f against packet records of frame f + 1
      - Their order on the port is free. Records of one channel and DECISION records each keep
-       their own order.
+       their own order. In the buffer the DECISION record follows the staging words queued
+       before it was taken.
    * - Two channels flagging in one frame
      - Each gets its own START in visit order, which is the FFT output order
-       (bit-reversed bins).
+       (bit-reversed bins). STARTs in adjacent output positions can fill the staging queue
+       and have a following START or DATA refused (see Order and loss).

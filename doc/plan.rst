@@ -35,53 +35,68 @@ reads and writes to ``cfg_regs``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 56 18
+   :widths: 12 14 50 12 12
 
    * - Unit
      - Clock
      - Function
-     - Estimate (cells)
+     - Cells, NUM_HYP 8
+     - Cells, NUM_HYP 4
    * - adc_if
      - adc_clk, core_clk
      - ADC registers, 8-word asynchronous FIFO (Gray pointers), restart and gap detection, DC
        removal
-     - 1,100
+     - 2,000
+     - 2,000
    * - fft128
      - core_clk
      - Radix-2^2 single-path delay feedback FFT, 128 points, stage 1 delay in ``u_fft_dly``
-     - 11,000
+     - 21,900
+     - 21,900
    * - disc
      - core_clk
      - Channel map, mask, energy, lag product, guard-time clear, CORDIC phase, carrier offset,
        decision feedback, slicer
-     - 8,500
+     - 18,200
+     - 18,200
    * - corr
      - core_clk
      - Bit windows in ``u_win_lo`` and ``u_win_hi``, NUM_HYP Hamming-distance compares, flag
-     - 3,600 at NUM_HYP = 8
+     - 5,730
+     - 3,280
    * - tracker
      - core_clk
      - Packet state per channel in ``u_pkt_state``, timestamp counter
-     - 2,000
+     - 660
+     - 660
    * - packer
      - core_clk
      - Staging queue, record buffer ``u_rec_buf``, record port, frame number
-     - 2,500
+     - 3,230
+     - 3,230
    * - ring_if
      - ring_clk, core_clk
      - Ring node and its request/acknowledge crossing
-     - 450
+     - 800
+     - 800
    * - cfg_regs
      - core_clk
      - Registers, sync words, counters, channel valid vectors for read-back
-     - 1,800 at NUM_HYP = 8
-   * - wrappers
+     - 2,630
+     - 2,320
+   * - Total
      -
-     - SRAM wrappers, clock gate, synchronizers, reset synchronizers
-     - 200
+     - Including the SRAM wrappers, clock gates, synchronizers and reset synchronizers
+     - 55,200
+     - 52,500
 
-The sum is about 31,000 cells before buffers against the requirement's 32,000 placed cells.
-The estimates stand until the first synthesis.
+The NUM_HYP 8 column is the first synthesis of the whole design (``make synth``, which lists the
+cells by unit in ``build/flow/reports/synth_units.txt``), and 2,700 of its cells are buffers. The
+NUM_HYP 4 figures of ``corr`` and ``cfg_regs`` come from synthesizing those two units alone at
+both sizes, which reproduces their NUM_HYP 8 counts within 20 cells. The plan had estimated
+31,000 cells, but ``fft128`` and ``disc`` came out at about twice their estimates of 11,000 and
+8,500. The planned size is therefore about 52,500 synthesized cells, not the requirement's
+32,000 placed cells (see Sizing NUM_HYP), and placement adds its buffers to that.
 
 Units and numbers
 ~~~~~~~~~~~~~~~~~
@@ -241,13 +256,13 @@ window is 0 when the visit clears, and otherwise the old window shifted left wit
 bit in bit 0. On a valid visit each hypothesis h below NUM_HYP with HYP_EN[h] set gives
 d[h] = popcount(window ^ SYNC[h]), where SYNC[h] = {SYNC_HI[h], SYNC_LO[h]} and bit 63 is sent
 first. The best hypothesis has the lowest distance, ties going to the lowest h, and the flag is
-raised when the best distance is at most CORR_THRESH. The flag carries the channel, the
-hypothesis and the timestamp of its cycle.
+raised when the best distance is at most CORR_THRESH. The flag carries the channel and the
+hypothesis, and the tracker adds the timestamp (see Channel pipeline).
 
 Two random 64-bit words lie within 4 bits of each other with probability 3.7e-14, so a
 threshold of 4 gives no false match in practice. A burst is found when its sync word has at
 most 4 bit errors, which the model shows for at least 99.8% of bursts up to 75 kHz carrier
-offset with CFO_SHIFT 5 (see Demodulation limits).
+offset at the reset CFO_SHIFT of 5 (see Demodulation limits).
 
 Channel pipeline
 ----------------
@@ -285,16 +300,20 @@ the cycle in which the bin is in the FFT output register.
    * - 11
      - Partial counts summed and compared with the threshold
    * - 12
-     - Best hypothesis selected ahead of the flag register. Flag registered with channel,
-       hypothesis and timestamp.
+     - Best hypothesis selected ahead of the flag register. Flag registered with channel and
+       hypothesis.
    * - 13 to 14
-     - Tracker decision, ``u_pkt_state`` written in stage 14, events to the packer
+     - Timestamp taken with the tracker decision in stage 13, ``u_pkt_state`` written in
+       stage 14, events to the packer
 
 A channel is visited once per frame and at least 135 cycles after its previous visit, so a
 read never meets a pending write of the same channel and the pipeline needs no bypass. The
-window is read late, in stage 7, so that no 64-bit window travels down the pipeline. The
-timestamp is the free-running core cycle count in the flag's cycle, and you subtract the
-constant FFT and pipeline latency from it.
+window is read late, in stage 7, so that no 64-bit window travels down the pipeline.
+
+The timestamp is the count of core cycles since the core reset was released, 0 in the first
+cycle after the release and wrapping at 2^32. It is taken in stage 13, the cycle after the flag
+register loads, which begins 12 cycles after the bin left the FFT output register. You subtract
+the constant FFT and pipeline latency from it.
 
 Tracker and records
 -------------------
@@ -326,10 +345,23 @@ correlator:
 The record formats, the room rule and the outcome of each refused event are in
 *savona_rx interface*, section Order and loss. The room rule counts the words in the 256-word
 ``u_rec_buf`` and in the packer's 4-word staging queue, so the pipeline never waits for the
-record port. A packet is started only with room for its START and timestamp, is dropped whole
-once a DATA record is refused, and the next queued record carries the loss flag. Each frame's
-DECISION record is queued after the frame's position 127 has left the tracker, with the number
-of unmasked visits and the 79 decision bits.
+record port. The staging queue takes up to two words a cycle from the tracker and writes one
+word a cycle into ``u_rec_buf``. A packet is started only with room for its START and
+timestamp, is dropped whole once a DATA record is refused, and the next queued record carries
+the loss flag.
+
+Each frame's DECISION record is taken after the frame's position 127 has left the tracker, with
+the number of unmasked visits and the 79 decision bits. It waits in its own holding registers,
+so it needs four words of room in the buffer and none in the staging queue. It is written to
+the buffer after the staging words queued before it, and the staging queue does not drain
+during the four cycles of that write. A packet event in the cycle that the DECISION record is
+taken needs its room on top of the record's four words.
+
+A START brings two words, so STARTs of channels in adjacent output positions can fill the
+staging queue, all the more during a DECISION record's write, and the next START or DATA is then
+refused under the usual loss rules. The reference model has no staging queue and does not
+predict such a refusal. The testbench therefore keeps its packet events sparse enough that the
+queue never fills, which the case generator checks frame by frame.
 
 MAX_BITS resets to 2880 bits, enough for a five-slot packet after its access code.
 
@@ -481,22 +513,25 @@ the macros counted with the cells.
      - 784.48 x 64.36 um (50,489 um2)
    * - Macro area
      - 628,091 um2
-   * - Cell area (estimate)
-     - 600,000 um2
+   * - Cell area, NUM_HYP 4 (estimate)
+     - 785,000 um2
    * - Core area at 56%
-     - (600,000 + 628,091) / 0.56 = 2.193 mm2
+     - (785,000 + 628,091) / 0.56 = 2.523 mm2
    * - Core at 1.3 : 1
-     - 1,688 x 1,299 um
+     - 1,811 x 1,393 um
    * - East stack height
      - 6 x 136.97 + 3 x 100 + 2 x 20 = 1,162 um
    * - East stack width
      - 703 um
 
-The east stack sets the least core height of 1,162 um, a core of 1,511 x 1,162 um and
-1.755 mm2. At 56% that holds 355,000 um2 of cells, so a synthesized area below that would make
-the core shorter than the stack. That means the cell estimate is wrong, and it is reported
-before the outline is frozen. Along the north edge ``u_fft_dly`` (784 um) and the stack
-(703 um) leave about 200 um for the clock, reset and scan pins.
+The first floorplan run, at NUM_HYP 8, counted 778,000 um2 of cells with their scan flops and
+50,000 um2 of tie cells. Four hypotheses fewer take about 43,000 um2 off that (30,000 in
+``corr`` and 13,000 in ``cfg_regs``), which gives the estimate in the table. The east stack
+sets the least core height of 1,162 um, a core of 1,511 x 1,162 um and 1.755 mm2. At 56% that
+holds 355,000 um2 of cells, so a synthesized area below that would make the core shorter than
+the stack. That means the cell estimate is wrong, and it is reported before the outline is
+frozen. Along the north edge ``u_fft_dly`` (784 um) and the stack (703 um) leave about 320 um
+for the clock, reset and scan pins.
 
 .. list-table::
    :header-rows: 1
@@ -622,13 +657,20 @@ them.
 Sizing NUM_HYP
 --------------
 
-NUM_HYP sets the number of sync words and is the only sizing parameter. It is planned at 8 and
-allowed from 4 to 12, and throughput does not depend on it. Each hypothesis costs about 500
-cells (an XOR and count tree of about 340 cells, its sync-word register and read-back). The
-first synthesis counts the placed cells N8 at NUM_HYP = 8, and NUM_HYP is then set to
-8 + round((32,000 - N8) / 500), limited to 4 to 12. If the design is still off 32,000 cells with
-NUM_HYP at an end of its range, the planned size in this specification is corrected, and no
-logic is added or function cut to reach it.
+NUM_HYP sets the number of sync words and is the only sizing parameter. It was planned at 8 and
+is allowed from 4 to 12, and throughput does not depend on it. The sizing rule sets it to
+8 + round((32,000 - N8) / C), limited to 4 to 12, where N8 is the cell count at NUM_HYP 8 and C
+the cost of one hypothesis. If the design is still off 32,000 cells with NUM_HYP at an end of
+its range, the planned size in this specification is corrected, and no logic is added or
+function cut to reach it.
+
+The first synthesis gave N8 = 55,200 cells. One hypothesis costs about 700 cells, of which 620
+are in ``corr`` (the XOR and count tree, the distance and the select) and 80 in ``cfg_regs``
+(the sync-word registers and their read-back). The rule gives 8 + round(-23,200 / 700) = -25,
+so NUM_HYP is set to 4, the default of the RTL, the model and the test cases. The design then
+comes to about 52,500 cells, 20,500 more than the requirement's 32,000 at the low end of the
+range, and the planned size is corrected to that figure (see Data flow). The ID register reads
+0x5352_0004.
 
 Demodulation limits
 -------------------
@@ -646,73 +688,75 @@ long burst per stream on channel 20, with random data, phase and no carrier offs
    * - Offset
      - 17 dB, reset settings
      - 17 dB, FB_WEIGHT 0
-     - 17 dB, CFO_SHIFT 5
-     - 25 dB, CFO_SHIFT 5
+     - 17 dB, CFO_SHIFT 3
+     - 25 dB, reset settings
    * - 0.0
-     - 1.5e-1
-     - 2.1e-1
      - 1.4e-1
+     - 2.4e-1
+     - 1.5e-1
      - 1.1e-1
    * - 0.1
      - 2.3e-1
-     - 1.9e-1
+     - 1.3e-1
      - 2.3e-1
      - 2.3e-1
    * - 0.2
-     - 1.7e-1
-     - 1.1e-1
      - 1.2e-1
+     - 4.9e-2
+     - 1.7e-1
      - 8.0e-2
    * - 0.3
-     - 1.0e-1
-     - 5.6e-2
      - 4.7e-2
+     - 1.7e-2
+     - 1.0e-1
      - 1.2e-2
    * - 0.4
-     - 4.6e-2
-     - 3.1e-2
      - 1.3e-2
+     - 9.1e-3
+     - 4.6e-2
      - 6.9e-4
    * - 0.5
-     - 2.2e-2
-     - 1.6e-2
      - 3.5e-3
+     - 4.2e-3
+     - 2.2e-2
      - below 6e-5
    * - 0.6
-     - 1.4e-2
-     - 2.1e-2
      - 2.3e-3
+     - 7.5e-3
+     - 1.4e-2
      - below 6e-5
    * - 0.7
-     - 1.6e-2
-     - 3.3e-2
      - 4.2e-3
+     - 1.7e-2
+     - 1.6e-2
      - below 6e-5
    * - 0.8
-     - 2.7e-2
-     - 6.3e-2
      - 1.5e-2
+     - 4.1e-2
+     - 2.7e-2
      - 9.5e-4
    * - 0.9
-     - 6.5e-2
-     - 1.2e-1
      - 4.8e-2
+     - 1.1e-1
+     - 6.5e-2
      - 1.5e-2
 
-The commands were ``python3 model/sweep.py offset`` (31 s on 2 threads) and
-``python3 model/sweep.py offset --snr 25``. The reset settings are FB_WEIGHT 4 and CFO_SHIFT 3.
-Between offsets 0.5 and 0.9 the neighbouring symbol in the frame is the previous one, which the
-decision feedback removes. Below 0.5 it is the next one, which feedback cannot know, and there
-a weight of 0 does better. Averaged over a uniform offset both weights give about 8.5% at the
-reset CFO_SHIFT and 6.2% at CFO_SHIFT 5, so FB_WEIGHT 4 is kept. The limit that you can count
-on at 17 dB is a bit error rate below 3% for offsets 0.5 to 0.8 with the reset settings, and
-below 1.5% for offsets 0.4 to 0.8 with CFO_SHIFT 5. Packets whose symbol edges fall less than
-0.25 symbol after a frame edge (offsets 0 to 0.2) are mostly missed by the sync match at any
-SNR, which is the cost of frames that are not aligned to symbols.
+The commands were ``python3 model/sweep.py offset --threads 3`` (24 s) and
+``python3 model/sweep.py offset --snr 25 --threads 3``. The reset settings are FB_WEIGHT 4 and
+CFO_SHIFT 5 (SLICER 0x54). Between offsets 0.5 and 0.9 the neighbouring symbol in the frame is
+the previous one, which the decision feedback removes. Below 0.5 it is the next one, which
+feedback cannot know, and there a weight of 0 does better. Averaged over a uniform offset both
+weights give about 6.2% at CFO_SHIFT 5 and 8.5% at CFO_SHIFT 3. Over offsets 0.3 to 0.9, where
+sync words are found, FB_WEIGHT 4 gives 1.9% against 2.9% for a weight of 0, so FB_WEIGHT 4 is
+kept. The limit that you can count on at 17 dB is a bit error rate below 1.5% for offsets 0.4
+to 0.8 with the reset settings, and below 3% for offsets 0.5 to 0.8 with CFO_SHIFT 3. Packets
+whose symbol edges fall less than 0.25 symbol after a frame edge (offsets 0 to 0.2) are mostly
+missed by the sync match at any SNR, which is the cost of frames that are not aligned to
+symbols.
 
-The carrier loop at the reset CFO_SHIFT of 3 follows the data modulation as well as the carrier,
-and its jitter dominates the errors at offset 0.5. ``python3 model/sweep.py settings`` (26 s)
-gives, at offset 0.5 and 17 dB:
+At CFO_SHIFT 3 the carrier loop follows the data modulation as well as the carrier, and its
+jitter dominates the errors at offset 0.5. ``python3 model/sweep.py settings --threads 3``
+(26 s) gives, at offset 0.5 and 17 dB:
 
 .. list-table:: Sync words found and payload bit errors against CFO_SHIFT
    :header-rows: 1
@@ -722,7 +766,7 @@ gives, at offset 0.5 and 17 dB:
      - Found, 75 kHz
      - Found, 100 kHz
      - Payload errors, 0 kHz
-   * - 3 (reset)
+   * - 3
      - 98.0%
      - 97.3%
      - 97.3%
@@ -732,7 +776,7 @@ gives, at offset 0.5 and 17 dB:
      - 99.8%
      - 98.0%
      - 9.2e-3
-   * - 5
+   * - 5 (reset)
      - 100%
      - 99.8%
      - 95.0%
@@ -744,16 +788,18 @@ gives, at offset 0.5 and 17 dB:
      - 2.1e-3
 
 A burst counts as found when its sync word has at most 4 bit errors. CFO_SHIFT 5 gives five
-times fewer bit errors than the reset value and finds as many sync words up to 75 kHz, the
-carrier tolerance of Classic Bluetooth, so you write SLICER = 0x54 after reset. The other reset
-values suit their purpose. GUARD 32 frames is well under the silence of about 250 us that
-follows a single-slot packet, CORR_THRESH 4 gives no false match, and ENERGY_THRESH 0x100000 is a bin
-amplitude of 1,024, which is a tone of 8 LSB and 24 dB under a full-scale ADC tone.
+times fewer payload bit errors than CFO_SHIFT 3 (0.41% against 2.3%) and finds more sync words
+up to 75 kHz, the carrier tolerance of Classic Bluetooth, which is why SLICER resets to 0x54.
+The other reset values suit their purpose. GUARD 32 frames is well under the silence of about
+250 us that follows a single-slot packet, CORR_THRESH 4 gives no false match, and ENERGY_THRESH
+0x100000 is a bin amplitude of 1,024, which is a tone of 8 LSB and 24 dB under a full-scale ADC
+tone.
 
 An interferer above the wanted channel was added at several power ratios, with the wanted
 signal at 8 LSB so that both fit the 8-bit ADC, ENERGY_THRESH lowered to 0x20000 for it, the
-wanted offset 0.5 and the interferer's offset random (``python3 model/sweep.py adjacent``,
-60 s).
+wanted offset 0.5 and the interferer's offset random
+(``python3 model/sweep.py adjacent --threads 3``, 49 s). The first three columns use the reset
+settings.
 
 .. list-table:: Bit error rate of the wanted channel against an interferer, 17 dB
    :header-rows: 1
@@ -762,62 +808,62 @@ wanted offset 0.5 and the interferer's offset random (``python3 model/sweep.py a
      - 1 MHz
      - 2 MHz
      - 3 MHz
-     - 1 MHz, CFO_SHIFT 5
-     - 2 MHz, CFO_SHIFT 5
-     - 3 MHz, CFO_SHIFT 5
+     - 1 MHz, CFO_SHIFT 3
+     - 2 MHz, CFO_SHIFT 3
+     - 3 MHz, CFO_SHIFT 3
    * - -10 dB
-     - 2.2e-2
-     - 2.2e-2
-     - 2.1e-2
      - 4.2e-3
      - 3.7e-3
      - 3.7e-3
-   * - -5 dB
-     - 2.6e-2
-     - 2.3e-2
      - 2.2e-2
+     - 2.2e-2
+     - 2.1e-2
+   * - -5 dB
      - 6.2e-3
      - 3.5e-3
      - 3.8e-3
+     - 2.6e-2
+     - 2.3e-2
+     - 2.2e-2
    * - 0 dB
-     - 4.0e-2
-     - 2.6e-2
-     - 2.6e-2
      - 1.4e-2
      - 5.2e-3
      - 6.3e-3
+     - 4.0e-2
+     - 2.6e-2
+     - 2.6e-2
    * - +5 dB
-     - 8.3e-2
-     - 3.3e-2
-     - 2.7e-2
      - 5.4e-2
      - 1.2e-2
      - 5.4e-3
+     - 8.3e-2
+     - 3.3e-2
+     - 2.7e-2
    * - +10 dB
-     - 1.5e-1
-     - 5.4e-2
-     - 3.6e-2
      - 1.3e-1
      - 2.5e-2
      - 1.2e-2
+     - 1.5e-1
+     - 5.4e-2
+     - 3.6e-2
    * - +15 dB
-     - 2.9e-1
-     - 1.1e-1
-     - 6.3e-2
      - 2.9e-1
      - 7.8e-2
      - 3.5e-2
+     - 2.9e-1
+     - 1.1e-1
+     - 6.3e-2
    * - +20 dB
-     - 4.5e-1
-     - 2.5e-1
-     - 1.6e-1
      - 4.3e-1
      - 2.3e-1
      - 1.3e-1
+     - 4.5e-1
+     - 2.5e-1
+     - 1.6e-1
 
-With CFO_SHIFT 5, the wanted channel keeps its bit error rate below 1.5% with an interferer at
-0 dB 1 MHz away, at +5 dB 2 MHz away and at +10 dB 3 MHz away. A stronger neighbour takes the
-channel over, because no window is applied to the rectangular frame.
+With the reset settings, the wanted channel keeps its bit error rate below 1.5% with an
+interferer at 0 dB 1 MHz away, at +5 dB 2 MHz away and at +10 dB 3 MHz away. A stronger
+neighbour takes the channel over, because no window is applied to the rectangular frame.
 
 Reference model
 ---------------
@@ -834,7 +880,7 @@ standard ``signal`` module.
 
    * - Call
      - Use
-   * - ``Receiver(num_hyp=8, trace=False)``
+   * - ``Receiver(num_hyp=4, trace=False)``
      - A receiver just out of core reset
    * - ``write_reg(address, value)``, ``read_reg(address)``
      - Register access, as the ring node would do it
@@ -879,9 +925,9 @@ Sizes and results
    * - Figure
      - Value
    * - Placed cells, by unit
-     - to be filled from the first synthesis
+     - to be filled from the first placement (synthesized cells in Data flow)
    * - NUM_HYP
-     - to be filled from the first synthesis
+     - 4 (see Sizing NUM_HYP)
    * - Standard-cell area and utilization
      - to be filled from the first synthesis
    * - Core and die outline
@@ -893,4 +939,4 @@ Sizes and results
    * - Static IR drop
      - to be filled from the first synthesis
    * - Frame cycles and decisions per frame (workload)
-     - to be filled from the first synthesis
+     - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)

@@ -22,23 +22,25 @@ from model import signal as gfsk
 DESCRIPTION = """\
 Bit error rates of the decision bits of one channel, from the bit-exact arithmetic of the model.
 
-  offset    against the frame-to-symbol offset (0 to 0.9 symbol), FB_WEIGHT 4 and 0, CFO_SHIFT 3 and 5
+  offset    against the frame-to-symbol offset (0 to 0.9 symbol), FB_WEIGHT 4 and 0, CFO_SHIFT 5 and 3
   adjacent  against an interferer 1, 2 and 3 MHz above the wanted channel at several power ratios,
-            CFO_SHIFT 3 and 5
+            CFO_SHIFT 5 and 3
   settings  FB_WEIGHT 0 to 12 at four offsets, CFO_SHIFT 1 to 7 with carrier offsets up to 100 kHz
   all       the three in turn
 
 Each stream is one long burst of random bits, noise at --snr dB in the 1 MHz channel (Es/N0).
-Results are printed and written to build/model/sweep_NAME.txt.
+Results are printed and written to OUT/sweep_NAME.txt (build/model by default).
 """
 
 START_FRAME = 2
 SKIP_BITS = 12
 TAIL_BITS = 4
 ACCESS_BITS = 68
-DEFAULTS = {"energy_thresh": 0x100000, "guard": 32, "fb_weight": 4, "cfo_shift": 3}
+DEFAULTS = {"energy_thresh": 0x100000, "guard": 32, "fb_weight": 4, "cfo_shift": 5}
 DEFAULT_CORR_THRESH = 4
-SHIFTS = (3, 5)
+
+# Reset CFO_SHIFT first
+SHIFTS = (5, 3)
 
 
 def channel_bins(words, channel):
@@ -142,7 +144,7 @@ def offset_job(job):
     rng = np.random.default_rng(1000 + int(round(offset * 100)))
     words, bits = make_streams(rng, arguments.streams, arguments.frames, 20, offset, arguments.snr, 24.0)
     bins_i, bins_q = channel_bins(words, 20)
-    settings = [dict(DEFAULTS, fb_weight=weight, cfo_shift=shift) for shift in (3, 5) for weight in (4, 0)]
+    settings = [dict(DEFAULTS, fb_weight=weight, cfo_shift=shift) for shift in SHIFTS for weight in (4, 0)]
     decisions = demodulate(bins_i, bins_q, settings)
     last = bits.shape[1] - TAIL_BITS
     return offset, [error_counts(decisions[n], bits, SKIP_BITS, last) for n in range(len(settings))]
@@ -157,7 +159,7 @@ def adjacent_job(job):
     words, bits = make_streams(rng, arguments.streams, arguments.frames, 20, 0.5, arguments.snr, amplitude,
                                interferer=(spacing, ratio))
     bins_i, bins_q = channel_bins(words, 20)
-    settings = [dict(DEFAULTS, energy_thresh=0x20000, cfo_shift=shift) for shift in (3, 5)]
+    settings = [dict(DEFAULTS, energy_thresh=0x20000, cfo_shift=shift) for shift in SHIFTS]
     decisions = demodulate(bins_i, bins_q, settings)
     last = bits.shape[1] - TAIL_BITS
     return spacing, ratio, [error_counts(decisions[n], bits, SKIP_BITS, last) for n in range(len(settings))]
@@ -168,7 +170,7 @@ def weight_job(job):
     rng = np.random.default_rng(3000 + int(round(offset * 100)))
     words, bits = make_streams(rng, arguments.streams, arguments.frames, 20, offset, arguments.snr, 24.0)
     bins_i, bins_q = channel_bins(words, 20)
-    settings = [dict(DEFAULTS, fb_weight=weight, cfo_shift=shift) for shift in (3, 5) for weight in range(0, 13)]
+    settings = [dict(DEFAULTS, fb_weight=weight, cfo_shift=shift) for shift in SHIFTS for weight in range(0, 13)]
     decisions = demodulate(bins_i, bins_q, settings)
     last = bits.shape[1] - TAIL_BITS
     return offset, [error_counts(decisions[n], bits, SKIP_BITS, last) for n in range(len(settings))]
@@ -232,7 +234,7 @@ def run_settings(pool, arguments, lines):
     for offset, counts in pool.imap(weight_job, [(offset, arguments) for offset in offsets]):
         table[offset] = counts
         print(f"  offset {offset} done", flush=True)
-    lines.append(f"Bit errors against FB_WEIGHT, channel 20, {arguments.snr} dB Es/N0, CFO_SHIFT 3 and 5")
+    lines.append(f"Bit errors against FB_WEIGHT, channel 20, {arguments.snr} dB Es/N0, CFO_SHIFT 5 and 3")
     lines.append(f"{'weight':>8} " + " ".join(f"{f'{offset}/{shift}':>9}" for shift in SHIFTS for offset in offsets))
     for weight in range(0, 13):
         lines.append(f"{weight:8d} " + " ".join(f"{rate(table[offset][13 * index + weight]):9.2e}"
@@ -257,9 +259,10 @@ def main():
     parser.add_argument("--streams", type=int, default=8, help="bursts a point (default 8)")
     parser.add_argument("--frames", type=int, default=2000, help="frames a burst (default 2000)")
     parser.add_argument("--threads", type=int, default=2, help="worker processes (default 2)")
+    parser.add_argument("--out", default=str(ROOT / "build" / "model"), help="folder of the result files")
     arguments = parser.parse_args()
     cross_check()
-    out = ROOT / "build" / "model"
+    out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     names = ("offset", "adjacent", "settings") if arguments.sweep == "all" else (arguments.sweep,)
     runs = {"offset": run_offset, "adjacent": run_adjacent, "settings": run_settings}

@@ -86,7 +86,7 @@ def main():
     parser.add_argument("--scenario", choices=sorted(SCENARIOS), default="packets")
     parser.add_argument("--frames", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--num-hyp", type=int, default=8)
+    parser.add_argument("--num-hyp", type=int, default=4)
     parser.add_argument("--out", type=pathlib.Path)
     arguments = parser.parse_args()
     out = arguments.out or ROOT / "build" / "model" / arguments.scenario

@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module cfg_tb #(
-  parameter int NUM_HYP = 8
+  parameter int NUM_HYP = 4
 );
 
   logic                  core_clk = 1'b0;
@@ -96,7 +96,7 @@ module cfg_tb #(
     writable[6'h03] = 32'h7FFF_FFFF;
     model[6'h04] = 32'd32;
     writable[6'h04] = 32'hFF;
-    model[6'h05] = 32'h34;
+    model[6'h05] = 32'h54;
     writable[6'h05] = 32'h7F;
     model[6'h06] = 32'h4;
     writable[6'h06] = hyp_mask() | 32'h7F;

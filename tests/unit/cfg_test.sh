@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 for hyp in 4 8 12; do
-  out="$root/build/rtl_ctl/cfg_$hyp"
+  out="$root/${UNIT_BUILD:-build/rtl_ctl}/cfg_$hyp"
   mkdir -p "$out"
   echo "cfg_test: building NUM_HYP=$hyp in $out"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GNUM_HYP=$hyp \

@@ -2,9 +2,10 @@
 
 `timescale 1ns / 1ps
 
-module disc_corr_tb;
+module disc_corr_tb #(
+  parameter int NUM_HYP = 4
+);
 
-  localparam int NUM_HYP = 8;
   localparam int MAX_FRAMES = 1000;
   localparam int MAX_VISITS = 80000;
 
@@ -186,32 +187,39 @@ module disc_corr_tb;
     int     value_i;
     int     value_q;
     int     items;
+    int     words;
     string  line;
-    logic [63:0] sync [NUM_HYP];
+    logic [63:0] word;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       $display("FATAL cannot open %s", path);
       $finish;
     end
     frame_count = 0;
+    words = 0;
     while ($fgets(line, handle)) begin
       if (line.len() < 2 || line[0] == "#") begin
         continue;
       end
       if (line[0] == "F") begin
-        items = $sscanf(line, "F %d %d %d %h %d %d %d %h %d %h %h %h %h %h %h %h %h %h", index,
+        items = $sscanf(line, "F %d %d %d %h %d %d %d %h %d %h", index,
                         frame_restart[frame_count], frame_reset[frame_count], frame_energy[frame_count],
                         frame_guard[frame_count], frame_weight[frame_count], frame_shift[frame_count],
-                        frame_mask[frame_count], frame_thresh[frame_count], frame_hyp_en[frame_count],
-                        sync[0], sync[1], sync[2], sync[3], sync[4], sync[5], sync[6], sync[7]);
-        if (items != 18) begin
-          $display("FATAL bad frame line: %s", line);
+                        frame_mask[frame_count], frame_thresh[frame_count], frame_hyp_en[frame_count]);
+        if (items != 10 || (frame_count > 0 && words != NUM_HYP)) begin
+          $display("FATAL bad frame line, or %0d sync words for NUM_HYP %0d: %s", words, NUM_HYP, line);
           $finish;
         end
-        for (int h = 0; h < NUM_HYP; h++) begin
-          frame_sync[frame_count][h] = sync[h];
-        end
+        words = 0;
         frame_count++;
+      end else if (line[0] == "S") begin
+        items = $sscanf(line, "S %h", word);
+        if (items != 1 || frame_count == 0 || words >= NUM_HYP) begin
+          $display("FATAL bad or extra sync word line: %s", line);
+          $finish;
+        end
+        frame_sync[frame_count - 1][words] = word;
+        words++;
       end else begin
         items = $sscanf(line, "B %d %d %d", position, value_i, value_q);
         if (items != 3) begin
@@ -223,6 +231,10 @@ module disc_corr_tb;
       end
     end
     $fclose(handle);
+    if (frame_count > 0 && words != NUM_HYP) begin
+      $display("FATAL the last frame has %0d sync words for NUM_HYP %0d", words, NUM_HYP);
+      $finish;
+    end
   endtask
 
   // Read the expected visits

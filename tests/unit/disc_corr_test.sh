@@ -16,32 +16,38 @@ sources=(
   rtl/corr_popcount.sv rtl/corr_distance.sv rtl/corr.sv tests/unit/disc_corr_tb.sv
 )
 
-# Compile with the kit's functional SRAM model, two-state and four-state
-echo "disc_corr: compiling"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
-  --top-module disc_corr_tb -Mdir "$build/obj" "${sources[@]}" > "$build/compile.log" 2>&1
-iverilog -g2012 -DFUNCTIONAL -s disc_corr_tb -o "$build/disc_corr_tb.vvp" "${sources[@]}" 2>&1 | tee -a "$build/compile.log"
+# Compile at the design's NUM_HYP and at 8 with the kit's functional SRAM model, two-state and four-state
+for hyp in 4 8; do
+  echo "disc_corr: compiling NUM_HYP=$hyp"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL -GNUM_HYP=$hyp \
+    --top-module disc_corr_tb -Mdir "$build/obj_$hyp" "${sources[@]}" > "$build/compile_$hyp.log" 2>&1
+  iverilog -g2012 -DFUNCTIONAL -s disc_corr_tb -P disc_corr_tb.NUM_HYP=$hyp -o "$build/disc_corr_tb_$hyp.vvp" \
+    "${sources[@]}" 2>&1 | tee -a "$build/compile_$hyp.log"
+done
 
 # Run a scenario against its model vectors
 run() {
-  local simulator=$1 scenario=$2 frames=$3 seed=$4 bubbles=$5
-  local vectors="$build/$scenario-$seed"
-  local log="$build/$scenario-$seed-$simulator.log"
-  python3 tests/unit/disc_corr_vectors.py --scenario "$scenario" --frames "$frames" --seed "$seed" --out "$vectors"
-  echo "disc_corr: running $scenario on $simulator, seed $seed, $bubbles% bubbles"
+  local hyp=$1 simulator=$2 scenario=$3 frames=$4 seed=$5 bubbles=$6
+  local vectors="$build/$scenario-$seed-$hyp"
+  local log="$build/$scenario-$seed-$hyp-$simulator.log"
+  python3 tests/unit/disc_corr_vectors.py --scenario "$scenario" --frames "$frames" --seed "$seed" --num-hyp "$hyp" \
+    --out "$vectors"
+  echo "disc_corr: running $scenario on $simulator, NUM_HYP $hyp, seed $seed, $bubbles% bubbles"
   if [ "$simulator" = verilator ]; then
-    "$build/obj/Vdisc_corr_tb" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
+    "$build/obj_$hyp/Vdisc_corr_tb" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
       +seed="$seed" +bubbles="$bubbles" | tee "$log"
   else
-    vvp -n "$build/disc_corr_tb.vvp" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
+    vvp -n "$build/disc_corr_tb_$hyp.vvp" +frames="$vectors/frames.txt" +visits="$vectors/visits.txt" \
       +seed="$seed" +bubbles="$bubbles" | tee "$log"
   fi
   grep -q '^DISC_CORR PASS$' "$log"
 }
 
-run verilator packets 300 1 11
-run verilator random 120 2 11
-run verilator random 60 3 0
-run verilator random 60 4 60
-run icarus random 30 5 11
+for hyp in 4 8; do
+  run $hyp verilator packets 300 1 11
+  run $hyp verilator random 120 2 11
+  run $hyp verilator random 60 3 0
+  run $hyp verilator random 60 4 60
+  run $hyp icarus random 30 5 11
+done
 echo "disc_corr: all scenarios passed"

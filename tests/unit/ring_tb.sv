@@ -151,7 +151,7 @@ module ring_tb;
     model[k][6'h01] = 32'h3;
     model[k][6'h03] = 32'h0010_0000;
     model[k][6'h04] = 32'd32;
-    model[k][6'h05] = 32'h34;
+    model[k][6'h05] = 32'h54;
     model[k][6'h06] = 32'h4;
     model[k][6'h07] = 32'd2880;
     model[k][6'h08] = 32'hFFFF_FFFF;

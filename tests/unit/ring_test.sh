@@ -2,7 +2,7 @@
 # Build and run the ring node unit testbench
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/rtl_ctl/ring"
+out="$root/${UNIT_BUILD:-build/rtl_ctl}/ring"
 mkdir -p "$out"
 echo "ring_test: building in $out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \

@@ -592,6 +592,44 @@ def random_phase(run, rng, frames):
     return starts
 
 
+def frame_words(total_i, total_q):
+    """ADC words of one frame whose samples add up to the given DC bin, spread as evenly as they go."""
+    samples = []
+    for total in (total_i, total_q):
+        base, extra = divmod(total, model.FRAME_SAMPLES)
+        samples.append([base + ((index + 1) * extra // model.FRAME_SAMPLES - index * extra // model.FRAME_SAMPLES)
+                        for index in range(model.FRAME_SAMPLES)])
+    return [sum((samples[part][2 * index + half] & 0xFF) << (8 * (2 * half + part)) for half in (0, 1) for part in (0, 1))
+            for index in range(FRAME_WORDS)]
+
+
+def normalization_phase(run):
+    """Three chosen DC bins on channel 39, the last lag product -2^14 in its imaginary part.
+
+    A lag product of -2^k is one bit longer than its ones' complement, and the normalization must shift it
+    one place further. With CFO_SHIFT 0 the carrier estimate takes the whole phase of the second frame,
+    and FB_WEIGHT 0 takes the feedback out, so the third frame's corrected phase sits exactly on the
+    decision edge, where a shift one place short turns the bit. DC removal is still off.
+    """
+    case = run.case
+    run.send(CUT_WORDS)
+    run.gap(GAP_IDLE)
+    run.configure(SLICER, 0x00)
+    case.ring_wait()
+    first_frame = run.frame_number()
+    bins = [(-44, 200), (108, 1), (-32, -152)]
+    words = [word for total_i, total_q in bins for word in frame_words(total_i, total_q)]
+    words += [0] * (2 * FRAME_WORDS + CUT_WORDS)
+    run.capture[run.cursor:run.cursor + len(words)] = words
+    run.send_frames(len(bins) + 2)
+    visit = next(visit for visit in run.reference.visits
+                 if visit["channel"] == 39 and visit["frame"] == first_frame + 2 and not visit["masked"])
+    print(f"  channel 39: lag product {visit['lag_re']} {visit['lag_im']}, phase {visit['phi']}, corrected "
+          f"{visit['corrected']}, bit {visit['decision']}")
+    if visit["lag_im"] != -(1 << 14) or abs(visit["lag_re"]) >= 1 << 14 or visit["corrected"] != 0 or not visit["valid"]:
+        raise RuntimeError("packets: the normalization frames do not reach the decision edge")
+
+
 def final_reads(run, extra=()):
     """Registers whose values the model knows once the stream has stopped."""
     case = run.case
@@ -738,6 +776,7 @@ def packets():
     if len(places) < STAGING_WORDS:
         raise RuntimeError("packets: the adjacent START, DATA and START leave some places of the staging queue out")
     random_starts = random_phase(run, rng, random_frames)
+    normalization_phase(run)
     run.finish()
     starts, ends = run.describe()
     planned = sorted(channel for channel, *_ in plan)
@@ -761,7 +800,7 @@ def packets():
     if missing:
         raise RuntimeError("packets: some pairs of hypotheses never tie at a start")
     case.drain(300)
-    final_reads(run, (MAX_BITS, CORR))
+    final_reads(run, (MAX_BITS, CORR, SLICER))
     case.end()
     run.save()
 

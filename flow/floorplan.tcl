@@ -326,42 +326,6 @@ foreach channel $channels {
   puts [format "floorplan: channel %.2f to %.2f holds %d cells of %s and %s" $bottom $top [llength $members] $upper $lower]
 }
 
-# Guide the sync words to the second channel's mouth
-# The correlator's compare trees meet the window read data there, and the sync word registers,
-# which sit in the register block, would otherwise pull the trees away from it. Global placement
-# keeps other cells out of even an inclusive region, so the trees gather around it. It also
-# counts every placement blockage against each region, so 330 um is the least square side that
-# holds the 520 or so registers.
-set sync_flops {}
-foreach inst [$block getInsts] {
-  if {![string match u_cfg.* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL"} continue
-  foreach sink [$net getITerms] {
-    if {[string match u_corr.* [[$sink getInst] getName]]} {
-      lappend sync_flops $inst
-      break
-    }
-  }
-}
-if {[llength $sync_flops] == 0} {
-  error "no register of u_cfg feeds u_corr"
-}
-lassign [lindex $channels 1] bottom top
-set guide_size 330.0
-set guide_right [expr {$stack_left - $mouth_depth}]
-set guide_middle [expr {($bottom + $top) / 2.0}]
-set region [odb::dbRegion_create $block guide_sync_words]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu [expr {$guide_right - $guide_size}]] \
-  [ord::microns_to_dbu [expr {$guide_middle - $guide_size / 2.0}]] \
-  [ord::microns_to_dbu $guide_right] [ord::microns_to_dbu [expr {$guide_middle + $guide_size / 2.0}]]
-set group [odb::dbGroup_create $region guide_sync_words]
-foreach inst $sync_flops {
-  $group addInst $inst
-}
-puts "floorplan: [llength $sync_flops] sync word registers guided to the second channel's mouth"
-
 # Place the pins of one interface evenly along part of an edge
 proc place_edge_pins {edge names from to} {
   set die [$::block getDieArea]

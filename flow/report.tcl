@@ -65,10 +65,30 @@ close $summary
 # Write the worst paths in full
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 -scenes slow > $report_dir/${stage_name}_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 -scenes fast \
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 -scenes fast \
   >> $report_dir/${stage_name}_paths.txt
 
 # Report area and utilization
-report_design_area
-report_design_area > $report_dir/${stage_name}_area.txt
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set area [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set area_report [open $report_dir/${stage_name}_area.txt w]
+puts $area_report "cells $cells"
+puts $area_report [format "cell_area_um2 %.0f" $cell_area]
+puts $area_report [format "macro_area_um2 %.0f" $macro_area]
+puts $area_report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $area_report
+puts [format "area: %d cells, %.0f um2, utilization %.1f%%" $cells $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage_name}_electrical.txt

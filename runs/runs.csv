@@ -1,0 +1,13 @@
+run,netlist,stage,core_wns_ns,core_tns_ns,hold_fast_ns,overflow,drc,synth_cell_area_um2,placed_utilization_pct,record
+grid-1,stand-in with the seven macros,floorplan failed (PDN-0179),,,,,not routed,223673,,01_power_grid.rst
+grid-2,stand-in with the seven macros,floorplan,,,,,not routed,223673,,01_power_grid.rst
+sram-lib,stand-in with the seven macros,placement failed (RSZ-0169),,,,,not routed,223673,,02_sram_liberty.rst
+fences-1,stand-in with the seven macros,placement failed (DPL-0036),,,,,not routed,223673,,03_channel_fences.rst
+fences-2,stand-in with the seven macros,placement,-1.435,-69.129,-0.308,0,not routed,223673,52.3,03_channel_fences.rst
+trial-1,landed units on a trial top,placement,-1.998,-177.374,-0.299,,not routed,959773,,04_trial_units.rst
+trial-2,landed units on a trial top,placement with repair_timing,-0.604,-20.021,-0.297,0,not routed,959773,61.0,04_trial_units.rst
+trial-3,landed units on a trial top,placement with the sync word guide,-1.394,-34.168,-0.298,,not routed,959773,,04_trial_units.rst
+trial-4,landed units on a trial top,placement with free scan controls,-0.922,-37.782,-0.298,,not routed,959773,,04_trial_units.rst
+top-1,RTL at 9cf43e5 (NUM_HYP 8),placement,-1.147,-51.302,-0.298,,not routed,766781,,05_first_top.rst
+top-2,RTL at e4040fa (NUM_HYP 4),placement with two repair rounds and 1 ns slews,-0.029,-0.073,-0.298,0,not routed,723921,57.0,05_first_top.rst
+top-3,RTL at e4040fa (NUM_HYP 4),placement without the sync word guide,0.005,0.000,-0.299,0,not routed,723921,57.1,05_first_top.rst

@@ -669,8 +669,7 @@ are in ``corr`` (the XOR and count tree, the distance and the select) and 80 in 
 (the sync-word registers and their read-back). The rule gives 8 + round(-23,200 / 700) = -25,
 so NUM_HYP is set to 4, the default of the RTL, the model and the test cases. The design then
 comes to about 52,500 cells, 20,500 more than the requirement's 32,000 at the low end of the
-range, and the planned size is corrected to that figure (see Data flow). The ID register reads
-0x5352_0004.
+range, and the planned size is corrected to that figure (see Data flow).
 
 Demodulation limits
 -------------------

@@ -203,7 +203,6 @@ foreach pair $pairs {
   lappend channels [list $channel_bottom $channel_top $upper $lower]
   set pair_top [expr {$channel_bottom - $macro_height_2p - $pair_gap}]
 }
-set stack_bottom [expr {$pair_top + $pair_gap}]
 
 # Check that every macro is legal
 proc check_macros {} {
@@ -350,6 +349,8 @@ proc place_edge_pins {edge names from to} {
     set position [expr {$position + $step}]
   }
 }
+
+# List the bits of a bus
 proc bus {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {

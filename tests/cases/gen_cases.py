@@ -555,40 +555,44 @@ def random_phase(run, rng, frames):
     """Full-scale random words with every channel deciding and flags drawn near the correlator threshold.
 
     The stream stops first, so that the gap restarts the sample path and the registers change while no
-    visit is in flight. Returns the hypotheses of each flag that started a packet, tied ones included.
+    visit is in flight. The sync words are loaded as drawn for one half and inverted for the other, so
+    that every bit of every sync word meets the window as 0 and as 1. Returns the hypotheses of each
+    flag that started a packet, tied ones included.
     """
     case = run.case
-    run.send(CUT_WORDS)
-    run.gap(GAP_IDLE)
-    for address, value in ((CTRL, 0x2), (ENERGY_THRESH, 0x1000), (SLICER, 0x2B), (GUARD, 3), (MAX_BITS, 24)):
-        run.configure(address, value)
 
     # Place every sync word two bits away from a common base, so that hypotheses tie for the best distance
     # A threshold of 24 of 64 flags a random window about once in 30.
     base = gfsk.random_sync_word(rng)
     flips = [int(bit) for bit in rng.choice(64, 2 * (Case.num_hyp - 1), replace=False)]
     words = [base] + [base ^ (1 << flips[2 * n]) ^ (1 << flips[2 * n + 1]) for n in range(Case.num_hyp - 1)]
-    load_sync(run, words, threshold=24)
-    case.ring_wait()
-    first_frame = run.frame_number()
-    words = [int(word) for word in rng.integers(0, 1 << 32, frames * FRAME_WORDS)]
-    run.capture[run.cursor:run.cursor + len(words)] = words
-    run.send_frames(frames)
-
-    # Note the best hypotheses of every flag that started a packet
-    flagged = {(visit["frame"], visit["position"]): visit for visit in run.reference.visits
-               if visit["frame"] >= first_frame and not visit["masked"] and visit["flag"]}
     starts = []
-    for record in run.reference.records:
-        visit = flagged.get((record["frame"], record["position"]))
-        if record["kind"] == "start" and visit is not None:
-            best = min(visit["distances"].values())
-            starts.append((visit["hyp"], [hyp for hyp, distance in visit["distances"].items() if distance == best]))
+    for inversion in (0, model.MASK64):
+        run.send(CUT_WORDS)
+        run.gap(GAP_IDLE)
+        if not inversion:
+            for address, value in ((CTRL, 0x2), (ENERGY_THRESH, 0x1000), (SLICER, 0x2B), (GUARD, 3), (MAX_BITS, 24)):
+                run.configure(address, value)
+        load_sync(run, [word ^ inversion for word in words], threshold=24)
+        case.ring_wait()
+        first_frame = run.frame_number()
+        samples = [int(word) for word in rng.integers(0, 1 << 32, frames * FRAME_WORDS)]
+        run.capture[run.cursor:run.cursor + len(samples)] = samples
+        run.send_frames(frames)
 
-    # Zero words without DC removal leave every bin empty, so the packets end and the closing cut finds no activity
-    quiet = 3 * FRAME_WORDS + CUT_WORDS
-    run.capture[run.cursor:run.cursor + quiet] = [0] * quiet
-    run.send_frames(3)
+        # Note the best hypotheses of every flag that started a packet
+        flagged = {(visit["frame"], visit["position"]): visit for visit in run.reference.visits
+                   if visit["frame"] >= first_frame and not visit["masked"] and visit["flag"]}
+        for record in run.reference.records:
+            visit = flagged.get((record["frame"], record["position"]))
+            if record["kind"] == "start" and visit is not None:
+                best = min(visit["distances"].values())
+                starts.append((visit["hyp"], [hyp for hyp, distance in visit["distances"].items() if distance == best]))
+
+        # Zero words without DC removal leave every bin empty, so the packets end before the next cut
+        quiet = 3 * FRAME_WORDS + CUT_WORDS
+        run.capture[run.cursor:run.cursor + quiet] = [0] * quiet
+        run.send_frames(3)
     return starts
 
 
@@ -754,8 +758,8 @@ def packets():
                           cfo_hz=float(rng.uniform(-20e3, 20e3)))
                     for index, (channel, hyp, start, payload) in enumerate(plan)]
     frames = 120
-    random_frames = 80
-    run = Run(case, capture(rng, frames + random_frames + 8, transmitters, snr_db=28))
+    random_frames = 60
+    run = Run(case, capture(rng, frames + 2 * random_frames + 24, transmitters, snr_db=28))
     run.configure(MAX_BITS, 40)
     load_sync(run, words)
     run.send_frames(frames)

@@ -101,14 +101,14 @@ check: $(BUILD)/3_place.odb
 
 # Constraints and taps before routing
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
 # Flow part of continuous integration
 ci-flow: place check early
 
 # Continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 	$(MAKE) ci-flow
 
 clean:

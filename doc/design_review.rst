@@ -1,8 +1,8 @@
 savona_rx design review
 =======================
 
-The plan was reviewed twice before design work by readers who had only the requirements and
-the plan, and each finding came with a case that fails. Findings O, L and B come from the
+The plan was reviewed twice before design work, from the requirements and the plan alone, and
+each finding came with a case that fails. Findings O, L and B come from the
 first review (ordinary operation, limits and mode changes, budgets) and R from the second.
 Every finding is fixed in the specification. The last column names the testbench run
 (``tb``) or the flow run that covers it.

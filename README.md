@@ -1,0 +1,74 @@
+# savona_rx
+
+savona_rx is the demodulation block of a protocol-analyzer capture ASIC. It takes the whole
+2.402 to 2.480 GHz band as complex ADC samples, splits every 1 us into 128 bins with a
+streaming FFT, and demodulates all 79 Classic Bluetooth channels at once with a lag-product
+discriminator. Each channel's last 64 bits are matched against loaded sync words, and matched
+packets leave as timestamped 32-bit records on a valid/ready port. The block is written in
+SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
+full scan and clock gating.
+
+![Placement of savona_rx, run top-3](runs/placement.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
+are in [doc/design_review.rst](doc/design_review.rst). The run table is
+[runs/runs.csv](runs/runs.csv).
+
+## Status
+
+The RTL, its reference model and testbench, the constraints and the flow through placement
+are done. Clock tree, routing, GDS and the full sign-off run are the open work. The design is
+not signed off.
+
+| Target (specification) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, core cycles per frame | at most 144 | 144 | bench workload, c4a354b |
+| Channel decisions per frame | at least 79 | 79 | bench workload, c4a354b |
+| Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, c4a354b |
+| Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.005 ns | top-3, e4040fa |
+| Setup on adc_clk and ring_clk, placed | slack at least 0 | +8.558 and +27.733 ns | top-3, e4040fa |
+| Hold, fast corner | slack at least 0 after the clock tree | -0.299 ns with ideal clocks, not yet repaired | top-3, e4040fa |
+| Starting utilization | 56% | 55.8% at floorplan, 57.1% placed | top-3, e4040fa |
+| Outline | 1.3 : 1 | die 1867.32 x 1436.40 um, core 1847.04 x 1413.72 um | top-3, e4040fa |
+| Global-route overflow at placement | none | 0 | top-3, e4040fa |
+| Placed cells | about 32,000 planned | 60,575 (52,471 synthesized) at NUM_HYP 4 | top-3, e4040fa |
+| Core insertion delay, skew, offsets | 2.7, 0.6 and 0.7 ns | not yet measured on a routed tree | open |
+| Hold buffers | under 8% of cell area | not yet measured | open |
+| Static IR drop | within 2% per rail | not yet measured | open |
+| Sign-off lock, design, bench, mutants | pass | pass | `make ci`, c4a354b |
+| Sign-off early (constraints) | PARTIAL | PARTIAL, 4 of 4 checks pass | top-3 placement |
+
+The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
+bottom of its range, so the specification's planned size is corrected (section "Sizes and
+results" of the specification) and no logic was added or cut to reach a size.
+
+## Building and testing
+
+You need the tools that the machine image provides: Yosys with read_slang, OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command,
+which is the project's sign-off. The kit is IHP SG13G2 under `$PDK_ROOT` with the flow
+platform under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/savona_rx.toml --only lock,design,bench,mutants`, then the flow
+through placement (which fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply), the floorplan and scan target check, and
+`signoff run --early` on the placed database.
+
+Other targets:
+
+| Command | Result |
+|---|---|
+| `make synth`, `make floorplan`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place.odb`; a stage reruns only when its inputs' content changes |
+| `make check` | floorplan and scan targets of the placed database |
+| `make images` | placement and congestion pictures |
+| `scripts/run_bench.sh [RUN ...]` | the testbench runs on Verilator, with their CPU times |
+| `python3 model/check_model.py` | the reference model's own checks |
+| `python3 model/sweep.py offset`, `adjacent` | the demodulation limits that the specification states |
+| `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
+
+The unit tests of each RTL unit are under `tests/unit/`, one script each.

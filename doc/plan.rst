@@ -52,7 +52,7 @@ reads and writes to ``cfg_regs``.
      - core_clk
      - Radix-2^2 single-path delay feedback FFT, 128 points, stage 1 delay in ``u_fft_dly``
      - 21,900
-     - 21,900
+     - 22,000
    * - disc
      - core_clk
      - Channel map, mask, energy, lag product, guard-time clear, CORDIC phase, carrier offset,
@@ -63,7 +63,7 @@ reads and writes to ``cfg_regs``.
      - core_clk
      - Bit windows in ``u_win_lo`` and ``u_win_hi``, NUM_HYP Hamming-distance compares, flag
      - 5,730
-     - 3,280
+     - 3,190
    * - tracker
      - core_clk
      - Packet state per channel in ``u_pkt_state``, timestamp counter
@@ -83,20 +83,19 @@ reads and writes to ``cfg_regs``.
      - core_clk
      - Registers, sync words, counters, channel valid vectors for read-back
      - 2,630
-     - 2,320
+     - 2,340
    * - Total
      -
      - Including the SRAM wrappers, clock gates, synchronizers and reset synchronizers
      - 55,200
      - 52,500
 
-The NUM_HYP 8 column is the first synthesis of the whole design (``make synth``, which lists the
-cells by unit in ``build/flow/reports/synth_units.txt``), and 2,700 of its cells are buffers. The
-NUM_HYP 4 figures of ``corr`` and ``cfg_regs`` come from synthesizing those two units alone at
-both sizes, which reproduces their NUM_HYP 8 counts within 20 cells. The plan had estimated
-31,000 cells, but ``fft128`` and ``disc`` came out at about twice their estimates of 11,000 and
-8,500. The planned size is therefore about 52,500 synthesized cells, not the requirement's
-32,000 placed cells (see Sizing NUM_HYP), and placement adds its buffers to that.
+Both columns are syntheses of the whole design (``make synth`` lists the cells by unit), the
+first at NUM_HYP 8 and the second at NUM_HYP 4 for the placement run top-3 in the runs table.
+About 2,700 cells of each are buffers. The plan had estimated 31,000 cells, but ``fft128`` and
+``disc`` came out at about twice their estimates of 11,000 and 8,500. The planned size is
+therefore about 52,500 synthesized cells, not the requirement's 32,000 placed cells (see Sizing
+NUM_HYP), and placement adds its buffers to that, to 60,575 cells in top-3.
 
 Units and numbers
 ~~~~~~~~~~~~~~~~~
@@ -513,24 +512,23 @@ the macros counted with the cells.
      - 784.48 x 64.36 um (50,489 um2)
    * - Macro area
      - 628,091 um2
-   * - Cell area, NUM_HYP 4 (estimate)
-     - 785,000 um2
+   * - Cell area, NUM_HYP 4
+     - 828,000 um2, with scan flops and tie cells
    * - Core area at 56%
-     - (785,000 + 628,091) / 0.56 = 2.523 mm2
+     - (828,000 + 628,091) / 0.56 = 2.600 mm2
    * - Core at 1.3 : 1
-     - 1,811 x 1,393 um
+     - 1,847 x 1,414 um, in whole rows
    * - East stack height
      - 6 x 136.97 + 3 x 100 + 2 x 20 = 1,162 um
    * - East stack width
      - 703 um
 
-The first floorplan run, at NUM_HYP 8, counted 778,000 um2 of cells with their scan flops and
-50,000 um2 of tie cells. Four hypotheses fewer take about 43,000 um2 off that (30,000 in
-``corr`` and 13,000 in ``cfg_regs``), which gives the estimate in the table. The east stack
+The cell area is that of the floorplan of run top-3, which removes the synthesis buffers and
+counts 778,000 um2 of cells with their scan flops and 50,000 um2 of tie cells. The east stack
 sets the least core height of 1,162 um, a core of 1,511 x 1,162 um and 1.755 mm2. At 56% that
 holds 355,000 um2 of cells, so a synthesized area below that would make the core shorter than
 the stack. That means the cell estimate is wrong, and it is reported before the outline is
-frozen. Along the north edge ``u_fft_dly`` (784 um) and the stack (703 um) leave about 320 um
+frozen. Along the north edge ``u_fft_dly`` (784 um) and the stack (703 um) leave about 360 um
 for the clock, reset and scan pins.
 
 .. list-table::
@@ -664,12 +662,13 @@ the cost of one hypothesis. If the design is still off 32,000 cells with NUM_HYP
 its range, the planned size in this specification is corrected, and no logic is added or
 function cut to reach it.
 
-The first synthesis gave N8 = 55,200 cells. One hypothesis costs about 700 cells, of which 620
-are in ``corr`` (the XOR and count tree, the distance and the select) and 80 in ``cfg_regs``
-(the sync-word registers and their read-back). The rule gives 8 + round(-23,200 / 700) = -25,
-so NUM_HYP is set to 4, the default of the RTL, the model and the test cases. The design then
-comes to about 52,500 cells, 20,500 more than the requirement's 32,000 at the low end of the
-range, and the planned size is corrected to that figure (see Data flow).
+The first synthesis gave N8 = 55,200 cells. One hypothesis costs about 690 cells, of which 640
+are in ``corr`` (the XOR and count tree, the distance and the select) and 70 in ``cfg_regs``
+(the sync-word registers and their read-back), as the syntheses at NUM_HYP 8 and 4 show. The
+rule gives 8 + round(-23,200 / 690) = -26, so NUM_HYP is set to 4, the default of the RTL, the
+model and the test cases. The design then comes to about 52,500 cells, 20,500 more than the
+requirement's 32,000 at the low end of the range, and the planned size is corrected to that
+figure (see Data flow).
 
 Demodulation limits
 -------------------

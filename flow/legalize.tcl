@@ -11,24 +11,33 @@ proc serves_only {inst group} {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} continue
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne $group} {
+      set load [$other getInst]
+      if {$load ne $inst && [$load getGroup] ne $group && ![[$load getMaster] isBlock]} {
         return 0
       }
     }
   }
   return 1
 }
+# Reach of a channel fence, with the slivers between it and its two macros
+# A clock buffer at a macro's clock pin lands in the few microns between the fence and the
+# macro, where no row is legal and the nearest free site is hundreds of microns away.
+proc channel_reach {region} {
+  set box [lindex [$region getBoundaries] 0]
+  set sliver [ord::microns_to_dbu 6.0]
+  return [list [$box xMin] [expr {[$box yMin] - $sliver}] [$box xMax] [expr {[$box yMax] + $sliver}]]
+}
 proc adopt_channel_cells {} {
   set block [ord::get_db_block]
   foreach region [$block getRegions] {
     if {[$region getRegionType] ne "EXCLUSIVE"} continue
     set group [lindex [$region getGroups] 0]
-    set box [lindex [$region getBoundaries] 0]
+    lassign [channel_reach $region] x_min y_min x_max y_max
     set candidates {}
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x y
-      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+      if {$x < $x_min || $x >= $x_max || $y < $y_min || $y >= $y_max} continue
       if {[regexp {^sg13g2_(buf|inv|tie|dlygate)} [[$inst getMaster] getName]]} {
         lappend candidates $inst
       }
@@ -59,17 +68,19 @@ proc evict_strays {} {
   set keepouts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend keepouts [$inst getBBox] NULL
+      set box [$inst getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] NULL
     }
   }
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-      lappend keepouts [$blockage getBBox] NULL
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] NULL
     }
   }
   foreach region [$block getRegions] {
     if {[$region getRegionType] eq "EXCLUSIVE"} {
-      lappend keepouts [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+      lappend keepouts [channel_reach $region] [lindex [$region getGroups] 0]
     }
   }
   set evicted 0
@@ -77,13 +88,14 @@ proc evict_strays {} {
     if {[[$inst getMaster] isBlock]} continue
     set cell [$inst getBBox]
     foreach {box owner} $keepouts {
+      lassign $box x_min y_min x_max y_max
       if {$owner ne "NULL" && [$inst getGroup] eq $owner} continue
-      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] ||
-          [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
-      if {[$box xMax] == $core_right} {
-        $inst setLocation [expr {[$box xMin] - [$cell getDX]}] [$cell yMin]
+      if {[$cell xMax] <= $x_min || [$cell xMin] >= $x_max ||
+          [$cell yMax] <= $y_min || [$cell yMin] >= $y_max} continue
+      if {$x_max == $core_right} {
+        $inst setLocation [expr {$x_min - [$cell getDX]}] [$cell yMin]
       } else {
-        $inst setLocation [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]
+        $inst setLocation [$cell xMin] [expr {$y_min - [$cell getDY]}]
       }
       incr evicted
       break

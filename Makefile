@@ -44,7 +44,8 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP_I
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan place congestion images check early ci-flow ci clean FORCE
+.PHONY: all synth floorplan place scan cts route final skew scan-shift fourstate signoff \
+  congestion images check early ci-flow ci clean FORCE
 
 all: place
 
@@ -78,6 +79,64 @@ $(BUILD)/3_place.stamp: $(BUILD)/2_floorplan.odb FORCE
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+
+# Scan chains stitched by location
+SCAN_INPUTS := $(BUILD)/3_place.odb flow/scan.tcl $(SETUP_INPUTS)
+CTS_INPUTS := $(BUILD)/3_scan.odb flow/clock.tcl flow/legalize.tcl $(SETUP_INPUTS) \
+  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl $(SETUP_INPUTS)
+FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(SETUP_INPUTS)
+
+scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/3_scan.stamp: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(SCAN_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.stamp
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
+
+# Clock trees with the early macro clocks, then hold repair of the shift mode
+$(BUILD)/4_cts.stamp: $(BUILD)/3_scan.odb FORCE
+	@$(STAMP) $@ $(CTS_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(BUILD)/logs/4_1_cts.log
+	CLOCK_PASS=shift $(OPENROAD) flow/clock.tcl 2>&1 | tee $(BUILD)/logs/4_2_shift.log
+
+# Global and detailed routing with antenna repair and fill
+$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+
+# Final database, netlist, DEF and GDS
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(FINAL_INPUTS) --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+# Skew schedule from the routed database
+skew: $(BUILD)/reports/skew_schedule.txt
+
+$(BUILD)/reports/skew_schedule.txt: $(BUILD)/6_final.odb scripts/skew_schedule.tcl
+	$(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/6_skew.log
+
+# Own checks that sign-off does not make
+scan-shift: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift $(BUILD)/6_final.v --build build/scan_shift
+
+fourstate:
+	$(PYTHON) scripts/fourstate --build build/fourstate
+
+# Whole sign-off from the RTL: every stage, the command and the own checks
+signoff: skew scan-shift fourstate
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
+	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched
 
 # Global routing estimate of congestion, with the GUI's heat map
 congestion: $(BUILD)/reports/3_congestion.csv

@@ -188,20 +188,39 @@ Frames and restarts
 ~~~~~~~~~~~~~~~~~~~
 
 Every 128 consecutive samples form one 1 us frame, and every frame gives one visit to each
-of the 79 channels. The first sample after a
-restart is sample 0 of a frame. A restart happens on a core reset, on an ADC reset (when the core sees
-the ADC side in reset), and on a gap, which is 144 consecutive core cycles without a sample
+of the 79 channels. The first sample after a restart is sample 0 of a frame, and it is always
+the first sample of a word. A restart happens on a core reset, on an ADC reset (when the core
+sees the ADC side in reset), and on a gap, which is 144 consecutive core cycles without a sample
 while the crossing is linked, counted only after at least one sample since the last restart.
 An idle ADC therefore gives one restart and no more.
+
+The gap is counted in core cycles, so where it falls at the port depends on the crossing. With
+words in every ``adc_clk`` cycle before and after a pause, a pause of up to 63 cycles with
+``adc_valid`` low never restarts, and a pause of 65 cycles or more always does. A pause of 64
+cycles restarts in RTL simulation, but in silicon a synchronizer that resolves late can keep it
+from doing so.
 
 A restart voids everything on the sample path from before it, which is the partial frame,
 the DC removal accumulators and the frames still inside the FFT. Bins of a frame that did not wholly
 follow the restart never reach the channels, so the frame that was being output when the
 restart came is cut at that point and gets no decision record. The FFT emits a frame while the
-next frame's samples arrive, so the last frame before a gap is cut too. Every ADC or gap
-restart adds 1 to GAP_COUNT. A restart also clears every channel's second valid bit, so each
-channel's next visit starts from cleared history and closes an open packet with an END record
-of reason TRUNC (or LOST).
+next frame's samples arrive, so the last frame before a gap is cut too. A restart also clears
+every channel's second valid bit, so each channel's next visit starts from cleared history and
+closes an open packet with an END record of reason TRUNC (or LOST).
+
+The restart is a pulse of one core cycle. A bin that is in the FFT's output register in that
+cycle or earlier has read both valid bits of its channel there, and its visit completes with
+them, so it writes its history and window, queues its packet records and counts in its frame as
+usual. The FFT emits no bin after the pulse until position 0 of the first whole frame after the
+restart, which comes with sample 142, and every visit from then on sees the cleared second
+valid bits.
+
+GAP_COUNT adds 1 for each restart by an ADC reset or a gap. A gap is detected only while the
+crossing is linked, and an ADC reset restarts when the core side first sees the ADC side held,
+so the two never fall in one cycle, and a gap followed by an ADC reset counts 2 however close
+they are. A core reset counts nothing. Neither does an ADC reset that the core side sees while
+its own hold is still up, as at power-up or when both resets come together, because the core
+reset restarts the sample path anyway.
 
 Record port
 -----------
@@ -213,9 +232,9 @@ moved. The port runs at one word per cycle. ``rec_valid`` is 0 while the core is
 Record formats
 ~~~~~~~~~~~~~~
 
-Bits [31:29] give the type. Bit [28] is the loss flag, which is 1 when any record or packet
-was dropped since the last queued record, and is then cleared. The words that follow a START
-or DECISION header are raw and carry neither.
+Bits [31:29] give the type. Bit [28] is the loss flag, which says that a record or packet was
+dropped before this record (see Order and loss). The words that follow a START or DECISION
+header are raw and carry neither.
 
 .. list-table::
    :header-rows: 1
@@ -263,15 +282,34 @@ A packet begins at the visit that raises the sync-match flag (the last sync word
 bits are the decision bits of the channel's following visits, in order, one per frame. The
 timestamp is the count of core cycles since the core reset was released, wrapping at 2^32. It
 is 0 in the first cycle after the release, which is the cycle after the second ``core_clk``
-edge that follows the rise of core_rst_n. It is taken in the cycle after the correlator's flag
-register loads, and that cycle begins exactly 12 core cycles after the flagged bin left the
-FFT's output register. You subtract the constant FFT and pipeline latency to get the time of
-the sync word's end.
+edge that follows the rise of core_rst_n.
+
+The bin at output position p of a frame leaves the FFT as the FFT takes the sample 142 + p
+samples after the frame's first sample, which is sample 14 + p of the next frame for p up to
+113 and sample p - 114 of the frame after that otherwise. If T is the timestamp of the cycle in
+which the FFT takes that sample, the bin is in the FFT's output register in cycle T + 1, the
+correlator's flag register loads at the end of cycle T + 13, and the START's timestamp is
+T + 14, the value in the cycle after the flag register loads.
+
+The FFT takes the first sample of a word in the cycle that begins at the fourth ``core_clk``
+edge after the ``adc_clk`` edge that writes the word into the FIFO, which is the edge after the
+one at which the port registers the word. A ``core_clk`` edge that coincides with that
+``adc_clk`` edge is not counted. The FFT takes the second sample one cycle later. In silicon a
+synchronizer that resolves late, or a word that waits while the previous word's first sample
+is handed on, moves this to the fifth or sixth edge. With a word in every ``adc_clk`` cycle, the
+timestamp therefore follows the cycle in which the FFT took the frame's last sample by
+31 + 1.125 p core cycles, within 1.2 cycles in RTL simulation and 3.2 cycles in silicon. You
+subtract that, and the crossing latency back to the port, to get the time of the sync word's
+end.
 
 One DECISION record is queued per frame when CTRL.DEC_EN is 1, after the frame's position 127
 has left the tracker. Its decision bit for a channel is the hard bit of a valid visit, and 0
 for a masked visit or one without energy or with cleared history. The frame number counts the
 frames that left the FFT whole since the core reset, modulo 2^21, whether DEC_EN is set or not.
+The first whole frame after a core reset is frame 0. A frame is counted 13 ``core_clk`` edges
+after its position 127 leaves the FFT's output register, and a frame cut by a restart is never
+counted. FRAME reads the number of frames counted so far, which is the number of the next
+DECISION record.
 
 Order and loss
 ~~~~~~~~~~~~~~
@@ -281,17 +319,51 @@ the packet records of frame f + 1 interleave with the DECISION record of frame f
 
 Records wait in a 256-word buffer behind a 4-word staging queue, so the pipeline never waits
 for the port. The staging queue takes up to two words a cycle from the channel visits and
-passes one word a cycle to the buffer. A packet event of n words is queued only while the
-buffer and the staging queue together hold at most 256 - n words and the staging queue holds
-at most 4 - n. Otherwise it is refused as the table below gives, and the next queued record
-carries the loss flag.
+passes one word a cycle to the buffer. Words read from the buffer wait at the port side, in the
+``rec_data`` register and a read-ahead queue, until the port takes them.
 
-A DECISION record waits in its own holding registers, so it needs room in the buffer alone.
-It is queued while the buffer and the staging queue together hold at most 252 words. It is
-written to the buffer after the staging words already queued when it is taken, and the staging
-queue passes no word on during the four cycles of that write. A packet event in the cycle that
-a DECISION record is taken comes after the record, needs its n words of room on top of the
-record's 4, and leaves a pending loss flag to the record.
+The packer keeps an occupancy count N of the words that it has taken in and not yet started to
+read out of the buffer. N is the sum of the words in the staging queue, the words of a DECISION
+record that has been taken and not yet written to the buffer, and the buffer words whose read
+has not been issued. N is 0 after a core reset. A read is issued in a cycle in which a word that
+passed to the buffer in an earlier cycle is still unread and fewer than 5 words wait at the port
+side (a word counts there from its read until the port takes it). With ``rec_ready`` held low
+the packer therefore holds at most 261 words, 256 counted in N and 5 at the port side.
+
+In every cycle the packer decides on the DECISION record first and on the packet event second,
+with N and the staging queue's word count S as they stand at the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Taken when
+   * - DECISION record (4 words)
+     - N <= 252
+   * - Packet event of n words (2 for START with its timestamp, 1 for DATA or END)
+     - N + n <= 256 and S + n <= 4, or N + 4 + n <= 256 and S + n <= 4 when a DECISION record
+       is taken in the same cycle
+
+N then grows by the words taken in the cycle and falls by 1 if a read was issued in it, so a
+read issued in a cycle makes room only from the next cycle, and a word taken at the port lets a
+read be issued from the next cycle. S grows by the event's words and falls by 1 when a staging
+word is written to the buffer, also from the next cycle. Writing a staging word to the buffer
+does not change N. A DECISION record's words therefore count against the 256 from the cycle it
+is taken until their reads are issued, although they reach the buffer only later.
+
+A DECISION record waits in its own holding registers and needs no staging room. It is written to
+the buffer after the staging words that were queued before its cycle, and the staging queue
+writes no word during the four cycles of the record's write. A packet event of the same cycle
+follows the record.
+
+A refused event or DECISION record leaves the loss flag pending, and the first record queued in
+a later cycle carries it in bit [28] and clears it. Within one cycle the DECISION record comes
+first, so a DECISION record taken in the cycle of a packet event carries a pending flag and the
+event's word carries 0. A record queued in the very cycle of a refusal does not carry that
+refusal's flag, which goes to the next record. This happens only when a DECISION record is
+refused in the cycle in which a packet event is queued, and there the reference model, which
+has no cycles, gives the flag to that event. The refusals have these outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -347,12 +419,18 @@ idle line is 0, and frames may follow each other with no idle bit between them.
      - status, sent as 0
 
 Output bit k of a frame is driven from the rising edge exactly 8 ``ring_clk`` cycles after the
-edge that sampled input bit k, so the node delays the ring by 8 bits. A node acts on a frame
-whose hop count is 0 and forwards it with hop count 15. It forwards any other frame with the
-hop count less 1 and everything else unchanged. To reach the node at place n of the ring
-(0 next to the host), you send hop count n. The ring holds at most 16 nodes, because the hop
-count 15 left by the acting node must not come down to 0 at another node. A frame returns
-with hop count n + 16 - N on a ring of N nodes.
+edge that sampled input bit k. The next node samples it one edge later, so each node adds 9
+cycles to the ring. A node acts on a frame whose hop count is 0 and forwards it with hop count
+15. It forwards any other frame with the hop count less 1 and everything else unchanged. To
+reach the node at place n of the ring (0 next to the host), you send hop count n. The ring
+holds at most 16 nodes, because the hop count 15 left by the acting node must not come down to
+0 at another node. A frame returns with hop count n + 16 - N on a ring of N nodes.
+
+A host that drives ``ring_in`` from a register and samples the last node's ``ring_out`` in a
+register sees bit k of a frame come back 9N + 1 edges after the edge that drove it, so the whole
+frame is back 9N + 45 edges after its start bit was driven. A frame that has not come back by
+then was dropped by a node in reset or waiting for its idle bits (see below), and you send 45
+zero bits before the next frame.
 
 An acting node does the following.
 
@@ -366,17 +444,39 @@ An acting node does the following.
    * - write
      - The register is written, the data goes on unchanged, status 0.
    * - refused
-     - Data unchanged, status 1. A frame is refused when the core-side link is not up, or when
-       the core's acknowledge is not back before the node outputs data bit 12 (read) or the
-       status bit (write).
+     - Data unchanged, status 1. A frame is refused when a request of the node is still open
+       in the cycle after it samples the frame's last hop-count bit (input bit 5), when the
+       core-side link is down in the cycle after it samples input bit 11 of a read or bit 43
+       of a write, or when the core's acknowledge is not back before the node outputs data bit
+       12 (read) or the status bit (write).
 
-The node waits for the core's acknowledge, which normally takes a few core cycles against the 9
-ring cycles available. A write refused because its acknowledge came back late has still been
-passed to the core and may take effect. The acknowledge is that late only when the core clock is
-stopped or much slower than 144 MHz, or around a core reset, and you then read the register back
-to see whether the write took effect. After a ring reset the node drives ``ring_out`` 0 and
-ignores ``ring_in`` until it has seen 45 consecutive 0 bits, so a frame in flight is never
-misread. Frames that arrive before that are not forwarded.
+The node issues its request to the core at the edge that samples input bit 12 of a read or bit
+44 of a write, once the address or the write data is complete. The core's acknowledge must
+reach the node's synchronizer before the fifth ``ring_clk`` edge after that, about 250 ns, and
+the core normally returns it at the fifth or sixth ``core_clk`` edge after the request, about
+40 ns. A request
+stays open until its acknowledge comes back, however late, or until the link drops, and the
+node refuses every frame addressed to it while one is open. A late acknowledge only closes the
+request. It is never credited to a later frame, because every frame that the node takes issues
+its own request before its outcome is decided. A write refused because its acknowledge came
+back late has still been passed to the core and may take effect. The acknowledge is that late
+only when the core clock is stopped or much slower than 144 MHz, or around a core reset, and
+you then read the register back to see whether the write took effect.
+
+After a ring reset the node drives ``ring_out`` 0 and ignores ``ring_in`` until it has seen 45
+consecutive 0 bits, so a frame in flight is never misread. Frames that arrive before that are
+not forwarded. The node counts from the bit that it samples at the second ``ring_clk`` edge
+after ``ring_rst_n`` rises, the edge that releases its reset, so bits sampled during the reset
+and at the first edge do not count, and any 1 starts the count again. The earliest start bit
+that it takes is the one sampled at the 47th edge after the rise.
+
+``ring_rst_n`` must be one reset shared by every node of the ring, or be asserted only while no
+frame is in the ring. A node in reset drives ``ring_out`` 0 at once, so a reset of one node
+alone while a frame passes through it cuts the frame, and the next node receives the bits
+already sent followed by zeros. That node reads them as a whole frame, and the node at which
+its hop count comes down to 0 acts on it, so a write can store wrong data there, or zeros at a
+wrong address. The frame carries no check that could catch this, so a reset of one node alone
+during traffic is not supported.
 
 Registers
 ---------
@@ -462,12 +562,12 @@ Fields not listed read 0.
      - FRAME
      - RO
      - 0
-     - [20:0] number of the next frame to leave the FFT
+     - [20:0] frames counted since the core reset, the number of the next DECISION record
    * - 0x0E
      - GAP_COUNT
      - RO
      - 0
-     - [15:0] ADC and gap restarts, saturating
+     - [15:0] restarts by ADC reset or gap, saturating
    * - 0x10 + 2h
      - SYNC_LO[h]
      - RW
@@ -491,17 +591,45 @@ Fields not listed read 0.
 
 HYP_EN resets to 0, so no sync word is matched until you load the words and enable them. A
 cleared bit window holds zeros, so an enabled sync word with at most CORR_THRESH ones matches
-the first valid bit after every clear. A core reset does not count in GAP_COUNT. NUM_HYP is 4,
-so ID reads 0x5352_0004, sync words exist for h = 0 to 3, and HYP_EN is CORR[19:16].
+the first valid bit after every clear. A masked visit sets neither valid bit, so a channel
+that has been masked since the core reset reads 0 in VALID1 and VALID2, and its first unmasked
+visit is a first visit in both. NUM_HYP is 4, so ID reads 0x5352_0004, sync words exist for
+h = 0 to 3, and HYP_EN is CORR[19:16].
 
 Resets
 ------
 
-Each domain has its own asynchronous reset, released after two edges of its own clock. A
-crossing between two domains is cleared by a handshake. The side in reset holds the crossing,
-the other side stops using it, clears its own crossing registers synchronously and
-acknowledges, and neither side uses the crossing again before both are clear and the held side
-has left reset. No crossing register is ever cleared asynchronously while the other side runs.
+Each domain has its own asynchronous reset, released at the second edge of its own clock after
+the reset pin rises. A crossing between two domains is cleared by a handshake. The side in
+reset holds the crossing, the other side stops using it, clears its own crossing registers
+synchronously and acknowledges, and neither side uses the crossing again before both are clear
+and the held side has left reset. No crossing register is ever cleared asynchronously while
+the other side runs.
+
+Each side sees the other's hold and acknowledge through a two-flop synchronizer, so it sees a
+change at its second edge after the change, or at its third when the first flop resolves late.
+Counted in edges of each side's own clock, the handshake for a reset of side S runs as follows,
+with O the other side.
+
+1. The reset of S sets its hold at once. While S is in reset, its acknowledge and its view of
+   O stay 0, so a side in reset acknowledges nothing.
+2. O stops using the crossing from the edge at which it sees the hold. It clears its crossing
+   registers at the next edge and at every edge while it sees the hold, and it raises its
+   acknowledge at that next edge.
+3. S leaves reset at its second edge after its reset pin rises and sees O's acknowledge two
+   edges later at the earliest. It clears its crossing registers at the next two edges and drops
+   its hold at the second of them, one cycle after the first clear, so its cleared registers
+   reach O's synchronizers no later than the fall of the hold.
+4. O drops its acknowledge at the edge after the one at which it sees the hold fall, and runs
+   again from that edge. Its view of S's registers then comes from samples taken at least one
+   O cycle and one S cycle after S cleared them.
+5. S runs again from the edge at which it sees O's acknowledge fall.
+
+When both sides are in reset, neither acknowledges. The side released first sees the other's
+hold, clears its registers and acknowledges, and keeps its own hold. The side released second
+finds the acknowledge already up, clears, drops its hold one cycle later and acknowledges the
+other's hold in turn, and the first side then finishes step 3. Neither side waits for the
+other in a loop, and both run once both holds and both acknowledges have fallen.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +657,45 @@ has left reset. No crossing register is ever cleared asynchronously while the ot
 
 An access in the first cycle after a reset ends follows the same rules. A record port word is
 offered only from logic out of reset, an ADC word is taken only once the link is up, and a ring
-frame is served only after the 45 zero bits and once the core link is up.
+frame is served only after the 45 zero bits and once the core link is up. The table gives when
+each port works again, counted in edges of the named clock after the reset pin rises. It
+assumes that the reset lasted long enough for the other side to acknowledge it, which takes up
+to four cycles of the other side's clock, and a shorter pulse delays the link by the rest of
+that time. The first figure is what RTL simulation shows, and the range allows for
+synchronizers that resolve late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - What works again
+     - From
+   * - core_rst_n
+     - Timestamp counting from 0, registers, record port
+     - ``core_clk`` edge 2 (the cycle after it is timestamp 0)
+   * - core_rst_n
+     - ADC words taken (``adc_valid`` sampled at or after the edge)
+     - ``adc_clk`` edge 5 or 6, 7 at most
+   * - core_rst_n
+     - STATUS.adc_link_up reads 1
+     - ``core_clk`` edge 13 to 15, 19 at most
+   * - core_rst_n
+     - Ring frames served (input bit 11 of a read, or bit 43 of a write, sampled at or after
+       the edge)
+     - ``ring_clk`` edge 4, 3 to 5
+   * - adc_rst_n
+     - ADC words taken (``adc_valid`` sampled at or after the edge)
+     - ``adc_clk`` edge 8 or 9, 10 at most
+   * - adc_rst_n
+     - STATUS.adc_link_up reads 1
+     - ``core_clk`` edge 4 after the ADC side drops its hold at its ``adc_clk`` edge 6, 5 at most
+   * - ring_rst_n
+     - Start bit taken (45 zero bits sampled at edges 2 to 46)
+     - ``ring_clk`` edge 47, exactly
+   * - ring_rst_n
+     - Ring side of the core link running
+     - ``ring_clk`` edge 8, 9 at most, hidden by the 45 zero bits
 
 Requests that meet
 ------------------
@@ -541,13 +707,22 @@ Requests that meet
    * - Case
      - Outcome
    * - Ring access during or right after a core reset
-     - Refused with status 1 until the core-side link is up. A write acknowledged before the
-       core reset is then reset with the rest of the registers.
+     - Refused with status 1 when its request would be issued before the ring side of the link
+       runs again (see Resets). A write acknowledged before the core reset is then reset with
+       the rest of the registers.
    * - Ring access during or right after a ring reset
      - The frame is not forwarded (ring_out stays 0) until 45 zero bits have been seen.
+   * - Ring reset of one node while frames pass through it
+     - Not supported. The next node can act on the cut frame (see Register ring).
    * - Ring write whose acknowledge comes back late
-     - Returned with status 1, but the register may still be written. Only a stopped or slowed
-       core clock or a core reset delays the acknowledge that much.
+     - Returned with status 1, but the register may still be written. Every frame addressed to
+       the node is refused until the acknowledge is back, and the acknowledge is credited to
+       no other frame. Only a stopped or slowed core clock or a core reset delays it that much.
+   * - Restart while bins are in the channel pipeline
+     - Bins that reached the FFT's output register by the restart's cycle complete their visits
+       with the valid bits from before the restart. The cut frame gets no DECISION record.
+   * - Gap and ADC reset close together
+     - They never fall in one cycle, and GAP_COUNT counts 2.
    * - Record buffer full
      - The loss rules of Order and loss. The pipeline never stops.
    * - ADC word with the FIFO full
@@ -567,6 +742,9 @@ Requests that meet
      - Their order on the port is free. Records of one channel and DECISION records each keep
        their own order. In the buffer the DECISION record follows the staging words queued
        before it was taken.
+   * - DECISION record and packet event in one cycle
+     - The record is taken first and the event needs room on top of its 4 words. A pending
+       loss flag goes to the record.
    * - Two channels flagging in one frame
      - Each gets its own START in visit order, which is the FFT output order
        (bit-reversed bins). STARTs in adjacent output positions can fill the staging queue

@@ -87,15 +87,18 @@ reads and writes to ``cfg_regs``.
    * - Total
      -
      - Including the SRAM wrappers, clock gates, synchronizers and reset synchronizers
-     - 55,200
+     - 55,100
      - 52,500
 
 Both columns are syntheses of the whole design (``make synth`` lists the cells by unit), the
-first at NUM_HYP 8 and the second at NUM_HYP 4 for the placement run top-3 in the runs table.
-About 2,700 cells of each are buffers. The plan had estimated 31,000 cells, but ``fft128`` and
-``disc`` came out at about twice their estimates of 11,000 and 8,500. The planned size is
-therefore about 52,500 synthesized cells, not the requirement's 32,000 placed cells (see Sizing
-NUM_HYP), and placement adds its buffers to that, to 60,575 cells in top-3.
+first at NUM_HYP 8 for the placement run top-1 (55,118 cells) and the second at NUM_HYP 4 for
+the placement run top-3 (52,471 cells, of which 2,689 are buffers). The unit figures are rounded
+and leave out the 22 cells of the reset synchronizers and the top level, so they add up to the
+totals within 60 cells. The plan had estimated 31,000 cells, but ``fft128`` and ``disc`` came
+out at about twice their estimates of 11,000 and 8,500. The planned size is therefore about
+52,500 synthesized cells, not the requirement's 32,000 placed cells (see Sizing NUM_HYP). The
+floorplan of top-3 removes the 2,689 synthesis buffers, leaving 49,673 cells, and adds 6,959 tie
+cells, and placement and repair bring it to 60,575 cells (see Sizes and results).
 
 Units and numbers
 ~~~~~~~~~~~~~~~~~
@@ -277,33 +280,39 @@ the cycle in which the bin is in the FFT output register.
    * - Stage
      - Work
    * - 0
-     - Bin to channel (constant table) and mask. Read address of ``u_prev_bin`` and
+     - Bin to channel (constant table) and mask. Valid vectors read for the first-visit flags
+       and updated at the end of the stage. Read address of ``u_prev_bin`` and
        ``u_soft_hist`` registered.
    * - 1
-     - Macro read, bin carried
+     - Macro read. Squares of the bin in carry-save form.
    * - 2
-     - Read data registered in the wrapper
-   * - 3 to 4
-     - Energy and lag product, two-stage three-multiply products
+     - Read data registered in the wrapper. Energy summed and compared with ENERGY_THRESH.
+   * - 3
+     - History taken, or cleared on a first visit. Guard-time test and clear decision. Lag
+       products (three multiplies) in carry-save form.
+   * - 4
+     - Lag product resolved, carrier offset and feedback term formed
    * - 5
-     - Energy threshold, guard-time test, valid vectors, clear decision
-   * - 6 to 8
-     - Normalization and CORDIC over three stages, less carrier offset and feedback. Read
-       address of ``u_win_lo`` and ``u_win_hi`` registered in stage 7.
-   * - 9
-     - Bit and soft value registered with the window read data. Write data of ``u_prev_bin``
-       and ``u_soft_hist`` registered.
+     - Normalization
+   * - 6 to 9
+     - Quadrant turn and CORDIC, two iterations a stage. Read address of ``u_win_lo`` and
+       ``u_win_hi`` registered in stage 7. In stage 9 the phase is sliced into the bit and the
+       soft value, and the write data of ``u_prev_bin`` and ``u_soft_hist`` is registered.
    * - 10
-     - New window registered for write-back, XOR with each sync word and four 16-bit partial
-       counts per hypothesis. The tracker reads ``u_pkt_state``.
+     - History written. Window read data taken, new window registered for write-back, XOR with
+       each sync word and four 16-bit partial counts per hypothesis. Read address of
+       ``u_pkt_state`` registered.
    * - 11
-     - Partial counts summed and compared with the threshold
+     - Window written. Partial counts summed and compared with the threshold.
    * - 12
      - Best hypothesis selected ahead of the flag register. Flag registered with channel and
        hypothesis.
-   * - 13 to 14
-     - Timestamp taken with the tracker decision in stage 13, ``u_pkt_state`` written in
-       stage 14, events to the packer
+   * - 13
+     - Packet state read data taken, tracker decision registered with the timestamp of this
+       stage
+   * - 14
+     - Room check and event into the packer's staging queue. ``u_pkt_state`` write registered,
+       so the word is written at the end of stage 15.
 
 A channel is visited once per frame and at least 135 cycles after its previous visit, so a
 read never meets a pending write of the same channel and the pipeline needs no bypass. The
@@ -311,8 +320,10 @@ window is read late, in stage 7, so that no 64-bit window travels down the pipel
 
 The timestamp is the count of core cycles since the core reset was released, 0 in the first
 cycle after the release and wrapping at 2^32. It is taken in stage 13, the cycle after the flag
-register loads, which begins 12 cycles after the bin left the FFT output register. You subtract
-the constant FFT and pipeline latency from it.
+register loads, which begins 12 cycles after the bin left the FFT output register. The bin at
+position p leaves the FFT as the FFT takes the sample 142 + p samples after its frame's first
+sample, so the latency that you subtract depends on the position, and *savona_rx interface*,
+section Record formats, gives it exactly.
 
 Tracker and records
 -------------------
@@ -342,19 +353,22 @@ correlator:
        counted.
 
 The record formats, the room rule and the outcome of each refused event are in
-*savona_rx interface*, section Order and loss. The room rule counts the words in the 256-word
-``u_rec_buf`` and in the packer's 4-word staging queue, so the pipeline never waits for the
-record port. The staging queue takes up to two words a cycle from the tracker and writes one
-word a cycle into ``u_rec_buf``. A packet is started only with room for its START and
-timestamp, is dropped whole once a DATA record is refused, and the next queued record carries
-the loss flag.
+*savona_rx interface*, section Order and loss. The room rule checks an occupancy count of the
+words in the packer's 4-word staging queue, the words of a DECISION record taken and not yet
+written, and the words in the 256-word ``u_rec_buf`` whose read has not been issued, so the
+pipeline never waits for the record port and the buffer never holds more than 256 unread
+words. Words already read wait at the port side, in ``rec_data`` and a 4-word read-ahead
+queue. The staging queue takes up to two words a cycle from the tracker and writes one word a
+cycle into ``u_rec_buf``. A packet is started only with room for its START and timestamp, is
+dropped whole once a DATA record is refused, and a later record carries the loss flag.
 
 Each frame's DECISION record is taken after the frame's position 127 has left the tracker, with
 the number of unmasked visits and the 79 decision bits. It waits in its own holding registers,
-so it needs four words of room in the buffer and none in the staging queue. It is written to
-the buffer after the staging words queued before it, and the staging queue does not drain
-during the four cycles of that write. A packet event in the cycle that the DECISION record is
-taken needs its room on top of the record's four words.
+so it needs four words of room in the count and none in the staging queue, and its words count
+from the cycle it is taken. It is written to the buffer after the staging words queued before
+it, and the staging queue does not drain during the four cycles of that write. In each cycle
+the DECISION record is decided first, so a packet event in the same cycle needs its room on top
+of the record's four words, and a pending loss flag goes to the record.
 
 A START brings two words, so STARTs of channels in adjacent output positions can fill the
 staging queue, all the more during a DECISION record's write, and the next START or DATA is then
@@ -404,8 +418,10 @@ per-channel macros are unused. A read address and enable presented in cycle t gi
 in cycle t + 2, and a write presented in cycle t is written at the end of t. The macro has no
 conflict handling, so nothing reads and writes one address in one cycle. The per-channel
 macros are never reset. Two 79-bit valid vectors in flops say whose words can be used. A core
-reset clears both, a restart or a masked visit clears the second, and a channel's first visit
-treats its history as cleared and its tracker as idle, then sets both. A reset therefore needs
+reset clears both, a restart or a masked visit clears the second, and a channel's first
+unmasked visit treats its history as cleared and its tracker as idle, then sets both. A masked
+visit sets neither, so a channel masked since the core reset still reads its packet state as
+idle at its first unmasked visit, and no unwritten word is ever used. A reset therefore needs
 no sweep of the macros.
 
 Clocks and crossings
@@ -444,17 +460,26 @@ releases it after two edges of the domain's own clock. A crossing has one ``link
 each side, and their handshake keeps a reset of one side from disturbing the other:
 
 1. The side in reset (S) asserts hold at once and freezes its crossing outputs. Its pointers
-   and toggles are not cleared by the asynchronous reset.
+   and toggles are not cleared by the asynchronous reset. While in reset it acknowledges
+   nothing, because its ack and its synchronizers are held at 0.
 2. The other side (O), seeing hold through its synchronizer, stops using the crossing, clears
-   its own crossing registers synchronously and asserts ack.
-3. S, seeing ack, clears its crossing registers synchronously, and drops hold once its own
-   reset is released.
-4. O, seeing hold drop, drops ack and resumes. S resumes once it sees ack drop.
+   its own crossing registers synchronously at the next edge and at every edge while it sees
+   hold, and asserts ack at that next edge.
+3. S, out of reset and seeing ack, clears its crossing registers synchronously at two
+   successive edges and drops hold at the second, one cycle after the first clear, so that its
+   cleared registers reach O's synchronizers no later than the fall of hold.
+4. O, seeing hold drop, drops ack at its next edge and resumes from that edge, one cycle after
+   it first sees hold low. S resumes at the edge at which it sees ack drop.
 
-No crossing register is ever cleared asynchronously while the other side runs, and neither
-side resumes before both are clear. While the core-side link is held or not yet resumed, the
-FIFO takes no ADC word (the word is dropped and not counted) and the ring node refuses every
-access with status 1.
+No crossing register is ever cleared asynchronously while the other side runs, and neither side
+resumes before both are clear. A pointer that changes in several bits at the clear is therefore
+sampled by the other side at least one cycle of each clock after it changed, before that side
+uses it. When both sides are in reset, the side released first acknowledges the other's hold and
+keeps its own, and the side released second finds the ack up and completes step 3 at once, so
+the handshake finishes from either order of release. The edge counts and the resulting link-up
+times are in *savona_rx interface*, section Resets. While the core-side link is held or not yet
+resumed, the FIFO takes no ADC word (the word is dropped and not counted) and the ring node
+refuses every access with status 1.
 
 A core reset alone clears every core flop, both valid vectors, the registers and counters, the
 record buffer pointers and the timestamp. Through the handshakes it also clears the ADC side's
@@ -469,7 +494,9 @@ channel closes its open packet with END(TRUNC) at its next visit.
 A ring reset alone clears the ring node and, through the handshake, the core side of the ring
 crossing. The node drives ``ring_out`` 0 and ignores ``ring_in`` until it has seen 45
 consecutive 0 bits, so a frame that was in flight as the reset ended is never misread. The
-registers keep their values.
+registers keep their values. The ring's frames carry no check, so ``ring_rst_n`` is one reset
+shared by every node of the ring, and a reset of one node alone while frames pass through it is
+not supported, because the next node would read the cut frame as a whole one.
 
 Restart and gap
 ~~~~~~~~~~~~~~~
@@ -481,7 +508,16 @@ sample after the restart is sample 0 of a new frame. A restart comes from a core
 an ADC reset that the core sees through the handshake, and from a gap of 144 consecutive core
 cycles without a sample while the FIFO is linked. The gap counter runs only after at least one
 sample since the last restart, so an idle ADC gives a single restart. GAP_COUNT counts the ADC
-and gap restarts and saturates at 65,535.
+and gap restarts and saturates at 65,535. An ADC hold that the core side sees while its own
+hold is still up, as at power-up, makes no restart of its own and is not counted.
+
+The restart is a one-cycle pulse that reaches ``fft128``, ``disc`` and ``packer`` in the same
+cycle. ``disc`` reads the valid vectors in stage 0, so a bin that is in the FFT output register
+in the restart's cycle or earlier keeps the valid bits that it read there and completes its
+visit, and the clear at the end of that cycle acts only on bins that leave the FFT after it.
+The FFT emits none before the first whole frame after the restart. ``packer`` drops the
+collected decisions of the cut frame 15 cycles after the restart, once its last visits have
+passed the tracker.
 
 Modes and scan
 --------------
@@ -563,8 +599,9 @@ Macro placement, pin placement, channel-mouth blockages and the power grid are s
 find their instances by query. Signals route on Metal1 to Metal5. The grid uses Metal1
 followpins, horizontal Metal5 stripes, which also cross the macros' vertical Metal4 supply
 pins, and vertical TopMetal1 stripes that are the block's VDD and VSS pins. TopMetal2 is left
-to the chip. Static IR drop stays within 2% per rail, and since the drops of the block and the
-chip add, the chip's share comes out of the same 2%.
+to the chip. savona_rx is one flat level with no hardened block inside it, so the
+specification's limit of 2% static IR drop per rail is the block's own, from its TopMetal1 pins
+to every cell and macro, and no part of it is shared out to a lower level.
 
 Each channel of the stack carries the signals of two macros (about 150 to 180), and the macros
 block Metal1 to Metal4, so only Metal3 and Metal5 run along a channel. Global-route overflow at
@@ -662,13 +699,16 @@ the cost of one hypothesis. If the design is still off 32,000 cells with NUM_HYP
 its range, the planned size in this specification is corrected, and no logic is added or
 function cut to reach it.
 
-The first synthesis gave N8 = 55,200 cells. One hypothesis costs about 690 cells, of which 640
-are in ``corr`` (the XOR and count tree, the distance and the select) and 70 in ``cfg_regs``
-(the sync-word registers and their read-back), as the syntheses at NUM_HYP 8 and 4 show. The
-rule gives 8 + round(-23,200 / 690) = -26, so NUM_HYP is set to 4, the default of the RTL, the
-model and the test cases. The design then comes to about 52,500 cells, 20,500 more than the
-requirement's 32,000 at the low end of the range, and the planned size is corrected to that
-figure (see Data flow).
+The first synthesis of the whole design (run top-1) gave N8 = 55,118 cells. Between the
+syntheses at NUM_HYP 8 and 4, ``corr`` falls by 2,540 cells and ``cfg_regs`` by 290, so one
+hypothesis costs about 710 cells, 635 in ``corr`` (the XOR and count tree, the distance and the
+select) and 72 in ``cfg_regs`` (the sync-word registers and their read-back). The totals differ
+by only 2,647 cells, because the other units moved by a few tens of cells between the two runs
+and ``corr``'s compare inputs changed in the same interval. The rule gives
+8 + round((32,000 - 55,118) / 710) = 8 - 33 = -25, so NUM_HYP is set to 4, the default of the
+RTL, the model and the test cases. The design then comes to 52,471 cells (run top-3), 20,471
+more than the requirement's 32,000 at the low end of the range, and the planned size is
+corrected to about 52,500 cells (see Data flow).
 
 Demodulation limits
 -------------------
@@ -922,19 +962,28 @@ Sizes and results
 
    * - Figure
      - Value
-   * - Placed cells, by unit
-     - to be filled from the first placement (synthesized cells in Data flow)
+   * - Placed cells
+     - 60,575 in run top-3, 6,959 of them tie cells (synthesized cells by unit in Data flow)
    * - NUM_HYP
      - 4 (see Sizing NUM_HYP)
    * - Standard-cell area and utilization
-     - to be filled from the first synthesis
+     - 723,921 um2 synthesized, 828,399 um2 at the floorplan with scan flops and tie cells,
+       863,210 um2 and 57.1% placed (run top-3)
    * - Core and die outline
-     - to be filled from the first synthesis
+     - core 1,847.04 x 1,413.72 um, die 1,867.32 x 1,436.40 um
    * - Setup and hold slack at both corners
-     - to be filled from the first synthesis
+     - +0.005 ns setup on core_clk after placement with ideal clocks (run top-3). Hold at the
+       fast corner -0.299 ns on macro pins before the clock tree. Not routed yet.
    * - Skew schedule and hold-buffer share
-     - to be filled from the first synthesis
+     - not run yet (needs the routed database)
    * - Static IR drop
-     - to be filled from the first synthesis
+     - not run yet (needs the routed database)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
+
+The tie cells are a known cost. The floorplan gives each of the 6,951 tied cell pins its own
+tie cell, which comes to 50,121 um2, 6% of the cell area at the floorplan. About 5,130 of the
+pins are the reset pins of flops that have no reset in the RTL, since every flop of the kit has
+an asynchronous reset pin, and about 1,730 are the macros' BIST, write-mask, delay and unused
+port inputs. Far fewer cells would serve them if each tie cell drove several nearby pins, which
+the flow does not do yet, and the core size counts the ties until it does.

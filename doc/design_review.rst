@@ -154,3 +154,109 @@ Every finding is fixed in the specification. The last column names the testbench
      - moderate
      - After a ring reset the node ignores ring_in until it has seen 45 zero bits.
      - tb reset_ring
+
+Review of the changed specification
+-----------------------------------
+
+Design work changed the specification (the record buffer and its room rules, the crossing reset
+handshake, the timestamp, NUM_HYP 4 and the sizes), and the changed specification was reviewed
+again by the same rules, from the requirements and the specification alone. Each finding was
+then checked against the RTL. In every case the RTL already behaved safely and the specification
+was wrong or silent, so none needed an RTL change, and the specification now states exactly what
+the RTL does. The last column names the test or run that covers the case, or says that none
+does yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With rec_ready low and 252 words held, a DECISION record is taken, a START at position
+       0 of the next frame passes the room check, the staging queue does not drain during the
+       record's write, and the buffer reaches 258 words.
+     - serious
+     - None in the RTL. The packer's occupancy count takes the record's 4 words from the cycle
+       it is taken, so the START is refused. The interface states the room rules on that count,
+       the 5 words at the port side and the order within a cycle.
+     - tb backpressure, packer_test.sh (buffer held full, each refusal checked against the
+       backlog, no read and write of one entry)
+   * - C2
+     - The held side clears its pointer and drops hold at one edge, so the other side's
+       synchronizer shows a mixed Gray value in the cycle that it sees hold low, and it resumes
+       at once.
+     - serious
+     - None in the RTL. ``link_reset`` drops hold one cycle after its first clear, and the other
+       side resumes one of its own cycles after it sees hold low. The specification gives the
+       edge rules.
+     - link_reset_test.sh (every crossing signal delayed by up to one receiving cycle, each
+       resume checked against cleared registers), tb reset_adc, reset_core, reset_ring
+   * - C3
+     - Both domains in reset at power-on. The protocol has nobody to acknowledge, and an ADC
+       hold seen before the first link-up may count in GAP_COUNT.
+     - serious
+     - None in the RTL. A side in reset acknowledges nothing, the side released first
+       acknowledges the other's hold, and the side released second finishes at once. An ADC
+       hold seen while the core side's own hold is up is not counted.
+     - link_reset_test.sh (power-up, both together, released far apart), adc_if_test.py
+       (power-up and both resets without a restart)
+   * - C4
+     - A ring reset of one node in mid-frame hands the next node the bits already sent and then
+       zeros, which it takes as a whole frame, so a write stores wrong data or writes a wrong
+       address.
+     - moderate
+     - None in the frame, which the plan fixes. ``ring_rst_n`` is one reset shared by every node,
+       and a reset of one node alone during traffic is not supported, as the interface states.
+     - not covered yet (ring_test.sh and tb reset_ring reset one node alone and check only
+       that node)
+   * - C5
+     - A restart while bins are in the discriminator pipeline clears v2 at once, so those visits
+       see first visits, give decision bit 0 and truncate their open packets.
+     - moderate
+     - None in the RTL. ``disc`` reads the valid vectors in stage 0, so a bin in the FFT output
+       register in the restart's cycle or earlier keeps the bits it read, and no bin leaves the
+       FFT after the pulse before the next whole frame. The pipeline table follows ``disc``.
+     - not covered yet (tb reset_adc restarts with bins in flight, but its case makes no record
+       in the cut positions)
+   * - C6
+     - A masked first visit after a core reset sets v1 and not v2, and the first unmasked visit
+       reads an unwritten ``u_pkt_state`` word.
+     - moderate
+     - None in the RTL. A masked visit sets neither bit, so the first unmasked visit is a first1
+       visit and the tracker reads the state as idle. No record ever carries the count or
+       left-over bits of an idle word.
+     - disc_corr_test.sh (core resets and random masks between frames, first1 and first2
+       checked per visit), tracker_test.sh (first visits read as idle)
+   * - C7
+     - A ring write is refused for a late acknowledge with the core clock stopped, another frame
+       for the node follows, and the late acknowledge is credited to it.
+     - moderate
+     - None in the RTL. The node refuses every frame for it while a request is open, deciding
+       at input bit 5, and every frame it takes issues its own request first. The interface
+       states this and the acknowledge window.
+     - tb ring_nodes (core clock stopped under a write, the frame behind it refused),
+       ring_test.sh (slow core clock, frames back to back with the request open)
+   * - C8
+     - The sizing section does not follow from the runs: 55,200 cells at NUM_HYP 8 against
+       55,118 synthesized, and a hypothesis of 690 cells made of 640 and 70.
+     - minor
+     - Recomputed from the runs: 55,118 and 52,471 cells, about 710 cells a hypothesis (635 in
+       ``corr``, 72 in ``cfg_regs``), and the rule gives -25, so NUM_HYP stays 4.
+     - runs top-1 and top-3
+   * - C9
+     - The floorplan gives each of 6,951 tied pins its own tie cell (50,121 um2), far more than
+       the macros' tied inputs need, because every flop without a reset has its reset pin tied.
+     - minor
+     - Stated as a known cost in the sizes section. The core size counts the ties until the
+       flow shares tie cells.
+     - floorplan of run top-3
+   * - C10
+     - The IR drop limit is written as shared with the chip, although savona_rx is one flat
+       level.
+     - minor
+     - The specification states that the 2% per rail is the block's own limit.
+     - not covered yet (no routed run)

@@ -23,9 +23,9 @@ not signed off.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, core cycles per frame | at most 144 | 144 | bench workload, c4a354b |
-| Channel decisions per frame | at least 79 | 79 | bench workload, c4a354b |
-| Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, c4a354b |
+| Throughput, core cycles per frame | at most 144 | 144 | bench workload, 5e755cd |
+| Channel decisions per frame | at least 79 | 79 | bench workload, 5e755cd |
+| Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, 5e755cd |
 | Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.005 ns | top-3, e4040fa |
 | Setup on adc_clk and ring_clk, placed | slack at least 0 | +8.558 and +27.733 ns | top-3, e4040fa |
 | Hold, fast corner | slack at least 0 after the clock tree | -0.299 ns with ideal clocks, not yet repaired | top-3, e4040fa |
@@ -36,7 +36,7 @@ not signed off.
 | Core insertion delay, skew, offsets | 2.7, 0.6 and 0.7 ns | not yet measured on a routed tree | open |
 | Hold buffers | under 8% of cell area | not yet measured | open |
 | Static IR drop | within 2% per rail | not yet measured | open |
-| Sign-off lock, design, bench, mutants | pass | pass | `make ci`, c4a354b |
+| Sign-off lock, design, bench, mutants | pass | pass | `make ci`, 5e755cd |
 | Sign-off early (constraints) | PARTIAL | PARTIAL, 4 of 4 checks pass | top-3 placement |
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the

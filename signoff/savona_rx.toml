@@ -4,10 +4,14 @@ include = "signoff/savona_rx.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a trial run elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # The flow platform's copy of this Liberty gives A_DOUT a max_capacitance in farads, so the
 # kit's own SRAM views are named instead

@@ -84,7 +84,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 SCAN_INPUTS := $(BUILD)/3_place.odb flow/scan.tcl $(SETUP_INPUTS)
 CTS_INPUTS := $(BUILD)/3_scan.odb flow/clock.tcl flow/legalize.tcl $(SETUP_INPUTS) \
   constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl $(SETUP_INPUTS)
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/legalize.tcl $(SETUP_INPUTS)
 FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
@@ -112,6 +112,7 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_antenna.log
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.odb FORCE

@@ -70,18 +70,6 @@ detailed_route \
   -verbose 1
 step_done "detailed route"
 
-# Repair the antennas that the detailed routes broke
-# Routed wires run longer than their global routes, so up to three rounds of jumpers and
-# diodes follow, each routed again.
-set antennas [check_antennas -report_file $build/reports/5_route_antennas.txt]
-for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
-  puts "route: $antennas nets break the antenna rules, repair round [expr {$round + 1}]"
-  repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-  set antennas [check_antennas -report_file $build/reports/5_route_antennas.txt]
-}
-puts "route: $antennas nets break the antenna rules after routing"
-
 # Write the routed database before any extraction, which would drop the router's patches
-save_stage 5_route
+save_stage 5_2_droute
 step_done "route"

@@ -43,11 +43,26 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports rec_ready]
 set_output_delay {*}$core_outside -max 3.1 [get_ports {rec_data[*] rec_valid}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {rec_data[*] rec_valid}]
 
-# Scan data ports, idle in functional mode but timed as core ports
-set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# Scan data ports, idle in functional mode but timed on their chains' clocks
+# Chains 0 to 5 hold core flops, chain 6 the ADC side and chain 7 the ring node.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$core_outside -max 2.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 2.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+set adc_outside [at_mean_arrival adc_clk]
+set_input_delay {*}$adc_outside -max 2.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$adc_outside -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$adc_outside -max 2.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$adc_outside -min 0.0 [get_ports {scan_out[6]}]
+
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Register ring, south edge
 set_input_delay -clock ring_clk -max 20.0 [get_ports ring_in]

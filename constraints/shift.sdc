@@ -26,11 +26,26 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan chains, north edge
+# Chains 0 to 5 hold core flops, chain 6 the ADC side and chain 7 the ring node
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$core_outside -max 10.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 10.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+set adc_outside [at_mean_arrival adc_clk]
+set_input_delay {*}$adc_outside -max 10.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$adc_outside -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$adc_outside -max 10.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$adc_outside -min 0.0 [get_ports {scan_out[6]}]
+
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Pin resets, held inactive by the tester during shift
 set_input_delay {*}$core_outside -max 10.0 [get_ports core_rst_n]

@@ -62,3 +62,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL carries only the ports"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc.write_gray", "u_adc.read_gray", "u_adc.overflow", "u_adc.u_adc_link.hold", "u_adc.u_adc_link.ack", "u_adc.u_core_link.hold", "u_adc.u_core_link.ack", "u_ring.req_toggle", "u_ring.ack_toggle", "u_ring.u_ring_link.hold", "u_ring.u_ring_link.ack", "u_ring.u_core_link.hold", "u_ring.u_core_link.ack"]
+reason = "FIFO Gray pointers, the sticky overflow flag, the reset handshakes' hold and acknowledge and the ring request and acknowledge toggles each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc.g_storage[*].held"]
+to = ["u_adc.word"]
+reason = "a FIFO word is read only once the synchronized write pointer covers its entry, and the entry is not written again until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.addr_hold", "u_ring.data_hold"]
+to = ["u_ring.reg_write", "u_ring.reg_addr", "u_ring.reg_wdata"]
+reason = "the ring node holds the request fields from before it flips the request toggle until the acknowledge returns, and the core captures them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.rdata_hold"]
+to = ["u_ring.data_hold"]
+reason = "the core holds read data from before it flips the acknowledge toggle until the next request, and the ring node loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin reset reaches only its own domain's reset synchronizer, which asserts at once and releases after two edges"

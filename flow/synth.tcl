@@ -31,8 +31,11 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Run the coarse steps with the hierarchy kept
-synth -top $design -booth -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -booth -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The twiddle cosine tables become ROMs, and merging their angle register into the read port
+# moved it behind the table, so the netlist's registers no longer matched the RTL's; -nordff
+# keeps every register where the RTL has it.
+synth -top $design -booth -nordff -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -booth -nordff -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Name every flop after the register it holds
 splitnets

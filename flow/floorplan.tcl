@@ -61,24 +61,32 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells, %.0f um2 (%d flops, %d scan), macros %.0f um2" \
   $cell_count $cell_area $flop_count $scan_count $macro_area]
 
-# Count the tie cells that each constant input will get
-# Synthesis leaves one tie cell per module, but every tied pin gets its own near the pin, most
-# of them on the reset pins of registers without a reset.
-set tie_loads 0
+# Count the tie cells that placement will keep
+# Synthesis leaves one tie cell per module and constant. Placement shares each tie among at
+# most 8 nearby pins of its constant (the Liberty fanout limit), so a constant needs an eighth
+# of its pins in ties. Most tied pins are reset pins of registers without a reset.
+set tie_fanout 8
+set tied_pins [dict create sg13g2_tiehi 0 sg13g2_tielo 0]
 set tie_cells 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master]} continue
   incr tie_cells
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      incr tie_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      dict incr tied_pins $master [expr {[llength [[$iterm getNet] getITerms]] - 1}]
     }
   }
 }
+set shared_ties 0
+dict for {master pins} $tied_pins {
+  incr shared_ties [expr {($pins + $tie_fanout - 1) / $tie_fanout}]
+}
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set tie_area [expr {[ord::dbu_to_microns [$tie_master getWidth]] * [ord::dbu_to_microns [$tie_master getHeight]]}]
-set cell_area [expr {$cell_area + ($tie_loads - $tie_cells) * $tie_area}]
-puts [format "floorplan: %d tied pins add %.0f um2 of tie cells" $tie_loads [expr {($tie_loads - $tie_cells) * $tie_area}]]
+set cell_area [expr {$cell_area + ($shared_ties - $tie_cells) * $tie_area}]
+puts [format "floorplan: %d pins tied high and %d low share %d tie cells of %.0f um2" \
+  [dict get $tied_pins sg13g2_tiehi] [dict get $tied_pins sg13g2_tielo] $shared_ties [expr {$shared_ties * $tie_area}]]
 if {$scan_count != $flop_count} {
   error "[expr {$flop_count - $scan_count}] flops have no scan twin"
 }
@@ -255,13 +263,10 @@ foreach channel $channels {
   create_blockage -soft -region [list [expr {$stack_left - $mouth_depth}] $bottom $stack_left $top]
 }
 
-# Tie each constant input with its own cell near the pin
-repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
-
 # Fence each channel for its macros' own registers
-# Only the read data registers, the registers and gates that drive the macro inputs, and tie
-# cells may sit in a channel; everything else is kept out by the fence.
+# Only the read data registers, and the registers and gates that drive the macro inputs, may
+# sit in a channel; everything else is kept out by the fence. Tie cells join the fences in
+# placement, once each tied pin has a tie of its own.
 proc macro_side_cells {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -271,13 +276,14 @@ proc macro_side_cells {inst} {
       set cell [$other getInst]
       if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
       set name [[$cell getMaster] getName]
+      if {[string match sg13g2_tie* $name]} continue
       if {[$iterm isOutputSignal]} {
         if {[string match sg13g2_*df* $name]} {
           lappend found $cell
         }
       } elseif {[$other isOutputSignal]} {
         lappend found $cell
-        if {![string match sg13g2_*df* $name] && ![string match sg13g2_tie* $name]} {
+        if {![string match sg13g2_*df* $name]} {
           foreach input [$cell getITerms] {
             set source [$input getNet]
             if {![$input isInputSignal] || $source eq "NULL"} continue
@@ -291,24 +297,7 @@ proc macro_side_cells {inst} {
       }
     }
   }
-  return [lsort -unique [concat $found [ties_of $found]]]
-}
-
-# Find the tie cells that hold inputs of some cells
-proc ties_of {cells} {
-  set ties {}
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} continue
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-          lappend ties [$other getInst]
-        }
-      }
-    }
-  }
-  return $ties
+  return [lsort -unique $found]
 }
 foreach channel $channels {
   lassign $channel bottom top upper lower
@@ -397,6 +386,7 @@ puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report "cells $cell_count"
 puts $report "scan_flops $scan_count"
+puts $report "shared_tie_cells $shared_ties"
 puts $report "synthesis_buffers_removed $synth_buffers"
 close $report
 

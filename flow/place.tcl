@@ -233,10 +233,13 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Place in rows, then repair setup on the legal placement
 # Legalizing moves repair buffers out of the channels, which can stretch the nets they drive,
-# so a second round repairs what the first round's legalization undid.
+# so a second round repairs what the first round's legalization undid. The resizer keeps the
+# wire estimates of moved cells from before the move, so each round estimates the wires again.
 legalize
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 legalize
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 legalize

@@ -11,3 +11,6 @@ trial-4,landed units on a trial top,placement with free scan controls,-0.922,-37
 top-1,RTL at 9cf43e5 (NUM_HYP 8),placement,-1.147,-51.302,-0.298,,not routed,766781,,05_first_top.rst
 top-2,RTL at e4040fa (NUM_HYP 4),placement with two repair rounds and 1 ns slews,-0.029,-0.073,-0.298,0,not routed,723921,57.0,05_first_top.rst
 top-3,RTL at e4040fa (NUM_HYP 4),placement without the sync word guide,0.005,0.000,-0.299,0,not routed,723921,57.1,05_first_top.rst
+ties-1,RTL at e4040fa (NUM_HYP 4),placement with shared ties,-0.068,-0.094,-0.299,,not routed,723921,57.4,07_shared_ties.rst
+ties-2,RTL at e4040fa (NUM_HYP 4),placement with shared ties and wires estimated after each legalization,0.044,0.000,-0.299,,not routed,723921,57.4,07_shared_ties.rst
+ties-3,RTL at e4040fa with the synthesis of 711ee2e,placement with shared ties and wires estimated after each legalization,0.068,0.000,-0.299,0,not routed,724384,57.4,07_shared_ties.rst

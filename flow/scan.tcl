@@ -148,9 +148,13 @@ proc chain_input {port} {
       return [[[$iterm getInst] findITerm X] getNet]
     }
   }
-  set buffer [port_buffer ${port}_buffer $port]
+  # Name the buffer and its net without brackets
+  # Extraction writes scan_in[0]_buffer escaped in a way that the timer does not find again,
+  # which left these nets without parasitics at sign-off.
+  set name [regsub {\[(\d+)\]} $port {_\1}]
+  set buffer [port_buffer ${name}_buffer $port]
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block ${port}_buffered]
+  set output [odb::dbNet_create $block ${name}_buffered]
   [$buffer findITerm X] connect $output
   return $output
 }

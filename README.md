@@ -8,40 +8,47 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Placement of savona_rx, run top-3](runs/placement.png)
+![Routed layout of savona_rx, run full1](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
 are in [doc/design_review.rst](doc/design_review.rst). The run table is
-[runs/runs.csv](runs/runs.csv).
+[runs/runs.csv](runs/runs.csv), with a record of each run that decided something.
 
 ## Status
 
-The RTL, its reference model and testbench, the constraints and the flow through placement
-are done. Clock tree, routing, GDS and the full sign-off run are the open work. The design is
-not signed off.
+The design is not signed off. The RTL, its reference model and testbench, the constraints and
+the flow through placement are done and pass their checks. One pass has gone through scan, the
+clock trees with the early macro clocks, routing and a whole `signoff run` (run full1, record
+[runs/08_first_route.rst](runs/08_first_route.rst)): 20 checks pass, DRC and LVS among them,
+and the misses stand in [signoff/pending](signoff/pending) with their figures. The RTL is not
+frozen yet.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, core cycles per frame | at most 144 | 144 | bench workload, 5e755cd |
 | Channel decisions per frame | at least 79 | 79 | bench workload, 5e755cd |
 | Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, 5e755cd |
-| Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.005 ns | top-3, e4040fa |
-| Setup on adc_clk and ring_clk, placed | slack at least 0 | +8.558 and +27.733 ns | top-3, e4040fa |
-| Hold, fast corner | slack at least 0 after the clock tree | -0.299 ns with ideal clocks, not yet repaired | top-3, e4040fa |
-| Starting utilization | 56% | 55.8% at floorplan, 57.1% placed | top-3, e4040fa |
-| Outline | 1.3 : 1 | die 1867.32 x 1436.40 um, core 1847.04 x 1413.72 um | top-3, e4040fa |
-| Global-route overflow at placement | none | 0 | top-3, e4040fa |
-| Placed cells | about 32,000 planned | 60,575 (52,471 synthesized) at NUM_HYP 4 | top-3, e4040fa |
-| Core insertion delay, skew, offsets | 2.7, 0.6 and 0.7 ns | not yet measured on a routed tree | open |
-| Hold buffers | under 8% of cell area | not yet measured | open |
-| Static IR drop | within 2% per rail | not yet measured | open |
+| Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.068 ns | ties-3, 883f580 |
+| Setup on core_clk, slow corner, routed | slack at least 0 | -1.981 ns, 248 endpoints | full1, e4040fa |
+| Hold, fast corner, routed | slack at least 0 | -0.103 ns, 21 endpoints | full1, e4040fa |
+| Starting utilization | 56% | 55.9% at floorplan, 57.4% placed | ties-3, 883f580 |
+| Outline | 1.3 : 1 | die 1837.84 x 1413.72 um, core 1817.28 x 1391.04 um | ties-3, 883f580 |
+| Global-route overflow | none | 0 | ties-3 and full1 |
+| Placed cells | about 32,000 planned | 55,029 (52,471 synthesized) at NUM_HYP 4 | ties-3, 883f580 |
+| Core insertion delay | at most 2.7 ns | 2.940 ns routed | full1, e4040fa |
+| Skew among sinks without an offset | at most 0.6 ns | 0.890 ns routed | full1, e4040fa |
+| Scheduled macro clock offsets | within 0.7 ns | 0.538 to 0.766 ns routed | full1, e4040fa |
+| Hold buffers | under 8% of cell area | 1.83% | full1, e4040fa |
+| Static IR drop | within 2% per rail | not measured, power did not run | full1 |
+| DRC and LVS | no marker | pass | full1, e4040fa |
 | Sign-off lock, design, bench, mutants | pass | pass | `make ci`, 5e755cd |
-| Sign-off early (constraints) | PARTIAL | PARTIAL, 4 of 4 checks pass | top-3 placement |
+| Sign-off early (constraints) | PARTIAL | PARTIAL, 4 of 4 checks pass | ties-3 placement |
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
 bottom of its range, so the specification's planned size is corrected (section "Sizes and
-results" of the specification) and no logic was added or cut to reach a size.
+results" of the specification) and no logic was added or cut to reach a size. The locked limits
+state 64,000 cells.
 
 ## Building and testing
 
@@ -64,6 +71,9 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place.odb`; a stage reruns only when its inputs' content changes |
+| `make scan`, `make cts`, `make route`, `make final` | scan chains, clock trees, routing and the final database, netlist, DEF and GDS |
+| `make skew` | the skew schedule table from the routed database |
+| `make signoff` | every stage, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check |
 | `make check` | floorplan and scan targets of the placed database |
 | `make images` | placement and congestion pictures |
 | `scripts/run_bench.sh [RUN ...]` | the testbench runs on Verilator, with their CPU times |

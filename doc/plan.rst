@@ -549,18 +549,19 @@ the macros counted with the cells.
    * - Macro area
      - 628,091 um2
    * - Cell area, NUM_HYP 4
-     - 828,000 um2, with scan flops and tie cells
+     - 784,000 um2, with scan flops and shared tie cells
    * - Core area at 56%
-     - (828,000 + 628,091) / 0.56 = 2.600 mm2
+     - (784,000 + 628,091) / 0.56 = 2.522 mm2
    * - Core at 1.3 : 1
-     - 1,847 x 1,414 um, in whole rows
+     - 1,817 x 1,391 um, in whole rows
    * - East stack height
      - 6 x 136.97 + 3 x 100 + 2 x 20 = 1,162 um
    * - East stack width
      - 703 um
 
-The cell area is that of the floorplan of run top-3, which removes the synthesis buffers and
-counts 778,000 um2 of cells with their scan flops and 50,000 um2 of tie cells. The east stack
+The cell area is that of the floorplan of run ties-3, which removes the synthesis buffers and
+counts 778,000 um2 of cells with their scan flops and 6,300 um2 of tie cells, one for every
+eight tied pins. The east stack
 sets the least core height of 1,162 um, a core of 1,511 x 1,162 um and 1.755 mm2. At 56% that
 holds 355,000 um2 of cells, so a synthesized area below that would make the core shorter than
 the stack. That means the cell estimate is wrong, and it is reported before the outline is
@@ -963,27 +964,29 @@ Sizes and results
    * - Figure
      - Value
    * - Placed cells
-     - 60,575 in run top-3, 6,959 of them tie cells (synthesized cells by unit in Data flow)
+     - 55,029 in run ties-3 with shared tie cells (60,575 in run top-3 with one tie per pin)
    * - NUM_HYP
      - 4 (see Sizing NUM_HYP)
    * - Standard-cell area and utilization
-     - 723,921 um2 synthesized, 828,399 um2 at the floorplan with scan flops and tie cells,
-       863,210 um2 and 57.1% placed (run top-3)
+     - 724,384 um2 synthesized, 783,955 um2 at the floorplan with scan flops and shared tie
+       cells, 55.9% at the floorplan and 57.4% placed (run ties-3)
    * - Core and die outline
-     - core 1,847.04 x 1,413.72 um, die 1,867.32 x 1,436.40 um
+     - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - +0.005 ns setup on core_clk after placement with ideal clocks (run top-3). Hold at the
-       fast corner -0.299 ns on macro pins before the clock tree. Not routed yet.
+     - +0.068 ns setup on core_clk after placement with ideal clocks (run ties-3). Routed, run
+       full1 gave -1.981 ns setup at the slow corner and -0.103 ns hold at the fast corner
+       before any repair after routing.
    * - Skew schedule and hold-buffer share
-     - not run yet (needs the routed database)
+     - run full1 after routing: latest core flop 2.940 ns, skew 0.890 ns, macro offsets 0.538
+       to 0.766 ns, hold buffers 1.83% of the standard-cell area (``make skew``)
    * - Static IR drop
-     - not run yet (needs the routed database)
+     - not measured yet, since power did not run in run full1
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 
-The tie cells are a known cost. The floorplan gives each of the 6,951 tied cell pins its own
-tie cell, which comes to 50,121 um2, 6% of the cell area at the floorplan. About 5,130 of the
-pins are the reset pins of flops that have no reset in the RTL, since every flop of the kit has
-an asynchronous reset pin, and about 1,730 are the macros' BIST, write-mask, delay and unused
-port inputs. Far fewer cells would serve them if each tie cell drove several nearby pins, which
-the flow does not do yet, and the core size counts the ties until it does.
+The tie cells were a known cost. The floorplan of run top-3 gave each of its 6,951 tied pins
+its own tie cell, 50,121 um2. About 5,130 of the pins are the reset pins of flops that have no
+reset in the RTL, since every flop of the kit has an asynchronous reset pin, and about 1,730 are
+the macros' BIST, write-mask, delay and unused port inputs. Placement now lets one tie cell
+serve up to eight nearby pins of its constant and fence, 1,014 tie cells in all, and the core
+is sized for the shared ties (run ties-3).

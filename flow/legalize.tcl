@@ -38,7 +38,7 @@ proc adopt_channel_cells {} {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x y
       if {$x < $x_min || $x >= $x_max || $y < $y_min || $y >= $y_max} continue
-      if {[regexp {^sg13g2_(buf|inv|tie|dlygate)} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|tie|dlygate|antennanp)} [[$inst getMaster] getName]]} {
         lappend candidates $inst
       }
     }

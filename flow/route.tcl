@@ -49,7 +49,11 @@ step_done "global route"
 # Protect gates with diodes
 # The margin keeps the repaired nets well inside the kit's ratio, since the detailed
 # router's wires come out longer than the global routes.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# A diode beside a macro pin lands between a channel fence and its macro, where the repair's
+# own placement finds no site. The channel then adopts it and the flow's legalization places it.
+if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+  puts "route: antenna repair could not place all diodes ($message), legalizing them with the channels"
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_diodes.rpt

@@ -42,6 +42,8 @@ frozen yet.
 | Hold buffers | under 8% of cell area | 1.83% | full1, e4040fa |
 | Static IR drop | within 2% per rail | not measured, power did not run | full1 |
 | DRC and LVS | no marker | pass | full1, e4040fa |
+| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains pass on the routed netlist | full1, e4040fa |
+| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | 883f580 |
 | Sign-off lock, design, bench, mutants | pass | pass | `make ci`, 5e755cd |
 | Sign-off early (constraints) | PARTIAL | PARTIAL, 4 of 4 checks pass | ties-3 placement |
 

@@ -93,3 +93,8 @@ parasitics. The buffers are named ``scan_in_0_buffer`` since then. Density, powe
 the recorded figures are therefore still open, and every failed item stands in
 ``signoff/pending`` with its figure. The three largest classes of violation are the electrical
 limits (193 pins at the slow corner), setup (248 endpoints) and antennas (44 nets).
+
+Own checks on the same pass: ``scripts/scan_shift build/full1/6_final.v`` shifted random
+patterns through all eight chains of the routed netlist at 25 MHz (``8 passed, 0 failed``), and
+``scripts/fourstate`` found every control output known after reset on the RTL. The utilization,
+insertion delay, skew, offsets and hold-buffer share above come from ``make skew``.

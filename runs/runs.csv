@@ -15,3 +15,4 @@ ties-1,RTL at e4040fa (NUM_HYP 4),placement with shared ties,-0.068,-0.094,-0.29
 ties-2,RTL at e4040fa (NUM_HYP 4),placement with shared ties and wires estimated after each legalization,0.044,0.000,-0.299,,not routed,723921,57.4,07_shared_ties.rst
 ties-3,RTL at e4040fa with the synthesis of 711ee2e,placement with shared ties and wires estimated after each legalization,0.068,0.000,-0.299,0,not routed,724384,57.4,07_shared_ties.rst
 full1,RTL at e4040fa (NUM_HYP 4) placed as top-3,routed and signed off (FAIL: 20 checks pass),-1.981,-264.1,-0.103,0,0 router and KLayout markers; 44 antenna nets,723921,57.1,08_first_route.rst
+full2,RTL at f713a10 with shared ties and -nordff,routed; sign-off of timing and layout checks (drc and lvs not run),-2.189,-55.51,-0.263,0,0 router markers; 36 antenna nets,724384,57.4,09_second_route.rst

@@ -18,10 +18,13 @@ are in [doc/design_review.rst](doc/design_review.rst). The run table is
 ## Status
 
 The design is not signed off. The RTL, its reference model and testbench, the constraints and
-the flow through placement are done and pass their checks. One pass has gone through scan, the
-clock trees with the early macro clocks, routing and a whole `signoff run` (run full1, record
-[runs/08_first_route.rst](runs/08_first_route.rst)): 20 checks pass, DRC and LVS among them,
-and the misses stand in [signoff/pending](signoff/pending) with their figures. The RTL is not
+the flow through placement are done and pass their checks. Two passes have gone through scan, the
+clock trees with the early macro clocks and routing. Run full1 had a whole `signoff run`
+([runs/08_first_route.rst](runs/08_first_route.rst)), in which 20 checks pass, DRC and LVS
+among them; run full2 ([runs/09_second_route.rst](runs/09_second_route.rst)) fixed and passed
+the rtl, parasitics, shift-mode sdc, power and IR drop checks. Setup, hold, the electrical
+limits, clock slew, antennas and the routed clock tree's targets are open, each in
+[signoff/pending](signoff/pending) with its figure. The RTL is not
 frozen yet.
 
 | Target (specification) | Limit | Measured | Run, commit |
@@ -30,17 +33,17 @@ frozen yet.
 | Channel decisions per frame | at least 79 | 79 | bench workload, 5e755cd |
 | Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, 5e755cd |
 | Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.068 ns | ties-3, 883f580 |
-| Setup on core_clk, slow corner, routed | slack at least 0 | -1.981 ns, 248 endpoints | full1, e4040fa |
-| Hold, fast corner, routed | slack at least 0 | -0.103 ns, 21 endpoints | full1, e4040fa |
+| Setup on core_clk, slow corner, routed | slack at least 0 | -2.189 ns, 91 endpoints | full2, f713a10 |
+| Hold, both corners, routed | slack at least 0 | -0.419 ns slow, -0.263 ns fast, 111 endpoints | full2, f713a10 |
 | Starting utilization | 56% | 55.9% at floorplan, 57.4% placed | ties-3, 883f580 |
 | Outline | 1.3 : 1 | die 1837.84 x 1413.72 um, core 1817.28 x 1391.04 um | ties-3, 883f580 |
 | Global-route overflow | none | 0 | ties-3 and full1 |
 | Placed cells | about 32,000 planned | 55,029 (52,471 synthesized) at NUM_HYP 4 | ties-3, 883f580 |
-| Core insertion delay | at most 2.7 ns | 2.940 ns routed | full1, e4040fa |
-| Skew among sinks without an offset | at most 0.6 ns | 0.890 ns routed | full1, e4040fa |
-| Scheduled macro clock offsets | within 0.7 ns | 0.538 to 0.766 ns routed | full1, e4040fa |
-| Hold buffers | under 8% of cell area | 1.83% | full1, e4040fa |
-| Static IR drop | within 2% per rail | not measured, power did not run | full1 |
+| Core insertion delay | at most 2.7 ns | 3.462 ns routed | full2, f713a10 |
+| Skew among sinks without an offset | at most 0.6 ns | 1.126 ns routed | full2, f713a10 |
+| Scheduled macro clock offsets | within 0.7 ns | -0.006 to 0.731 ns routed | full2, f713a10 |
+| Hold buffers | under 8% of cell area | 2.11% | full2, f713a10 |
+| Static IR drop | within 2% per rail | 0.205% at 102.1 mW on the workload | full2, f713a10 |
 | DRC and LVS | no marker | pass | full1, e4040fa |
 | Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains pass on the routed netlist | full1, e4040fa |
 | Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | 883f580 |

@@ -82,9 +82,10 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 
 # Scan chains stitched by location
 SCAN_INPUTS := $(BUILD)/3_place.odb flow/scan.tcl $(SETUP_INPUTS)
-CTS_INPUTS := $(BUILD)/3_scan.odb flow/clock.tcl flow/legalize.tcl $(SETUP_INPUTS) \
+CTS_INPUTS := $(BUILD)/3_scan.odb flow/clock.tcl flow/clock_lib.tcl flow/legalize.tcl scripts/skew_schedule.tcl $(SETUP_INPUTS) \
   constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/legalize.tcl $(SETUP_INPUTS)
+ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/clock_lib.tcl flow/legalize.tcl scripts/skew_schedule.tcl $(SETUP_INPUTS) \
+  constraints/func.sdc /opt/signoff/sdc.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
@@ -106,12 +107,14 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(BUILD)/logs/4_1_cts.log
 	CLOCK_PASS=shift $(OPENROAD) flow/clock.tcl 2>&1 | tee $(BUILD)/logs/4_2_shift.log
 
-# Global and detailed routing with antenna repair and fill
+# Clock balance on the global routes, then global and detailed routing with repair, antenna
+# repair and fill
 $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(ROUTE_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+	ROUTE_PASS=tree $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_0_tree.log
+	ROUTE_PASS=signal $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_antenna.log || \
 	  (echo "route: antenna repair failed, keeping the detailed route with its antenna nets for sign-off to judge"; \
 	   cp $(BUILD)/5_2_droute.odb $(BUILD)/5_route.odb)
@@ -170,7 +173,7 @@ ci-flow: place check early
 
 # Continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 	$(MAKE) ci-flow
 
 clean:

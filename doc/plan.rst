@@ -525,7 +525,9 @@ Modes and scan
 The block has two modes. In ``func`` the three clocks run at their own rates. In ``shift``
 all three clock ports carry the 25 MHz (40 ns) scan clock, and scan_en and scan_mode are 1.
 Every flop is on one of eight scan chains (scan_in and scan_out, 8 bits each), which are
-stitched after synthesis, so the RTL ties scan_out to 0. Each ``clock_gate`` is a latch-based
+stitched after synthesis, so the RTL ties scan_out to 0. Each chain stays in one clock domain
+(chains 0 to 5 on core_clk, 6 on adc_clk, 7 on ring_clk), so no chain needs a lockup latch
+and no shift path crosses between the trees. Each ``clock_gate`` is a latch-based
 gate (sg13g2_slgcp_1) whose test enable is scan_en, so it is open during shift. In scan mode
 ``reset_sync`` passes the pin reset straight through, so shifting through the synchronizer
 never resets its own domain, and the reset crossing is timed in ``func`` only.
@@ -581,8 +583,13 @@ for the clock, reset and scan pins.
    * - East stack, flush with the east core edge
      - Three facing pairs of two-port macros. In each pair the upper macro is R0 and the lower
        MX, so both pin rows face a shared channel of about 100 um. Pairs are 20 um apart. A
-       channel holds only the macros' read and write registers, their hold delay cells and
-       tie cells.
+       channel holds only the macros' read registers (the flops that capture the read data),
+       the buffers that serve only them or the macro pins, and tie cells. The registers and
+       gates that drive the macro inputs sit with their own logic west of the mouth: a macro
+       input has about 5 ns of setup to spare and its longer wire only adds to its hold,
+       while with the address registers in the channel (run full3) each address counter's
+       carry chain ran between the channel and its logic across the macro and missed setup
+       by 2.3 ns.
    * - Pair 1 (north)
      - ``u_prev_bin`` over ``u_soft_hist``, with ``disc`` west of it
    * - Pair 2 (middle)
@@ -590,7 +597,8 @@ for the clock, reset and scan pins.
        channel's mouth.
    * - Pair 3 (south)
      - ``u_pkt_state`` over ``u_rec_buf``, with ``tracker`` and ``packer`` west of it. The
-       record pins are on the east edge at this channel's mouth.
+       record pins are on the east edge at the east end of this channel, and the buffers that
+       serve only them sit in the channel, so the record port's wires run along it.
    * - South edge, west of the stack
      - Ring pins, ``ring_if`` and ``cfg_regs``
    * - North edge, between ``u_fft_dly`` and the stack
@@ -616,14 +624,46 @@ an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns among sinks wi
 scheduled offset. The macros are detached before clock tree synthesis and reconnected to an
 earlier tap of the same tree afterwards, which schedules their clock pins early.
 
+The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow/route.tcl``):
+
+Offsets and skew are measured against the nominal arrival, the mean clock arrival of the core
+flops at each corner. The read registers in the channels are not clock-gated; a gated
+register stays on its clock gate's tree wherever it sits.
+
+1. Each clock pin gets a strong buffer just inside it, so the port drives one short load;
+   the 187 fF of wire from the core_clk pin to the root cost 0.43 ns (run tree-1).
+2. The read registers of each channel hang on a root buffer at the channel's mouth, which is
+   one sink of the core tree. The builder's tree over the whole core reached the record
+   buffer's channel through 13 buffers that ran east under the macro, back to the mouth and
+   east again, 0.7 ns later than the rest at global routing (run tree-1).
+3. The tree builder clusters at most 8 sinks, with buffers at most 200 um apart, and builds a
+   tree below each clock gate and channel root.
+4. A clock net that still drives more than 8 loads gets a level of buffers, one for each
+   part of at most 8 loads.
+5. The builder pads every sink of its top tree with delay buffers to the latency that it
+   expects of the deepest gated tree, and its estimate is far from the routed one: the
+   correlator's stage 11 tree, which set the padding, came out the earliest at global
+   routing (run tree-2). Nearest the root first, a delay buffer is removed when every flop
+   below it stays at or after 2.25 ns at the slow corner without it.
+6. The flops of each clock net that arrive more than 0.45 ns ahead of the latest net's get a
+   buffer of their own, up to three rounds on the placement's estimate.
+7. The macros are hung on taps of the core trunk, as below, and setup and hold are repaired.
+8. On the global routes, in a session of its own, the flops are balanced again in the same
+   way (up to three rounds, each followed by an incremental global route), each macro branch
+   outside the 0.5 to 0.65 ns window is resized to the pair of buffers nearest the middle,
+   and a branch still more than 0.65 ns early gets a small buffer beside its tail for each
+   0.09 ns. The signal repair then runs in a second session on that database.
+
 At the slow corner a macro's clock-to-output is 5.28 ns. Its input hold time is 0.79 to
 0.85 ns on addresses and controls and 0.93 to 1.03 ns on data (0.28 to 0.40 ns at the fast
 corner), against 0.27 ns clock-to-output of a flop, so with no offset every macro input would
 need 0.6 to 0.8 ns of hold delay. An early offset of 0.5 to 0.65 ns on each A_CLK and B_CLK
-pays the address hold and gives the read path the same time back. The write path keeps the
-macro's negative setup time in hand. The offset is made of buffer delay and shrinks to about
-0.25 ns at the fast corner, so each of the 256 data inputs (6 x 32 + 64) is budgeted one delay
-cell, about 0.7% of the cell area. The FFT stage 1 loop and the per-channel read-modify-write
+pays most of the address hold and gives the read path the same time back. The write path keeps
+the macro's negative setup time in hand. The offset is made of buffer delay and shrinks to
+about 0.25 ns at the fast corner, and a register can sit up to 0.45 ns before the latest flop
+within the balance window, so every macro input, address and control as well as the 256 data
+inputs (6 x 32 + 64), about 450 in all, is budgeted one or two delay cells, about 1.5% of the
+cell area; hold repair places them, and the hold-buffer share stays under 8%. The FFT stage 1 loop and the per-channel read-modify-write
 loops run through the macros, so an offset moves slack between the read and write halves of a
 loop and never adds to it.
 
@@ -670,7 +710,8 @@ fast corner. Setup uncertainty is 3% of each period (0.21 ns on core_clk), hold 
      - 6.944 + 0.55 offset - 5.28 x 1.05 - 0.21 uncertainty = 1.74 ns, less flop setup and OCV
        on the clock, about 1.3 ns of wire
    * - Register to macro input
-     - 6.944 - 0.55 + 0.6 negative setup, and the path holds no logic, so slack is ample
+     - 6.944 - 0.55 + 0.6 negative setup = about 7 ns for at most an enable gate and the wire
+       from west of the channel's mouth (up to about 800 um, buffered), so slack is ample
    * - 16 x 16 multiply
      - Two stages of about 6 ns of logic each after clock-to-output, setup, uncertainty and OCV
    * - Window compare
@@ -954,6 +995,48 @@ power ratio and an ADC offset, and packs them into ADC words. ``packet_bits`` bu
 preamble, the 64-bit sync word (bit 63 first) and the payload. ``python3 model/check_model.py``
 checks the model against numpy's FFT and against packets of known content, and
 ``python3 model/dump.py --help`` describes the reference dumps for the unit tests.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e4040fa, the last commit that changed ``rtl/`` or
+``design.json`` (NUM_HYP 4, SLICER reset 0x54). Every routed run from full3 on, and the
+sign-off from a clean checkout, is built from this RTL. A later RTL change needs a reason from
+a report, a review or a failing test, and is listed here with that reason; there is none so
+far. From the freeze on, ``make ci`` also runs sign-off's coverage check.
+
+Coverage on the frozen RTL (sign-off coverage, run full1): 97.3% of lines (1,056 of 1,085)
+and 96.0% of branches (405 of 422), against 90% for each. No exclusion is configured and no
+pragma switches coverage off. The branches that the benches do not reach, as listed in
+sign-off's ``coverage/uncovered.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Why no bench reaches it
+   * - ``adc_if`` sample FIFO overflow (the ``full`` branch)
+     - The core side drains the FIFO every frame, so neither the benches nor the unit test
+       fill it, and no test sets the overflow flag. This is a weakness of the tests: a case
+       that holds the core side in reset while the ADC runs is not written.
+   * - ``adc_if`` offset clamp at +-255 (four branches)
+     - The bench's ADC samples and the running mean never differ by more than 255 codes.
+   * - ``fft_twiddle`` and ``fft_twiddle_45`` rounding clamps (eight branches)
+     - The bench's inputs never drive a rounded product past the word; the clamps guard
+       against overflow only. No case with full-scale tones at every bin is written.
+   * - ``fft_twiddle`` fourth quadrant (``default`` of the coefficient case)
+     - Unreachable: the angle is the factor (at most 3) times the offset (at most SPAN - 1)
+       in steps of a quarter turn over SPAN, so it stays below three quarters of a turn.
+   * - ``disc_csa_tree`` zero carry (``else`` arm of the carry select)
+     - Set by parameters: every instance leaves two rows at the last level, so the arm that
+       ties the carry to zero is never selected.
+   * - ``reset_sync`` scan-mode bypass
+     - The RTL benches run in ``func`` with scan_mode at 0; only the scan shift simulation,
+       on the routed netlist, sets it.
+   * - ``tracker`` truncation of a dropped packet (``REASON_LOST`` arm)
+     - A truncation in the benches always meets a channel in the active state; no case
+       masks or restarts a channel while it is in the drop state.
 
 Sizes and results
 -----------------

@@ -3,182 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/legalize.tcl
 
-# Place a macro's clock buffer in its channel, beside its clock pins
-proc macro_buffer_site {inst iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set box [$inst getBBox]
-  set gap [ord::microns_to_dbu 4.0]
-  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
-  return [list $x $y]
-}
-
-# Find the taps of the ungated trunk of a clock
-# The trunk runs from the clock port through buffers only, so no tap sits behind a clock gate.
-# Returns net, arrival at the slow corner and the driver's location in dbu.
-proc trunk_taps {clock} {
-  set block [ord::get_db_block]
-  set front [list [[$block findBTerm $clock] getNet]]
-  set taps {}
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm X]
-        set tap [$output getNet]
-        if {$tap eq "NULL"} continue
-        lassign [$output getAvgXY] found x y
-        set arrival [pin_arrival [get_pins [$inst getName]/X] slow $clock]
-        lappend taps [list [$tap getName] $arrival $x $y]
-        lappend next $tap
-      }
-    }
-    set front $next
-  }
-  return $taps
-}
-
-# Add a buffer that drives a new net
-proc add_buffer {name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  return $buffer
-}
-
-# Give a macro its branch of two buffers
-# The head sits at the tap's driver, so the tap sees one short load, and the tail beside
-# the clock pins. insert_buffer stops with EST-0104 once parasitics are estimated, so the
-# branch is made in the database, and trials only move and resize it, since making and
-# deleting cells between estimates crashed the estimator.
-proc make_branch {name iterms site} {
-  set head [add_buffer ${name}_head]
-  set tail [add_buffer ${name}_tail]
-  [$tail findITerm A] connect [[$head findITerm X] getNet]
-  $tail setLocation {*}$site
-  $tail setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm connect [[$tail findITerm X] getNet]
-  }
-  return [list $head $tail]
-}
-
-# Hang a branch on a tap with the given buffer sizes
-# The nets whose loads changed are estimated again before any timing, so that the delays
-# are found once with their wires, in a tenth of a second rather than a full estimate's
-# seconds.
-proc hang_branch {branch tap cells} {
-  lassign $branch head tail
-  lassign $tap net arrival x y
-  set input [$head findITerm A]
-  set changed [list $net]
-  if {[$input getNet] ne "NULL"} {
-    lappend changed [[$input getNet] getName]
-    $input disconnect
-  }
-  $input connect [[ord::get_db_block] findNet $net]
-  $head setLocation $x $y
-  $head setPlacementStatus PLACED
-  foreach buffer $branch cell $cells {
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    lappend changed [[[$buffer findITerm X] getNet] getName]
-  }
-  foreach name [lsort -unique $changed] {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-}
-
-# Measure the arrival that a branch gives
-proc branch_arrival {iterms} {
-  set iterm [lindex $iterms 0]
-  return [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
-}
-
-# Hang one macro on the tap and branch nearest the aim
-# Taps within 1,500 um of the clock pins that arrive 0.15 to 0.9 ns ahead of the aim are
-# tried, nearest first, with each pair of buffer sizes, until one lands within 10 ps of the
-# aim. Otherwise the nearest to the aim is kept.
-proc schedule_macro {name iterms branch taps aim} {
-  lassign [[lindex $branch 1] getLocation] x y
-  set near {}
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    if {$distance <= 1500.0 && $arrival > $aim - 0.9 && $arrival < $aim - 0.15} {
-      lappend near [list $distance $tap]
-    }
-  }
-  set best {}
-  foreach entry [lsort -real -index 0 $near] {
-    set tap [lindex $entry 1]
-    foreach cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4}
-                   {sg13g2_buf_16 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8} {sg13g2_buf_4 sg13g2_buf_8}
-                   {sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8}} {
-      hang_branch $branch $tap $cells
-      set arrival [branch_arrival $iterms]
-      if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 2] - $aim)} {
-        set best [list $tap $cells $arrival]
-      }
-      if {abs($arrival - $aim) <= 0.01} break
-    }
-    if {abs([lindex $best 2] - $aim) <= 0.01} break
-  }
-  if {$best eq ""} {
-    error "no tap of the core trunk near $name arrives 0.15 to 0.9 ns ahead of [format %.3f $aim] ns"
-  }
-  hang_branch $branch {*}[lrange $best 0 1]
-  return $best
-}
-
-# Group a clock's flops by the net that clocks them, with their mean slow arrival
-# The builder hangs some flops on trunk nets beside the next level's buffers, so a group
-# is the flops of a net, whatever else it drives.
-proc flop_groups {clock} {
-  set groups [dict create]
-  foreach pin [register_clock_pins $clock] {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend groups [[$iterm getNet] getName] [list $iterm [pin_arrival $pin slow $clock]]
-  }
-  set result {}
-  dict for {name members} $groups {
-    set times [lmap member $members {lindex $member 1}]
-    lappend result [list $name [lmap member $members {lindex $member 0}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-  }
-  return $result
-}
-
-# Delay a group of flops by a buffer between their net and their clock pins
-proc delay_group {name iterms index} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set buffer [add_buffer balance_$index]
-  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect [[$buffer findITerm X] getNet]
-  }
-  [$buffer findITerm A] connect [[ord::get_db_block] findNet $name]
-  est::estimate_parasitic_net [get_nets $name]
-  est::estimate_parasitic_net [get_nets [[[$buffer findITerm X] getNet] getName]]
-}
+source $::env(FLOW_DIR)/clock_lib.tcl
 
 # Pick the pass
 # Sign-off times each mode in a session of its own, and OpenSTA can't replace the port delays
@@ -234,18 +59,72 @@ if {$pass eq "shift"} {
     puts "clock: detached [llength $iterms] clock pins of $name"
   }
 
+  # Buffer the clock ports at their pins
+  # The constraints drive each input with sg13g2_buf_2, which took 0.43 ns at the slow corner
+  # to charge the 187 fF of wire from the core_clk pin to the tree's root (run tree-1). A
+  # strong buffer just inside the pin leaves the port one short load.
+  foreach clock {core_clk adc_clk ring_clk} {
+    set bterm [$block findBTerm $clock]
+    set port_net [$bterm getNet]
+    set buffer [add_buffer ${clock}_pin_buffer]
+    $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    set pin_net [[$buffer findITerm X] getNet]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+    [$buffer findITerm A] connect $port_net
+    lassign [bterm_inside $bterm 8.0] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: $clock buffered at its pin"
+  }
+
+  # Give each channel's flops a root of their own at the channel's mouth
+  # The builder lays its tree over the whole core and moves the buffers that fall on the
+  # macro stack to its edges, so the branch into the record buffer's channel ran east under
+  # the macro, back to the mouth and east again through 13 buffers, 0.7 ns later than the
+  # rest of the tree at global routing (run tree-1). A root at each mouth is one sink of the
+  # core tree, and the builder gives it a tree of its own along the channel.
+  set channel_roots {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set clock_net [$block findNet core_clk_pin_buffer_net]
+    set pins {}
+    foreach inst [$group getInsts] {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+        lappend pins $iterm
+      }
+    }
+    if {![llength $pins]} continue
+    set root [add_buffer [$region getName]_clock]
+    $root swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect [[$root findITerm X] getNet]
+    }
+    [$root findITerm A] connect $clock_net
+    $root setLocation [expr {[$box xMin] - [ord::microns_to_dbu 20.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $root setPlacementStatus PLACED
+    lappend channel_roots $root
+    puts "clock: [llength $pins] flops of [$region getName] hang on a root at its mouth"
+  }
+
   # Build the trees of all three clocks
   # The Liberty fanout limit of 8 binds the tree, so clusters hold at most 8 sinks. Strong
-  # buffers 400 um apart keep the insertion delay under 2.7 ns across the die. With two
-  # corners loaded the builder finds no layout for its dummy loads (CTS-0118), so it goes
-  # without them.
+  # buffers at most 200 um apart: at 400 um the root buffer of each gated tree drove 16 or 32
+  # branches (run full2), over the fanout limit. With two corners loaded the builder finds no
+  # layout for its dummy loads (CTS-0118), so it goes without them.
   clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 400 \
+    -distance_between_buffers 200 \
     -repair_clock_nets \
     -dont_use_dummy_load \
     -apply_ndr none
@@ -260,17 +139,32 @@ if {$pass eq "shift"} {
   set arrivals [register_arrivals core_clk]
   puts [format "clock: core flops arrive %.3f to %.3f ns at the slow corner" [dict get $arrivals min slow] [dict get $arrivals max slow]]
 
+  # Split the wide nets and trim the padding
+  set splits [split_wide_clock_nets [clock_nets]]
+  estimate_parasitics -placement
+  set arrivals [register_arrivals core_clk]
+  puts [format "clock: %d buffers split wide nets, core flops arrive %.3f to %.3f ns" $splits [dict get $arrivals min slow] [dict get $arrivals max slow]]
+  trim_padding core_clk 2.25
+  estimate_parasitics -placement
+  set arrivals [register_arrivals core_clk]
+  puts [format "clock: trimmed, core flops arrive %.3f to %.3f ns, nominal %.3f ns" [dict get $arrivals min slow] [dict get $arrivals max slow] [dict get [dict get $arrivals mean] slow]]
+  # Stop at the built tree when only it is to be judged
+  if {[info exists ::env(CLOCK_STOP)]} {
+    report_check_types -max_fanout -violators
+    save_stage 4_0_tree
+    exit
+  }
+
   # Delay the earliest flops
-  # The builder balances the branches behind clock gates only coarsely, so the flops of a
-  # net that arrive over 0.5 ns ahead of the latest flop get a buffer of their own, up to
-  # twice.
+  # Each net's flops that arrive over 0.45 ns ahead of the latest net's get a buffer of their
+  # own, up to three times. The routing stage balances again on the global routes, where
+  # the estimate of the clock wires is nearer the routed one.
   set index 0
-  for {set round 0} {$round < 2} {incr round} {
-    set latest [dict get [register_arrivals core_clk] max slow]
-    foreach group [flop_groups core_clk] {
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [early_groups core_clk 0.45] latest early
+    foreach group $early {
       lassign $group name iterms arrival
-      if {$arrival >= $latest - 0.5} continue
-      delay_group $name $iterms $index
+      delay_group $name $iterms balance_$index
       incr index
     }
   }

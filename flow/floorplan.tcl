@@ -263,42 +263,29 @@ foreach channel $channels {
   create_blockage -soft -region [list [expr {$stack_left - $mouth_depth}] $bottom $stack_left $top]
 }
 
-# Fence each channel for its macros' own registers
-# Only the read data registers, and the registers and gates that drive the macro inputs, may
-# sit in a channel; everything else is kept out by the fence. Tie cells join the fences in
-# placement, once each tied pin has a tie of its own.
+# Fence each channel for its macros' read registers
+# Only the registers that capture the macros' read data sit in a channel; everything else is
+# kept out by the fence. The registers and gates that drive the macro inputs stay with their
+# own logic: in run full3, where the address registers sat in the channel, each address
+# counter's carry chain ran between the channel and the logic across the macro, 130 to 200 fF
+# a stage, and missed setup by 2.3 ns, while a macro input has about 5 ns of setup to spare
+# and its longer wire only adds to its hold. Tie cells join the fences in placement, once
+# each tied pin has a tie of its own.
 proc macro_side_cells {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
-      set name [[$cell getMaster] getName]
-      if {[string match sg13g2_tie* $name]} continue
-      if {[$iterm isOutputSignal]} {
-        if {[string match sg13g2_*df* $name]} {
-          lappend found $cell
-        }
-      } elseif {[$other isOutputSignal]} {
+      if {$cell ne $inst && [string match sg13g2_*df* [[$cell getMaster] getName]]} {
         lappend found $cell
-        if {![string match sg13g2_*df* $name]} {
-          foreach input [$cell getITerms] {
-            set source [$input getNet]
-            if {![$input isInputSignal] || $source eq "NULL"} continue
-            foreach driver [$source getITerms] {
-              if {[$driver isOutputSignal] && [string match sg13g2_*df* [[[$driver getInst] getMaster] getName]]} {
-                lappend found [$driver getInst]
-              }
-            }
-          }
-        }
       }
     }
   }
   return [lsort -unique $found]
 }
+
 foreach channel $channels {
   lassign $channel bottom top upper lower
   set name fence_[lindex [split $upper /] end]
@@ -311,7 +298,7 @@ foreach channel $channels {
   foreach cell $members {
     $group addInst $cell
   }
-  puts [format "floorplan: channel %.2f to %.2f holds %d cells of %s and %s" $bottom $top [llength $members] $upper $lower]
+  puts [format "floorplan: channel %.2f to %.2f holds %d read registers of %s and %s" $bottom $top [llength $members] $upper $lower]
 }
 
 # Place the pins of one interface evenly along part of an edge

@@ -27,6 +27,22 @@ proc channel_reach {region} {
   set sliver [ord::microns_to_dbu 6.0]
   return [list [$box xMin] [expr {[$box yMin] - $sliver}] [$box xMax] [expr {[$box yMax] + $sliver}]]
 }
+# A buffer fed from the channel's own cells or macros also stays: the repair puts it beside
+# its driver, and eviction to the stack's edge cost 0.33 ns of setup after the routing
+# stage's repair (run full3).
+proc fed_from {inst group} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$input getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set source [$other getInst]
+      return [expr {[$source getGroup] eq $group || [[$source getMaster] isBlock]}]
+    }
+  }
+  return 0
+}
 proc adopt_channel_cells {} {
   set block [ord::get_db_block]
   foreach region [$block getRegions] {
@@ -47,7 +63,7 @@ proc adopt_channel_cells {} {
     while {$changed} {
       set changed 0
       foreach inst $candidates {
-        if {[$inst getGroup] eq "NULL" && [serves_only $inst $group]} {
+        if {[$inst getGroup] eq "NULL" && ([serves_only $inst $group] || [fed_from $inst $group])} {
           $group addInst $inst
           incr adopted
           set changed 1

@@ -1,0 +1,431 @@
+# Clock tree procedures shared by the tree and routing stages of savona_rx
+
+# Place a macro's clock buffer in its channel, beside its clock pins
+proc macro_buffer_site {inst iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu 4.0]
+  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+  return [list $x $y]
+}
+
+# Find the taps of the ungated trunk of a clock
+# The trunk runs from the clock port through buffers only, so no tap sits behind a clock gate.
+# Returns net, arrival at the slow corner and the driver's location in dbu.
+proc trunk_taps {clock} {
+  set block [ord::get_db_block]
+  set front [list [[$block findBTerm $clock] getNet]]
+  set taps {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        set tap [$output getNet]
+        if {$tap eq "NULL"} continue
+        lassign [$output getAvgXY] found x y
+        set arrival [pin_arrival [get_pins [$inst getName]/X] slow $clock]
+        lappend taps [list [$tap getName] $arrival $x $y]
+        lappend next $tap
+      }
+    }
+    set front $next
+  }
+  return $taps
+}
+
+# A point the given distance inside the core from a pin, in dbu
+proc bterm_inside {bterm distance} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap [ord::microns_to_dbu $distance]
+  set x [expr {max([$core xMin] + $gap, min([$core xMax] - $gap, $x))}]
+  set y [expr {max([$core yMin] + $gap, min([$core yMax] - $gap, $y))}]
+  return [list $x $y]
+}
+
+# Add a buffer that drives a new net
+proc add_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+# Give a macro its branch of two buffers
+# The head sits at the tap's driver, so the tap sees one short load, and the tail beside
+# the clock pins. insert_buffer stops with EST-0104 once parasitics are estimated, so the
+# branch is made in the database, and trials only move and resize it, since making and
+# deleting cells between estimates crashed the estimator.
+proc make_branch {name iterms site} {
+  set head [add_buffer ${name}_head]
+  set tail [add_buffer ${name}_tail]
+  [$tail findITerm A] connect [[$head findITerm X] getNet]
+  $tail setLocation {*}$site
+  $tail setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect [[$tail findITerm X] getNet]
+  }
+  return [list $head $tail]
+}
+
+# Hang a branch on a tap with the given buffer sizes
+# The nets whose loads changed are estimated again before any timing, so that the delays
+# are found once with their wires, in a tenth of a second rather than a full estimate's
+# seconds.
+proc hang_branch {branch tap cells} {
+  lassign $branch head tail
+  lassign $tap net arrival x y
+  set input [$head findITerm A]
+  set changed [list $net]
+  if {[$input getNet] ne "NULL"} {
+    lappend changed [[$input getNet] getName]
+    $input disconnect
+  }
+  $input connect [[ord::get_db_block] findNet $net]
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+  foreach buffer $branch cell $cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    lappend changed [[[$buffer findITerm X] getNet] getName]
+  }
+  foreach name [lsort -unique $changed] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+
+# Measure the arrival that a branch gives
+proc branch_arrival {iterms} {
+  set iterm [lindex $iterms 0]
+  return [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
+}
+
+# Hang one macro on the tap and branch nearest the aim
+# Taps within 500 um of the clock pins that arrive 0.15 to 0.9 ns ahead of the aim are
+# tried, nearest first, with each pair of buffer sizes, until one lands within 10 ps of the
+# aim. Otherwise the nearest to the aim is kept. Only where no tap lies so near are taps up
+# to 1,500 um away tried: the record buffer's branch ran 1.5 mm from its tap and came out
+# 0.58 ns later after routing than its estimate (run full2).
+proc schedule_macro {name iterms branch taps aim} {
+  lassign [[lindex $branch 1] getLocation] x y
+  foreach reach {500.0 1500.0} {
+    set near {}
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      if {$distance <= $reach && $arrival > $aim - 0.9 && $arrival < $aim - 0.15} {
+        lappend near [list $distance $tap]
+      }
+    }
+    if {[llength $near]} break
+  }
+  set best {}
+  foreach entry [lsort -real -index 0 $near] {
+    set tap [lindex $entry 1]
+    foreach cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4}
+                   {sg13g2_buf_16 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8} {sg13g2_buf_4 sg13g2_buf_8}
+                   {sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8}} {
+      hang_branch $branch $tap $cells
+      set arrival [branch_arrival $iterms]
+      if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 2] - $aim)} {
+        set best [list $tap $cells $arrival]
+      }
+      if {abs($arrival - $aim) <= 0.01} break
+    }
+    if {abs([lindex $best 2] - $aim) <= 0.01} break
+  }
+  if {$best eq ""} {
+    error "no tap of the core trunk near $name arrives 0.15 to 0.9 ns ahead of [format %.3f $aim] ns"
+  }
+  hang_branch $branch {*}[lrange $best 0 1]
+  return $best
+}
+
+# Group a clock's flops by the net that clocks them, with their mean slow arrival
+# The builder hangs some flops on trunk nets beside the next level's buffers, so a group
+# is the flops of a net, whatever else it drives.
+proc flop_groups {clock} {
+  set groups [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm [pin_arrival $pin slow $clock]]
+  }
+  set result {}
+  dict for {name members} $groups {
+    set times [lmap member $members {lindex $member 1}]
+    lappend result [list $name [lmap member $members {lindex $member 0}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return $result
+}
+
+# Delay a group of flops by a buffer between their net and their clock pins
+# The new nets are estimated on their own unless the estimate comes from global routes,
+# which are made for them by the next incremental route.
+proc delay_group {name iterms buffer_name {estimate 1}} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set buffer [add_buffer $buffer_name]
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm X] getNet]
+  }
+  [$buffer findITerm A] connect [[ord::get_db_block] findNet $name]
+  if {$estimate} {
+    est::estimate_parasitic_net [get_nets $name]
+    est::estimate_parasitic_net [get_nets [[[$buffer findITerm X] getNet] getName]]
+  }
+}
+
+# Flop groups that arrive more than a window ahead of the latest group
+# Returns the latest group's mean slow arrival and the early groups.
+proc early_groups {clock window} {
+  set groups [flop_groups $clock]
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 2}]]
+  set early {}
+  foreach group $groups {
+    if {[lindex $group 2] < $latest - $window} {
+      lappend early $group
+    }
+  }
+  return [list $latest $early]
+}
+
+# The head and tail buffers of a macro's branch, from its clock pins
+proc macro_branch {iterms} {
+  set tail [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  set head [[[[$tail findITerm A] getNet] getFirstOutput] getInst]
+  return [list $head $tail]
+}
+
+# Resize a macro's branch to the size pair whose arrival lands nearest the aim
+# The wires stay as they are routed, so only the cells change and no net is estimated again.
+proc retune_macro {iterms aim} {
+  set branch [macro_branch $iterms]
+  set best {}
+  foreach cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4}
+                 {sg13g2_buf_16 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8} {sg13g2_buf_4 sg13g2_buf_8}
+                 {sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8}} {
+    foreach buffer $branch cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    set arrival [branch_arrival $iterms]
+    if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 1] - $aim)} {
+      set best [list $cells $arrival]
+    }
+  }
+  foreach buffer $branch cell [lindex $best 0] {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  return $best
+}
+
+# Split a clock net's loads into parts of at most eight, by halving the larger spread
+proc split_loads {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+# Give a clock net that drives more than eight loads a level of buffers
+# The builder leaves no buffer on branches shorter than its buffer distance, so the root of
+# a compact gated tree drove all 16 or 32 of its leaf buffers (690 fF and 0.4 ns at global
+# routing in run tree-2), over the Liberty fanout limit of 8. Each part of at most eight
+# loads, split by halving the larger spread, gets a buffer at its centre.
+proc split_wide_clock_nets {clock_nets} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net $clock_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set parts [split_loads $loads]
+    set index 0
+    foreach part $parts {
+      set xs {}
+      set ys {}
+      foreach iterm $part {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set buffer [add_buffer split_[incr count]]
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm X] getNet]
+      }
+      [$buffer findITerm A] connect $net
+    }
+    puts "clock: [$net getName] drove [llength $loads] loads, now [llength $parts] buffers"
+  }
+  return $count
+}
+
+# Clock nets of the design, with their drivers
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The delay buffers that feed only one sink of the tree, nearest first
+# The builder pads each sink of its top tree (a clock gate, a channel root or the root of the
+# free registers) with a chain of delay buffers.
+proc dedicated_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match delaybuf_* [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Take a buffer out, its loads joining its input net
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Flops of a clock's registers downstream of a pin, through buffers and clock gates
+proc flops_below {iterm} {
+  set found {}
+  set front [list [$iterm getInst]]
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $inst} continue
+          set master [[$cell getMaster] getName]
+          if {[regexp {^sg13g2_(buf|inv|.*lgcp)} $master]} {
+            lappend next $cell
+          } elseif {[[$load getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
+            lappend found $load
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Trim the builder's padding
+# The builder pads the sinks of its top tree (the clock gates, the channel roots and the root
+# of the free registers) with delay buffers, to the latency that it expects of the deepest
+# gated tree. In run tree-2 that was the correlator's stage 11 tree, which came out the
+# earliest at global routing; the free registers carried 12 delay buffers (1.2 ns) and most
+# gates 8 to 14, partly shared. Nearest the root first, a delay buffer goes when every flop
+# below it stays at or after the floor without it; the flops left early are delayed at their
+# leaves afterwards.
+proc trim_padding {clock floor} {
+  set arrival [dict create]
+  foreach pin [register_clock_pins $clock] {
+    dict set arrival [sta::sta_to_db_pin $pin] [pin_arrival $pin slow $clock]
+  }
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    if {[catch {set start [pin_arrival [get_pins [$inst getName]/A] slow $clock]}]} continue
+    set step [expr {[pin_arrival [get_pins [$inst getName]/X] slow $clock] - $start}]
+    lappend buffers [list $inst $start $step [flops_below [$inst findITerm A]]]
+  }
+  set removed 0
+  set saved 0.0
+  foreach entry [lsort -real -index 1 $buffers] {
+    lassign $entry inst start step flops
+    set times {}
+    foreach iterm $flops {
+      if {[dict exists $arrival $iterm]} {
+        lappend times [dict get $arrival $iterm]
+      }
+    }
+    if {![llength $times] || [tcl::mathfunc::min {*}$times] - $step < $floor} continue
+    foreach iterm $flops {
+      if {[dict exists $arrival $iterm]} {
+        dict set arrival $iterm [expr {[dict get $arrival $iterm] - $step}]
+      }
+    }
+    bypass_buffer $inst
+    incr removed
+    set saved [expr {$saved + $step}]
+  }
+  puts [format "clock: %d of %d delay buffers removed with a floor of %.2f ns at the slow corner" $removed [llength $buffers] $floor]
+  return $removed
+}
+
+# Pad a macro's branch with a buffer between its head and tail
+# Resizing the two buffers spans about 0.15 ns; a branch still too early gets a small buffer
+# beside its tail for each 0.09 ns that it is early of the aim.
+proc pad_macro {iterms name} {
+  lassign [macro_branch $iterms] head tail
+  set pad [add_buffer $name]
+  $pad swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+  lassign [$tail getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set input [$tail findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  $input connect [[$pad findITerm X] getNet]
+  [$pad findITerm A] connect $net
+  return $pad
+}

@@ -140,9 +140,12 @@ fourstate:
 	$(PYTHON) scripts/fourstate --build build/fourstate
 
 # Whole sign-off from the RTL: every stage, the command and the own checks
+# RECORD=1 renews runs/signoff.csv with the run's main figures.
 signoff: skew scan-shift fourstate
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
-	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
+	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched || status=1; \
+	exit $$status
 
 # Global routing estimate of congestion, with the GUI's heat map
 congestion: $(BUILD)/reports/3_congestion.csv

@@ -85,32 +85,41 @@ if {$pass eq "shift"} {
   # macro stack to its edges, so the branch into the record buffer's channel ran east under
   # the macro, back to the mouth and east again through 13 buffers, 0.7 ns later than the
   # rest of the tree at global routing (run tree-1). A root at each mouth is one sink of the
-  # core tree, and the builder gives it a tree of its own along the channel.
-  set channel_roots {}
+  # core tree, and the builder gives it a tree of its own along the channel. The strip below
+  # the stack gets one too: its branch came 0.7 ns after the median flop (run full4).
+  set clock_net [$block findNet core_clk_pin_buffer_net]
+  set areas {}
   foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE"} continue
-    set group [lindex [$region getGroups] 0]
-    set box [lindex [$region getBoundaries] 0]
-    set clock_net [$block findNet core_clk_pin_buffer_net]
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      set box [lindex [$region getBoundaries] 0]
+      lappend areas [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [stack_strip] strip_found x_min y_min x_max y_max
+  if {$strip_found} {
+    lappend areas strip_below_stack [list $x_min $y_min $x_max $y_max]
+  }
+  foreach {name box} $areas {
+    lassign $box x_min y_min x_max y_max
     set pins {}
-    foreach inst [$group getInsts] {
-      set iterm [$inst findITerm CLK]
-      if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
         lappend pins $iterm
       }
     }
     if {![llength $pins]} continue
-    set root [add_buffer [$region getName]_clock]
+    set root [add_buffer ${name}_clock]
     $root swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
     foreach iterm $pins {
       $iterm disconnect
       $iterm connect [[$root findITerm X] getNet]
     }
     [$root findITerm A] connect $clock_net
-    $root setLocation [expr {[$box xMin] - [ord::microns_to_dbu 20.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $root setLocation [expr {$x_min - [ord::microns_to_dbu 20.0]}] [expr {($y_min + $y_max) / 2}]
     $root setPlacementStatus PLACED
-    lappend channel_roots $root
-    puts "clock: [llength $pins] flops of [$region getName] hang on a root at its mouth"
+    puts "clock: [llength $pins] flops of $name hang on a root at its west end"
   }
 
   # Build the trees of all three clocks
@@ -141,6 +150,7 @@ if {$pass eq "shift"} {
 
   # Split the wide nets and trim the padding
   set splits [split_wide_clock_nets [clock_nets]]
+  root_beside_gate
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk]
   puts [format "clock: %d buffers split wide nets, core flops arrive %.3f to %.3f ns" $splits [dict get $arrivals min slow] [dict get $arrivals max slow]]

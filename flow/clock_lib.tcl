@@ -45,6 +45,23 @@ proc trunk_taps {clock} {
   return $taps
 }
 
+# The strip of rows between the macro stack and the core's south edge, in dbu
+# Returns whether there is one of at least 20 um, and its box.
+proc stack_strip {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x_min [$core xMax]
+  set y_min [$core yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box xMax] != [$core xMax]} continue
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+  }
+  set found [expr {$y_min - [$core yMin] >= [ord::microns_to_dbu 20.0]}]
+  return [list $found $x_min [$core yMin] [$core xMax] $y_min]
+}
+
 # A point the given distance inside the core from a pin, in dbu
 proc bterm_inside {bterm distance} {
   set core [[ord::get_db_block] getCoreArea]
@@ -173,10 +190,11 @@ proc flop_groups {clock} {
   return $result
 }
 
-# Delay a group of flops by a buffer between their net and their clock pins
-# The new nets are estimated on their own unless the estimate comes from global routes,
-# which are made for them by the next incremental route.
-proc delay_group {name iterms buffer_name {estimate 1}} {
+# The location of the load nearest the centre of a group of pins
+# A buffer at the bare centre of a group can land on a macro or in a fence and be moved far
+# from its loads by legalization: a balance buffer whose flops lay on two sides of the record
+# buffer's macro was moved to the stack's west edge and drove 240 fF (run full4).
+proc central_load {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -184,8 +202,24 @@ proc delay_group {name iterms buffer_name {estimate 1}} {
     lappend xs $x
     lappend ys $y
   }
+  set x0 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y0 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best {}
+  foreach x $xs y $ys {
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Delay a group of flops by a buffer between their net and their clock pins
+# The new nets are estimated on their own unless the estimate comes from global routes,
+# which are made for them by the next incremental route.
+proc delay_group {name iterms buffer_name {estimate 1}} {
   set buffer [add_buffer $buffer_name]
-  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setLocation {*}[central_load $iterms]
   $buffer setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm disconnect
@@ -264,7 +298,7 @@ proc split_loads {iterms} {
 # The builder leaves no buffer on branches shorter than its buffer distance, so the root of
 # a compact gated tree drove all 16 or 32 of its leaf buffers (690 fF and 0.4 ns at global
 # routing in run tree-2), over the Liberty fanout limit of 8. Each part of at most eight
-# loads, split by halving the larger spread, gets a buffer at its centre.
+# loads, split by halving the larger spread, gets a buffer at its most central load.
 proc split_wide_clock_nets {clock_nets} {
   set block [ord::get_db_block]
   set count 0
@@ -279,16 +313,9 @@ proc split_wide_clock_nets {clock_nets} {
     set parts [split_loads $loads]
     set index 0
     foreach part $parts {
-      set xs {}
-      set ys {}
-      foreach iterm $part {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
       set buffer [add_buffer split_[incr count]]
       $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setLocation {*}[central_load $part]
       $buffer setPlacementStatus PLACED
       foreach iterm $part {
         $iterm disconnect
@@ -428,4 +455,30 @@ proc pad_macro {iterms name} {
   $input connect [[$pad findITerm X] getNet]
   [$pad findITerm A] connect $net
   return $pad
+}
+
+# Move each gated tree's root buffer beside its clock gate
+# The builder puts the root of a gated tree at the centre of its sinks, and the gate, the
+# kit's weakest cell, then drives the wire to it: 129 fF and 0.70 ns on the correlator's stage
+# 12 gate at global routing (run full4). Beside the gate, the strong root buffer drives that
+# wire instead.
+proc root_beside_gate {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    [lindex $loads 0] setLocation $x $y
+    incr moved
+  }
+  puts "clock: $moved gated tree roots moved beside their clock gates"
+  return $moved
 }

@@ -584,12 +584,12 @@ for the clock, reset and scan pins.
      - Three facing pairs of two-port macros. In each pair the upper macro is R0 and the lower
        MX, so both pin rows face a shared channel of about 100 um. Pairs are 20 um apart. A
        channel holds only the macros' read registers (the flops that capture the read data),
-       the buffers that serve only them or the macro pins, and tie cells. The registers and
-       gates that drive the macro inputs sit with their own logic west of the mouth: a macro
-       input has about 5 ns of setup to spare and its longer wire only adds to its hold,
-       while with the address registers in the channel (run full3) each address counter's
-       carry chain ran between the channel and its logic across the macro and missed setup
-       by 2.3 ns.
+       the registers and gates that drive the macro inputs, the buffers that serve only them
+       or the macro pins, and tie cells. A register that feeds its own input through logic,
+       such as an address counter, sits with that logic west of the mouth: a macro input has
+       about 5 ns of setup to spare and its longer wire only adds to its hold, while with the
+       address counters in the channel (run full3) each carry chain ran between the channel
+       and its logic across the macro and missed setup by 2.3 ns.
    * - Pair 1 (north)
      - ``u_prev_bin`` over ``u_soft_hist``, with ``disc`` west of it
    * - Pair 2 (middle)
@@ -627,12 +627,12 @@ earlier tap of the same tree afterwards, which schedules their clock pins early.
 The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow/route.tcl``):
 
 Offsets and skew are measured against the nominal arrival, the mean clock arrival of the core
-flops at each corner. The read registers in the channels are not clock-gated; a gated
-register stays on its clock gate's tree wherever it sits.
+flops at each corner. A gated register in a channel stays on its clock gate's tree; the
+others hang on the channel's root.
 
 1. Each clock pin gets a strong buffer just inside it, so the port drives one short load;
    the 187 fF of wire from the core_clk pin to the root cost 0.43 ns (run tree-1).
-2. The read registers of each channel hang on a root buffer at the channel's mouth, which is
+2. The ungated registers of each channel hang on a root buffer at the channel's mouth, which is
    one sink of the core tree. The builder's tree over the whole core reached the record
    buffer's channel through 13 buffers that ran east under the macro, back to the mouth and
    east again, 0.7 ns later than the rest at global routing (run tree-1).

@@ -263,27 +263,76 @@ foreach channel $channels {
   create_blockage -soft -region [list [expr {$stack_left - $mouth_depth}] $bottom $stack_left $top]
 }
 
-# Fence each channel for its macros' read registers
-# Only the registers that capture the macros' read data sit in a channel; everything else is
-# kept out by the fence. The registers and gates that drive the macro inputs stay with their
-# own logic: in run full3, where the address registers sat in the channel, each address
-# counter's carry chain ran between the channel and the logic across the macro, 130 to 200 fF
-# a stage, and missed setup by 2.3 ns, while a macro input has about 5 ns of setup to spare
-# and its longer wire only adds to its hold. Tie cells join the fences in placement, once
-# each tied pin has a tie of its own.
+# Fence each channel for its macros' own registers
+# The read data registers, and the registers and gates that drive the macro inputs, sit in a
+# channel; everything else is kept out by the fence. A register that feeds its own input
+# through logic, such as an address counter, stays with that logic: in run full3 each
+# address counter's carry chain ran between the channel and its logic across the macro, 130
+# to 200 fF a stage, and missed setup by 2.3 ns. With the read registers alone in the
+# channels, global placement diverged in the nearly empty discriminator channel (GPL-0305,
+# run full5). Tie cells join the fences in placement, once each tied pin has a tie of its own.
+proc feeds_itself {flop} {
+  set front [list $flop]
+  set seen [dict create]
+  for {set level 0} {$level < 12 && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          set other [$load getInst]
+          if {$other eq $cell || [dict exists $seen $other]} continue
+          dict set seen $other 1
+          if {$other eq $flop} {
+            return 1
+          }
+          set name [[$other getMaster] getName]
+          if {![[$other getMaster] isBlock] && ![string match sg13g2_*df* $name]} {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
 proc macro_side_cells {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell ne $inst && [string match sg13g2_*df* [[$cell getMaster] getName]]} {
+      if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+      set name [[$cell getMaster] getName]
+      if {[string match sg13g2_tie* $name]} continue
+      if {[$iterm isOutputSignal]} {
+        if {[string match sg13g2_*df* $name]} {
+          lappend found $cell
+        }
+      } elseif {[$other isOutputSignal]} {
         lappend found $cell
+        if {![string match sg13g2_*df* $name]} {
+          foreach input [$cell getITerms] {
+            set source [$input getNet]
+            if {![$input isInputSignal] || $source eq "NULL"} continue
+            foreach driver [$source getITerms] {
+              if {[$driver isOutputSignal] && [string match sg13g2_*df* [[[$driver getInst] getMaster] getName]]} {
+                lappend found [$driver getInst]
+              }
+            }
+          }
+        }
       }
     }
   }
-  return [lsort -unique $found]
+  set kept {}
+  foreach cell [lsort -unique $found] {
+    if {[string match sg13g2_*df* [[$cell getMaster] getName]] && [feeds_itself $cell]} continue
+    lappend kept $cell
+  }
+  return $kept
 }
 
 foreach channel $channels {
@@ -298,7 +347,7 @@ foreach channel $channels {
   foreach cell $members {
     $group addInst $cell
   }
-  puts [format "floorplan: channel %.2f to %.2f holds %d read registers of %s and %s" $bottom $top [llength $members] $upper $lower]
+  puts [format "floorplan: channel %.2f to %.2f holds %d cells of %s and %s" $bottom $top [llength $members] $upper $lower]
 }
 
 # Place the pins of one interface evenly along part of an edge

@@ -28,8 +28,9 @@ joined the channel, the carry chain had not, and each of its eight stages ran 13
 between the channel and the logic across the macro. The repair at global routing had seen
 -0.479 ns; the 0.33 ns it lost between its own end (-0.145 ns) and that figure came from
 repair buffers that sat in a channel beside their driver and were evicted to the stack's
-edge. The channels now hold only the read registers, and a buffer fed from a channel stays in
-it.
+edge. The address counters now stay out of the channels (run full4 kept only the read
+registers there, and run full5 brought back the others that feed no loop of their own), and a
+buffer fed from a channel stays in it.
 
 The tree: the core flops' arrivals at global routing in three trials on the scan database of
 full3 (slow corner, wires estimated from the global routes).
@@ -41,6 +42,11 @@ tree-1   stock builder, macros hung early                            2.154 to 3.
 tree-2   clock pins buffered, a root at each channel's mouth         2.110 to 2.947
 tree-3   tree-2, nets over fanout 8 split, padding trimmed to 2.25   2.037 to 2.688
 tree-3   after two balance rounds on the global routes               2.231 to 2.688
+full4    tree-3 on a placement with only read registers in channels  2.198 to 3.557
+tree-4a  full4's placement, gated roots beside their gates, added    1.968 to 3.023
+         clock buffers at their most central load
+tree-4   tree-4a and a root for the strip below the stack            2.113 to 2.684
+tree-4   after one balance round on the global routes                2.229 to 2.684
 =======  ==========================================================  ===============
 
 In tree-1 the core_clk port charged 187 fF of wire to the root (0.43 ns), and the branch into
@@ -60,3 +66,12 @@ In tree-3 the macro branches resized on the global routes ended 0.540 to 0.747 n
 two discriminator macros stayed over 0.65 ns, so branches still too early are now padded.
 Repair then stopped with EST-0104 in the same session, so the signal repair runs in a second
 session.
+
+Run full4 (b85dd45) placed the channels with their read registers only and was stopped at the
+tree pass of routing. Its latest flops hung on a clock gate that drove the wire to its gated
+tree's root at the centre of the sinks (129 fF, 0.70 ns), or on a balance buffer that
+legalization had moved from the bare centre of its flops, on a macro, to the stack's west
+edge (240 fF). With these fixed (tree-4a) the latest flops, 0.7 ns after the median, were the
+strip of rows below the stack, which the builder reached round the stack. Run tree-4 (d5ed58f)
+gives the strip a root of its own; it is the tree of the sign-off run.
+

@@ -16,3 +16,10 @@ ties-2,RTL at e4040fa (NUM_HYP 4),placement with shared ties and wires estimated
 ties-3,RTL at e4040fa with the synthesis of 711ee2e,placement with shared ties and wires estimated after each legalization,0.068,0.000,-0.299,0,not routed,724384,57.4,07_shared_ties.rst
 full1,RTL at e4040fa (NUM_HYP 4) placed as top-3,routed and signed off (FAIL: 20 checks pass),-1.981,-264.1,-0.103,0,0 router and KLayout markers; 44 antenna nets,723921,57.1,08_first_route.rst
 full2,RTL at f713a10 with shared ties and -nordff,routed; sign-off of timing and layout checks (drc and lvs not run),-2.189,-55.51,-0.263,0,0 router markers; 36 antenna nets,724384,57.4,09_second_route.rst
+full3,RTL at e4040fa (frozen),routed; make skew and OpenSTA on the skew script's wires (no sign-off run),-2.304,,-0.124,0,not run; 0 antenna nets after the fence-free antenna stage,724384,,10_clock_tree.rst
+tree-1,scan database of full3,tree and global route only,,,,0,not routed,724384,,10_clock_tree.rst
+tree-2,scan database of full3,tree and global route only,,,,0,not routed,724384,,10_clock_tree.rst
+tree-3,scan database of full3,tree and global route only,-1.386,,-0.148,0,not routed,724384,,10_clock_tree.rst
+full4,RTL at e4040fa with read registers alone in the channels,stopped at the tree pass of routing,-0.637,,-0.444,0,not routed,724384,,10_clock_tree.rst
+tree-4a,scan database of full4,tree and global route only,,,,0,not routed,724384,,10_clock_tree.rst
+tree-4,scan database of full4,tree and global route only,-0.589,,-0.138,0,not routed,724384,,10_clock_tree.rst

@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP_I
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan place scan cts route final skew scan-shift fourstate signoff \
+.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate signoff \
   congestion images check early ci-flow ci clean FORCE
 
 all: place
@@ -86,11 +86,14 @@ CTS_INPUTS := $(BUILD)/3_scan.odb flow/clock.tcl flow/clock_lib.tcl flow/legaliz
   constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/clock_lib.tcl flow/legalize.tcl scripts/skew_schedule.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(SETUP_INPUTS)
+ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/antenna.tcl flow/legalize.tcl scripts/skew_schedule.tcl \
+  $(SETUP_INPUTS) constraints/func.sdc /opt/signoff/sdc.tcl
+FINAL_INPUTS := $(BUILD)/5_eco.odb flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/3_scan.stamp: $(BUILD)/3_place.odb FORCE
@@ -119,8 +122,19 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	  (echo "route: antenna repair failed, keeping the detailed route with its antenna nets for sign-off to judge"; \
 	   cp $(BUILD)/5_2_droute.odb $(BUILD)/5_route.odb)
 
+# Timing ECO on the extracted routed database, then its antenna repair
+$(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
+	STAGE=5_route $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+	ANTENNA_FROM=5_3_eco ANTENNA_TO=5_eco $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_antenna.log || \
+	  (echo "eco: antenna repair failed, keeping the ECO's route with its antenna nets for sign-off to judge"; \
+	   cp $(BUILD)/5_3_eco.odb $(BUILD)/5_eco.odb)
+
 # Final database, netlist, DEF and GDS
-$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_eco.odb FORCE
 	@$(STAMP) $@ $(FINAL_INPUTS) --value "$(OPENROAD_VERSION)"
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

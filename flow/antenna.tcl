@@ -4,7 +4,10 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/legalize.tcl
 
 # Read the routed database
-read_db $build/5_2_droute.odb
+# The routing stage repairs 5_2_droute into 5_route, the ECO stage 5_3_eco into 5_eco.
+set from [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "5_2_droute"}]
+set to [expr {[info exists ::env(ANTENNA_TO)] ? $::env(ANTENNA_TO) : "5_route"}]
+read_db $build/$from.odb
 set started [clock seconds]
 
 # Repair the antennas that the detailed routes broke
@@ -48,4 +51,4 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 puts "antenna: $antennas nets break the rules after [expr {[clock seconds] - $started}] s"
 
 # Write the routed database before any extraction, which would drop the router's patches
-save_stage 5_route
+save_stage $to

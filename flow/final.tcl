@@ -2,8 +2,8 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-# Read the routed database
-read_db $build/5_route.odb
+# Read the routed database after its ECO
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 global_connect
 

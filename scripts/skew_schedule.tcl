@@ -189,6 +189,7 @@ proc worst_slack {side corner} {
 if {[ord::get_db_block] eq "NULL"} {
   source $::env(FLOW_DIR)/setup.tcl
   set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+  set report [expr {$stage eq "6_final" ? "skew_schedule" : "${stage}_schedule"}]
   read_db $build/$stage.odb
   read_timing_views
   set ::clock_tree_built 1
@@ -197,15 +198,15 @@ if {[ord::get_db_block] eq "NULL"} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/reports/skew_schedule.spef
-  set nominal_spef [exec cat $build/reports/skew_schedule.spef]
+  write_spef $build/reports/$report.spef
+  set nominal_spef [exec cat $build/reports/$report.spef]
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    set stream [open $build/reports/skew_schedule_$corner.spef w]
+    set stream [open $build/reports/${report}_$corner.spef w]
     puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $nominal_spef "*C_UNIT $scale PF"]
     close $stream
-    read_spef -corner $corner $build/reports/skew_schedule_$corner.spef
+    read_spef -corner $corner $build/reports/${report}_$corner.spef
   }
-  write_schedule $build/reports/skew_schedule.txt
+  write_schedule $build/reports/$report.txt
   foreach side {max min} {
     foreach corner {slow fast} {
       puts "schedule: worst $side slack at the $corner corner [worst_slack $side $corner] ns"

@@ -31,11 +31,14 @@ foreach inst [$block getInsts] {
   dict lappend flops [lindex $clocks 0] $inst
 }
 
-# Follow a net back through buffers to the pin that drives it
+# Follow a net back through buffers and inverters to the pin that drives it
+# Synthesis may hand a crossing over through an inverter: in run full6 the ring side's
+# synchronizer took core_hold from an inverter after the core's flop, was not seen as a first
+# stage, and ended chain 7, which the crossings check rejects.
 proc source_of {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
       return $driver
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -183,8 +183,13 @@ check("supply connections", not unconnected, f"{len(unconnected)} supply pins wi
 
 # Channels hold only their macros' registers, gates, ties and repair cells
 FLOP = re.compile(r"sg13g2_s?dfr")
-ALLOWED = re.compile(r"sg13g2_(s?dfr|tie|buf|inv|dlygate|and|nand|nor|or)")
-regions = {region.getName(): region for region in block.getRegions()}
+ALLOWED = re.compile(r"sg13g2_(s?dfr|tie|buf|inv|dlygate|and|nand|nor|or|antennanp|fill|decap)")
+# The antenna stage lifts the fences once every cell is placed and routed, so a routed
+# database is judged by the fences and members of its floorplan.
+fenced = block if block.getRegions() else floorplan
+regions = {region.getName(): region for region in fenced.getRegions()}
+members = {inst.getName(): group.getRegion().getName() for group in fenced.getGroups()
+           if group.getRegion() is not None for inst in group.getInsts()}
 
 
 def reached(inst, depth=4):
@@ -224,7 +229,11 @@ for number, (upper, lower) in enumerate(PAIRS, 1):
         inside += 1
         master = inst.getMaster().getName()
         touches = macros & reached(inst)
-        grouped = inst.getGroup() is not None and fence and inst.getGroup().getRegion().getName() == fence[0].getName()
+        if fenced is block:
+            grouped = inst.getGroup() is not None and fence and inst.getGroup().getRegion().getName() == fence[0].getName()
+        else:
+            grouped = members.get(inst.getName()) == fence[0].getName() if fence else False
+            grouped = grouped or (not FLOP.match(master) and inst.getName() not in members)
         if not grouped or not ALLOWED.match(master) or (FLOP.match(master) and not touches):
             strangers.append(inst.getName())
     check(f"channel {number} keep-out", not strangers, f"{inside} cells inside" + (f", strangers: {' '.join(strangers[:4])}" if strangers else ", all of the pair's own"))
@@ -243,14 +252,37 @@ check("scan flops", flops and not plain, f"{len(flops) - len(plain)} of {len(flo
 scan_ports = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(("scan_in", "scan_out")))
 check("scan ports", len(scan_ports) == 2 * SCAN_CHAINS, f"{len(scan_ports)} scan data ports")
 loose = [inst.getName() for inst in flops if inst.findITerm("SCD").getNet() is None]
+PASSING = re.compile(r"sg13g2_(buf|dlygate)")
+
+
+def scan_loads(net):
+    """The scan inputs and ports that a net reaches, through buffers and delay cells."""
+    pins, ports, nets = [], [], [net]
+    while nets:
+        current = nets.pop()
+        ports.extend(bterm.getName() for bterm in current.getBTerms())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SCD":
+                pins.append(iterm)
+            elif iterm.isInputSignal() and PASSING.match(inst.getMaster().getName()):
+                output = [pin for pin in inst.getITerms() if pin.isOutputSignal() and pin.getNet() is not None]
+                nets.extend(pin.getNet() for pin in output)
+    return pins, ports
+
+
 if stitched:
     chained = set()
     lengths = []
     for index in range(SCAN_CHAINS):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         length = 0
+        ends = False
         while net is not None:
-            sinks = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
+            sinks, ports = scan_loads(net)
+            if f"scan_out[{index}]" in ports and not sinks:
+                ends = True
+                break
             if len(sinks) != 1:
                 break
             inst = sinks[0].getInst()
@@ -259,7 +291,6 @@ if stitched:
             chained.add(inst.getName())
             length += 1
             net = inst.findITerm("Q").getNet()
-        ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
         lengths.append(length if ends else -length)
     check("scan chains", len(chained) == len(flops) and all(length > 0 for length in lengths),
           f"{len(chained)} of {len(flops)} flops on chains of {' '.join(map(str, lengths))}")

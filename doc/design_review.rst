@@ -288,7 +288,7 @@ column names the run that measures the case, or says that it stays open.
      - None in the specification: setup is repaired on the global routes with the clock tree
        as built, and the result is measured after routing. The risk stands until a routed run
        shows the path met.
-     - run full6 (setup report)
+     - run full7 (setup report)
    * - F2
      - A macro address register 0.45 ns early within the balance window, with the offset at
        0.5 ns (0.25 ns at the fast corner): the address input misses hold by 0.13 ns at the slow
@@ -297,7 +297,7 @@ column names the run that measures the case, or says that it stays open.
      - serious
      - Every macro input, address and control as well, is budgeted one or two delay cells;
        hold is repaired at both corners on the global routes.
-     - run full6 (hold report, hold-buffer share)
+     - run full7 (hold report, hold-buffer share)
    * - F3
      - 0.45 ns of window, 5% OCV on 2.7 ns and a change from detailed routing add up to
        0.635 ns, over the 0.6 ns skew limit.
@@ -305,7 +305,7 @@ column names the run that measures the case, or says that it stays open.
      - The skew figure is the spread of the flops' mean arrivals at one corner, measured on the
        routed database by ``make skew``; OCV belongs to the timing checks, not to that figure.
        The window leaves 0.15 ns for routing. A routed spread over 0.6 ns stays open.
-     - run full6 (skew schedule)
+     - run full7 (skew schedule)
    * - F4
      - The floor of 2.25 ns and the 0.45 ns window leave no margin to the 2.7 ns insertion
        limit, and no step bounds the latest net.
@@ -313,14 +313,14 @@ column names the run that measures the case, or says that it stays open.
      - Open: the latest net is set by the deepest natural branch of the tree (about 2.69 ns
        at global routing in run tree-3), which trimming cannot shorten. A routed latest flop
        over 2.7 ns stays in the pending list.
-     - run full6 (skew schedule)
+     - run full7 (skew schedule)
    * - F5
      - Macro branches are tuned only on the global routes; run full1 reached 0.766 ns after
        detailed routing, over the 0.7 ns limit.
      - moderate
      - Open: a retuning ECO on the routed database is not written yet. A routed offset over
        0.7 ns stays in the pending list.
-     - run full6 (skew schedule)
+     - run full7 (skew schedule)
    * - F6
      - A scan hop from an adc_clk flop to a core flop in shift mode needs 1.8 ns of hold delay.
      - none
@@ -334,5 +334,5 @@ column names the run that measures the case, or says that it stays open.
      - Port buffers serving only the record pins join the third channel (as the flow already
        does); a gated register in a channel stays on its gate's tree; the budget counts an
        enable gate and the wire from the mouth.
-     - run full6 (port timing)
+     - run full7 (port timing)
 

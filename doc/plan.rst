@@ -1005,6 +1005,10 @@ sign-off from a clean checkout, is built from this RTL. A later RTL change needs
 a report, a review or a failing test, and is listed here with that reason; there is none so
 far. From the freeze on, ``make ci`` also runs sign-off's coverage check.
 
+The outline frozen with the RTL: die 1,837.84 x 1,413.72 um (2.598 mm2), core 1,817.28 x
+1,391.04 um (2.528 mm2), 55.9% utilization at the floorplan and 57.4% after placement, with
+55,038 placed cells (run full7).
+
 Coverage on the frozen RTL (sign-off coverage, run full1): 97.3% of lines (1,056 of 1,085)
 and 96.0% of branches (405 of 422), against 90% for each. No exclusion is configured and no
 pragma switches coverage off. The branches that the benches do not reach, as listed in
@@ -1056,14 +1060,19 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - +0.068 ns setup on core_clk after placement with ideal clocks (run ties-3). Routed, run
-       full1 gave -1.981 ns setup at the slow corner and -0.103 ns hold at the fast corner
-       before any repair after routing.
+     - Routed and signed off from a clean checkout (run full7, 9be11df): setup -0.203 ns at the
+       slow corner on 2 clock-gate enables; hold +0.170 ns slow and +0.050 ns fast in
+       ``func``, -0.091 ns fast on 1 endpoint in ``shift``. Placed with ideal clocks: +0.143 ns
+       setup on core_clk.
    * - Skew schedule and hold-buffer share
-     - run full1 after routing: latest core flop 2.940 ns, skew 0.890 ns, macro offsets 0.538
-       to 0.766 ns, hold buffers 1.83% of the standard-cell area (``make skew``)
-   * - Static IR drop
-     - not measured yet, since power did not run in run full1
+     - run full7 after routing (``make skew``): latest core flop 2.777 ns (late arrival),
+       skew 0.609 ns among flops without an offset, macro offsets 0.475 to 0.643 ns early at
+       the slow corner and 0.199 to 0.295 ns at the fast, hold buffers 2.06% of the
+       standard-cell area
+   * - Static IR drop and power
+     - 0.125% (1.50 mV) at 96.9 mW on the workload (run full7)
+   * - Routed cells and utilization
+     - 59,755 cells and 62.0% of the core after the tree, repair and the ECO (run full7)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

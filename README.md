@@ -8,7 +8,7 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Routed layout of savona_rx, run full1](runs/layout.png)
+![Routed layout of savona_rx, run full7](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
@@ -17,38 +17,54 @@ are in [doc/design_review.rst](doc/design_review.rst). The run table is
 
 ## Status
 
-The design is not signed off. The RTL, its reference model and testbench, the constraints and
-the flow through placement are done and pass their checks. Two passes have gone through scan, the
-clock trees with the early macro clocks and routing. Run full1 had a whole `signoff run`
-([runs/08_first_route.rst](runs/08_first_route.rst)), in which 20 checks pass, DRC and LVS
-among them; run full2 ([runs/09_second_route.rst](runs/09_second_route.rst)) fixed and passed
-the rtl, parasitics, shift-mode sdc, power and IR drop checks. Setup, hold, the electrical
-limits, clock slew, antennas and the routed clock tree's targets are open, each in
-[signoff/pending](signoff/pending) with its figure. The RTL is not
-frozen yet.
+The design is not signed off. The RTL is frozen at e4040fa (NUM_HYP 4), and `make signoff` has
+run end to end from a clean checkout: run full7 on commit 9be11df
+([runs/11_signoff.rst](runs/11_signoff.rst)), with every stage from synthesis, `signoff run`
+with every check in both modes and at the slow, typical and fast corners, the skew schedule,
+the scan shift and four-state simulations and the floorplan check.
+
+Its verdict is `SIGNOFF FAIL`. 25 checks pass, among them drc, lvs, equiv, gatesim, rtl,
+crossings, coverage, mutants, power, ir, routing, grid and macros. Slack, clocks and
+electrical fail under their pending rows. Antenna and record failed only because their
+pending rows had nothing left to cover (no net breaks an antenna rule, and the record was
+written); those rows are now removed. A partial run on full7's database with the present
+pending list (`--only antenna,slack,clocks,electrical`) gives antenna PASS and the other three
+OPEN; the whole command has not been run again.
+The floorplan check at the end of that `make signoff` failed on the routed database, so the
+target exited with an error; the fixed check (below) passes on it. What is open stands in
+[signoff/pending](signoff/pending) with its figure. The figures below are from full7 unless
+the table says otherwise.
+
+Commits after 9be11df change two of the project's own scripts and the documents, and have not
+been through a whole run: the scan stitcher now follows inverters to a synchronizer's first
+stage (a chain of run full6 ended on one, which the crossings check failed), and the
+floorplan check judges a routed database by its floorplan's fences and traces chains through
+buffers (it failed on the routed databases of full6 and full7, which have no fences after the
+antenna stage; the fixed check passes on both).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, core cycles per frame | at most 144 | 144 | bench workload, 5e755cd |
-| Channel decisions per frame | at least 79 | 79 | bench workload, 5e755cd |
+| Throughput, core cycles per frame | at most 144 | 144 | full7 bench, 9be11df |
+| Channel decisions per frame | at least 79 | 79 | full7 bench, 9be11df |
 | Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, 5e755cd |
-| Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.068 ns | ties-3, 883f580 |
-| Setup on core_clk, slow corner, routed | slack at least 0 | -2.189 ns, 91 endpoints | full2, f713a10 |
-| Hold, both corners, routed | slack at least 0 | -0.419 ns slow, -0.263 ns fast, 111 endpoints | full2, f713a10 |
-| Starting utilization | 56% | 55.9% at floorplan, 57.4% placed | ties-3, 883f580 |
-| Outline | 1.3 : 1 | die 1837.84 x 1413.72 um, core 1817.28 x 1391.04 um | ties-3, 883f580 |
-| Global-route overflow | none | 0 | ties-3 and full1 |
-| Placed cells | about 32,000 planned | 55,029 (52,471 synthesized) at NUM_HYP 4 | ties-3, 883f580 |
-| Core insertion delay | at most 2.7 ns | 3.462 ns routed | full2, f713a10 |
-| Skew among sinks without an offset | at most 0.6 ns | 1.126 ns routed | full2, f713a10 |
-| Scheduled macro clock offsets | within 0.7 ns | -0.006 to 0.731 ns routed | full2, f713a10 |
-| Hold buffers | under 8% of cell area | 2.11% | full2, f713a10 |
-| Static IR drop | within 2% per rail | 0.205% at 102.1 mW on the workload | full2, f713a10 |
-| DRC and LVS | no marker | pass | full1, e4040fa |
-| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains pass on the routed netlist | full1, e4040fa |
-| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | 883f580 |
-| Sign-off lock, design, bench, mutants | pass | pass | `make ci`, 5e755cd |
-| Sign-off early (constraints) | PARTIAL | PARTIAL, 4 of 4 checks pass | ties-3 placement |
+| Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.143 ns | full7, 9be11df |
+| Setup, slow corner, routed | slack at least 0 | -0.203 ns, 2 endpoints (clock-gate enables) | full7, 9be11df |
+| Hold, slow and fast corners, routed | slack at least 0 | +0.170 ns and +0.050 ns in func; -0.091 ns at the fast corner on 1 shift-mode endpoint | full7, 9be11df |
+| Starting utilization | 56% | 55.9% at floorplan, 57.4% placed, 62.0% routed | full7, 9be11df |
+| Outline | 1.3 : 1 | die 1837.84 x 1413.72 um (2.598 mm2), core 1817.28 x 1391.04 um | full7, 9be11df |
+| Global-route overflow | none | 0 | full7, 9be11df |
+| Placed cells | about 32,000 planned | 55,038 placed (52,460 synthesized), 59,755 in the routed database | full7, 9be11df |
+| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.777 ns slow | full7 `make skew`, 9be11df |
+| Skew among sinks without an offset | at most 0.6 ns | 0.609 ns slow, 0.287 ns fast | full7 `make skew`, 9be11df |
+| Scheduled macro clock offsets | within 0.7 ns | 0.475 to 0.643 ns slow, 0.199 to 0.295 ns fast | full7 `make skew`, 9be11df |
+| Hold buffers | under 8% of cell area | 2.06% | full7 `make skew`, 9be11df |
+| Static IR drop | within 2% per rail | 0.125% (1.50 mV) at 96.9 mW | full7, 9be11df |
+| Power on the workload | reported | 96.94 mW | full7, 9be11df |
+| DRC and LVS | no marker | pass (kit deck, no marker; LVS with the macros as black boxes) | full7, 9be11df |
+| Antenna | no net over the ratio | pass, 0 nets | full7, 9be11df |
+| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist | full7, 9be11df |
+| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | full7, 9be11df |
+| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.0% of branches, no exclusion | full7, 9be11df |
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
 bottom of its range, so the specification's planned size is corrected (section "Sizes and
@@ -66,7 +82,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/savona_rx.toml --only lock,design,bench,mutants`, then the flow
+It runs `signoff run signoff/savona_rx.toml --only lock,design,bench,coverage,mutants`, then the flow
 through placement (which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), the floorplan and scan target check, and
 `signoff run --early` on the placed database.
@@ -76,9 +92,9 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place.odb`; a stage reruns only when its inputs' content changes |
-| `make scan`, `make cts`, `make route`, `make final` | scan chains, clock trees, routing and the final database, netlist, DEF and GDS |
+| `make scan`, `make cts`, `make route`, `make eco`, `make final` | scan chains, clock trees, routing (a tree pass that balances the clocks on the global routes, then a signal pass), the timing ECO on the extracted routed database, and the final database, netlist, DEF and GDS |
 | `make skew` | the skew schedule table from the routed database |
-| `make signoff` | every stage, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check |
+| `make signoff` | every stage, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check; `RECORD=1` renews `runs/signoff.csv` |
 | `make check` | floorplan and scan targets of the placed database |
 | `make images` | placement and congestion pictures |
 | `scripts/run_bench.sh [RUN ...]` | the testbench runs on Verilator, with their CPU times |

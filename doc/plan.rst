@@ -653,6 +653,12 @@ others hang on the channel's root.
    outside the 0.5 to 0.65 ns window is resized to the pair of buffers nearest the middle,
    and a branch still more than 0.65 ns early gets a small buffer beside its tail for each
    0.09 ns. The signal repair then runs in a second session on that database.
+9. After detailed routing and antenna repair, the ECO stage extracts the routed wires in a
+   session of its own, repairs the electrical limits, setup and hold with 50 ps of margin in
+   ``func``, unroutes and routes again every net whose pins moved or changed, and repairs
+   their antennas. In run full7 it took setup from -0.375 to -0.203 ns and hold from -0.038
+   to +0.170 ns at the slow corner; it does not repair ``shift``, whose hold the tree stage's
+   shift pass repaired before routing.
 
 At the slow corner a macro's clock-to-output is 5.28 ns. Its input hold time is 0.79 to
 0.85 ns on addresses and controls and 0.93 to 1.03 ns on data (0.28 to 0.40 ns at the fast

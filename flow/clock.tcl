@@ -231,8 +231,11 @@ if {$pass eq "shift"} {
   # Hold is repaired with 50 ps to spare, since sign-off's extracted wires differ from the
   # estimate.
   repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
+  try_repair repair_timing -setup -repair_tns 100
+  if {![try_repair repair_timing -hold -hold_margin 0.05]} {
+    legalize
+    try_repair repair_timing -hold -hold_margin 0.05
+  }
   puts "clock: repaired in [expr {[clock seconds] - $started}] s"
 
   # Legalise

@@ -43,9 +43,12 @@ foreach inst [$block getInsts] {
 # setup. With no margin, one round on run tree-4's route left -0.037 ns of setup and
 # -0.001 ns of hold once routed, so both keep 50 ps.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 0.05
+try_repair repair_design -slew_margin 10 -cap_margin 10
+try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+if {![try_repair repair_timing -hold -hold_margin 0.05]} {
+  legalize
+  try_repair repair_timing -hold -hold_margin 0.05
+}
 legalize
 report_slacks "repaired, changed nets estimated"
 

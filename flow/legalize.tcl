@@ -120,6 +120,18 @@ proc evict_strays {} {
   puts "place: moved $evicted stray cells off macros, blockages and channels"
 }
 
+# Run a repair whose own legalization may fail
+# The resizer places its new cells itself and stops (DPL-0036) when hold buffers at macro pins
+# land between a channel fence and its macro: 28 of them stopped the routing stage of run
+# full8. The cells that it added stay, and the flow's channel-aware legalization places them.
+proc try_repair {args} {
+  if {[catch {{*}$args} message]} {
+    puts "repair: [lindex $args 0] stopped ($message), legalizing with the channels"
+    return 0
+  }
+  return 1
+}
+
 # Legalize after cells were added or moved
 proc legalize {} {
   adopt_channel_cells

@@ -166,11 +166,14 @@ if {$pass eq "tree"} {
 # estimate: in run full2 the record buffer's address loops crossed the macro and drove 394 fF
 # with a 5.7 ns slew, and the macro data pins missed hold by 0.42 ns. Each repair is followed
 # by the channel-aware legalization and an incremental route of the nets that it touched.
-repair_design -slew_margin 10 -cap_margin 10
+try_repair repair_design -slew_margin 10 -cap_margin 10
 repaired design
-repair_timing -setup -repair_tns 100 -max_passes 10
+try_repair repair_timing -setup -repair_tns 100 -max_passes 10
 repaired setup
-repair_timing -hold -hold_margin 0.05
+if {![try_repair repair_timing -hold -hold_margin 0.05]} {
+  repaired "first hold"
+  try_repair repair_timing -hold -hold_margin 0.05
+}
 repaired hold
 
 # Protect gates with diodes

@@ -123,3 +123,18 @@ Global-route overflow, placed     0                              0
 The placement's congestion estimate (``runs/congestion.png``, full7) uses 51.9% of Metal2,
 48.5% of Metal3, 14.4% of Metal4 and 10.3% of Metal5, with no overflow; the hottest area is
 the logic at the third channel's mouth.
+
+Run full8: commit 9c769fc, 8 threads
+------------------------------------
+
+``make signoff`` from a third fresh clone, to run the scan stitcher and the floorplan check of
+04433ab and 95dadd7 end to end. Its synthesis differed again in net names; the stitcher found
+24 synchronizer first stages and chain 7 ended on an ordinary register. The run stopped in the
+signal pass of routing: the hold repair's own placement of its buffers failed on 28 of them
+(DPL-0036), hold buffers at macro data inputs between a channel fence and its macro. The
+repairs now let the flow's channel-aware legalization place such cells and repeat the hold
+repair once (commit after 9c769fc). On full8's tree database the repaired signal pass was
+run through global routing only: the first hold repair stopped as before, the legalization
+placed its buffers, the second reached +0.050 ns at the fast corner and +0.034 ns at the slow,
+and setup stood at -0.199 ns before the ECO. Detailed routing, the ECO and the sign-off of
+this flow have not run yet.

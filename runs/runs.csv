@@ -26,3 +26,4 @@ tree-4,scan database of full4,tree and global route only,-0.589,,-0.138,0,not ro
 full5,RTL at e4040fa with read registers alone in the channels (d5ed58f),placement failed (GPL-0305 in the discriminator's nearly empty channel),,,,,not routed,724384,,11_signoff.rst
 full6,RTL at e4040fa (bcfdf3b),make signoff from a clean checkout: SIGNOFF FAIL with 24 checks passing,-0.372,,-0.007,0,0 markers; 0 antenna nets,724384,57.4,11_signoff.rst
 full7,RTL at e4040fa (9be11df) with the routed ECO,make signoff from a clean checkout: SIGNOFF FAIL with 25 checks passing (OPEN with the present pending list),-0.203,,0.050,0,0 markers; 0 antenna nets,724384,57.4,11_signoff.rst
+full8,RTL at e4040fa (9c769fc),stopped in the signal pass of routing (DPL-0036 in the hold repair's own placement),,,,0,not routed,724384,,11_signoff.rst

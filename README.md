@@ -35,12 +35,15 @@ target exited with an error; the fixed check (below) passes on it. What is open 
 [signoff/pending](signoff/pending) with its figure. The figures below are from full7 unless
 the table says otherwise.
 
-Commits after 9be11df change two of the project's own scripts and the documents, and have not
-been through a whole run: the scan stitcher now follows inverters to a synchronizer's first
-stage (a chain of run full6 ended on one, which the crossings check failed), and the
-floorplan check judges a routed database by its floorplan's fences and traces chains through
-buffers (it failed on the routed databases of full6 and full7, which have no fences after the
-antenna stage; the fixed check passes on both).
+Commits after 9be11df change the flow and the project's own scripts, and have not been
+through a whole run: the scan stitcher now follows inverters to a synchronizer's first stage
+(a chain of run full6 ended on one, which the crossings check failed); the floorplan check
+judges a routed database by its floorplan's fences and traces chains through buffers (it
+failed on the routed databases of full6 and full7, which have no fences after the antenna
+stage; the fixed check passes on both); and the repairs let the flow's legalization place
+the cells that the resizer's own placement could not. Run full8, a third clean checkout on
+9c769fc, stopped in the signal pass of routing on that last fault (28 hold buffers at macro
+pins, DPL-0036); with the fix, its signal pass was run through global routing only.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|

@@ -114,9 +114,23 @@ if {$core_height < $stack_height} {
   puts "floorplan: the stack sets the core height; the cell area is below the plan's estimate"
   set core_height [expr {ceil($stack_height / $row_height) * $row_height}]
 }
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($aspect * $die_height * 100.0) / 100.0}]
-set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set derived_die_height [expr {$core_height + 2 * $margin_y}]
+set derived_die_width [expr {round($aspect * $derived_die_height * 100.0) / 100.0}]
+puts [format "floorplan: the derivation gives a die %.2f x %.2f um" $derived_die_width $derived_die_height]
+
+# The outline frozen with the RTL (specification, section "RTL freeze"): the derivation above
+# gave it from the frozen netlist, and a change in synthesis no longer moves it
+set die_width 1837.84
+set die_height 1413.72
+set core_width 1817.28
+set core_height 1391.04
+if {abs($derived_die_width - $die_width) > 0.01 || abs($derived_die_height - $die_height) > 0.01} {
+  puts [format "floorplan: warning: the derivation differs from the frozen outline by %.2f x %.2f um; the frozen outline stands" \
+    [expr {$derived_die_width - $die_width}] [expr {$derived_die_height - $die_height}]]
+}
+if {$core_height < $stack_height} {
+  error "the frozen core is lower than the east stack"
+}
 set core_top [expr {$margin_y + $core_height}]
 set core_right [expr {$margin_x + $core_width}]
 initialize_floorplan -site CoreSite \

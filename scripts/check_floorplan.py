@@ -7,6 +7,9 @@ import odb
 
 UTILIZATION = 0.56
 ASPECT = 1.3
+# The outline frozen with the RTL (specification, section "RTL freeze")
+FROZEN_DIE = (1837.84, 1413.72)
+FROZEN_CORE = (1817.28, 1391.04)
 MACRO_HEIGHT_2P = 136.97
 CHANNEL = 100.0
 PAIR_GAP = 20.0
@@ -67,6 +70,10 @@ def macro(path):
 die = block.getDieArea()
 core = block.getCoreArea()
 aspect = (die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
+check("frozen outline", abs(um(die.xMax() - die.xMin()) - FROZEN_DIE[0]) < 0.005 and abs(um(die.yMax() - die.yMin()) - FROZEN_DIE[1]) < 0.005
+      and abs(um(core.xMax() - core.xMin()) - FROZEN_CORE[0]) < 0.005 and abs(um(core.yMax() - core.yMin()) - FROZEN_CORE[1]) < 0.005,
+      f"die {um(die.xMax() - die.xMin()):.2f} x {um(die.yMax() - die.yMin()):.2f} um, core {um(core.xMax() - core.xMin()):.2f} x {um(core.yMax() - core.yMin()):.2f} um,"
+      f" frozen die {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um, core {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
 check("aspect", abs(aspect - ASPECT) < 0.001, f"die {um(die.xMax() - die.xMin()):.2f} x {um(die.yMax() - die.yMin()):.2f} um, {aspect:.4f} wide for tall")
 check("least height", um(core.yMax() - core.yMin()) >= STACK_HEIGHT, f"core {um(core.yMax() - core.yMin()):.2f} um tall, east stack {STACK_HEIGHT:.2f} um")
 start = utilization(floorplan)

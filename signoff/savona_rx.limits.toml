@@ -101,3 +101,8 @@ max = 144
 [[goal]]
 figure = "bench_decisions_per_frame"
 min = 79
+
+# Outline frozen with the RTL: die 1837.84 x 1413.72 um (1.3 : 1) at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2598192

@@ -1,0 +1,607 @@
+savona_rx integration notes
+===========================
+
+savona_rx is the demodulation block of the protocol-analyzer capture ASIC. It is handed to the
+chip as one flat hard block in IHP SG13G2, with seven SRAM macros, three asynchronous clocks
+(core_clk at 144 MHz, adc_clk and ring_clk), full scan on eight chains and clock gating. ADC
+words enter on the west edge, records leave for the capture-memory controller on the east edge,
+and the register ring runs along the south edge. What the ports and registers do is in
+*savona_rx interface*, and the design itself is in *savona_rx specification*.
+
+The block is not signed off. Every measured figure here comes from run full7 (commit 9be11df),
+the last ``make signoff`` from a clean checkout. The misses that remain open are listed under
+Sign-off status.
+
+Outline and pins
+----------------
+
+The die is a rectangle of 1,837.84 x 1,413.72 um (2.598 mm2), frozen with the RTL, and the core
+spans (10.08, 11.34) to (1,827.36, 1,402.38) um. Coordinates count from the lower-left corner of
+the die with the block in R0. The FFT
+delay-line macro lies along the north edge at the west end, and the six two-port macros form a
+stack flush with the east core edge.
+
+Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along the north and
+south edges and on Metal3 along the east and west edges. The floorplan script spreads each
+interface evenly over its span in the order given, and the spans follow from the outline and
+the macro sizes, so the pins stay where they are as long as those do. The positions are pin
+centres in run full7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 44 22 16
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Span
+     - Spacing
+   * - North
+     - Metal2
+     - core_rst_n, scan_mode, scan_en, scan_in[0] to scan_in[7], core_clk, scan_out[0] to
+       scan_out[7], from west to east
+     - x = 807.36 to 1,111.68 um
+     - about 16 um
+   * - West
+     - Metal3
+     - adc_clk, adc_rst_n, adc_valid, adc_data[0] to adc_data[31], from south to north
+     - y = 1,002.12 to 1,293.60 um
+     - about 8.6 um
+   * - East
+     - Metal3
+     - rec_ready, rec_valid, rec_data[0] to rec_data[31], from south to north
+     - y = 383.04 to 472.08 um
+     - about 2.7 um
+   * - South
+     - Metal2
+     - ring_clk, ring_rst_n, ring_in, ring_out, from west to east
+     - x = 749.76 to 899.52 um
+     - about 50 um
+
+The record pins lie at the east end of the lowest channel of the macro stack, which holds the
+registers of the record buffer and the packet state macro. The supply pins are on TopMetal1
+(see Power grid).
+
+Layers
+------
+
+The block uses every layer up to TopMetal1, and TopMetal2 is left to the chip. You can route
+the chip's signals and supply across the block on TopMetal2 only. The SRAM macros block Metal1
+to Metal4 over their own area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Layer
+     - Use in the block
+     - Routed signal wire, run full7
+   * - Metal1
+     - Cell rails and pin access
+     - none
+   * - Metal2
+     - Signals and clocks, north and south pins
+     - 719 mm
+   * - Metal3
+     - Signals and clocks, east and west pins
+     - 1,221 mm
+   * - Metal4
+     - Signals and clocks, SRAM supply pins
+     - 504 mm
+   * - Metal5
+     - Signals and clocks, supply stripes over the SRAMs
+     - 536 mm
+   * - TopMetal1
+     - Supply stripes, which are the block's VDD and VSS pins
+     - none
+   * - TopMetal2
+     - Nothing
+     - none
+
+Power grid
+----------
+
+The block has one supply domain, VDD and VSS, at the kit's core supply (1.08, 1.20 and 1.32 V
+at the slow, typical and fast corners). The Metal1 rails of the cell rows reach vertical
+TopMetal1 stripes through stacked vias. Over each SRAM, horizontal Metal5 stripes 2.2 um wide at
+a 16.8 um pitch cross the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and join the
+TopMetal1 stripes above. Metal5 carries no supply over the cell rows, because a stripe lying
+along a rail would block that rail's via stacks.
+
+The TopMetal1 stripes are the block's supply pins. Each one runs the whole height of the die,
+from y = 0 to 1,413.72 um, so you can connect the chip's TopMetal2 grid to it with TopVia2
+anywhere along its length. VDD and VSS alternate 37.8 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stripes
+     - Width
+     - Pitch
+     - First stripe, centre
+     - Last stripe, centre
+   * - VSS
+     - 24
+     - 6.0 um
+     - 75.6 um
+     - x = 28.98 um
+     - x = 1,767.78 um
+   * - VDD
+     - 24
+     - 6.0 um
+     - 75.6 um
+     - x = 66.78 um
+     - x = 1,805.58 um
+
+The specification's limit of 2% static IR drop per rail is the block's own, counted from these
+pins to every cell and macro. The drop of the chip's grid down to the pins adds to it, so your
+grid must leave room for the block's measured drop (see Sign-off status).
+
+Clocks and latency
+------------------
+
+Each clock port drives one sg13g2_buf_16 placed just inside the pin, so the port sees one short
+load. The three clocks are asynchronous to each other in the functional mode and need no
+balance among themselves.
+
+The latency below is the clock arrival from the port to the register clock pins, taken at each
+register midway between its early and late arrival and averaged over the registers of the
+clock, with the macros left out. It is sign-off's clock arrival figure of run full7, and
+``make skew`` gives the same means. The macros' own arrivals are in the skew schedule table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, func
+     - Registers
+     - Mean arrival, slow
+     - Typical
+     - Fast
+   * - core_clk
+     - north
+     - 6.944 ns
+     - 5,703
+     - 2.275 ns
+     - 1.472 ns
+     - 1.024 ns
+   * - adc_clk
+     - west
+     - 15.625 ns
+     - 314
+     - 0.962 ns
+     - 0.621 ns
+     - 0.425 ns
+   * - ring_clk
+     - south
+     - 50 ns
+     - 99
+     - 0.570 ns
+     - 0.364 ns
+     - 0.249 ns
+
+Balance the chip's core_clk tree so that the registers of the capture-memory controller that
+face the record port receive the clock at the block's core_clk pin arrival plus the core_clk
+figure above, at each corner. The record port budgets count from that mean arrival (see Port
+budgets), so any difference between your registers and the block's mean comes out of them.
+
+adc_clk and ring_clk need no balance at the top. The ADC and ring ports are timed against their
+clock at the block's pin, and the block's own clock tree is counted inside the budget. adc_clk is forwarded
+with adc_data, so route it to the west pins with the same delay as adc_data and adc_valid.
+
+In the shift mode all three clock ports carry one 25 MHz scan clock. The shift constraints
+create three clocks of the same waveform with no exception between them, so sign-off times the
+paths between the domains as if the edges reached the three pins together. Deliver the scan
+clock to core_clk, adc_clk and ring_clk with equal delay. The shift-mode hold miss of run full7
+is such a path, from ring_clk to core_clk, and a scan clock that reaches ring_clk ahead of
+core_clk makes it worse.
+
+Port budgets
+------------
+
+The functional budgets stand in constraints/func.sdc. Sign-off and the flow read that file with
+every input driven by an sg13g2_buf_2 and every output loaded with 15 fF. Drive each input at
+least as strongly and load each output no more. Setup uncertainty is 3% of each period (0.21 ns
+on core_clk, 0.47 ns on adc_clk, 1.5 ns on ring_clk), hold uncertainty is 0.05 ns, and cells and
+nets carry 5% derates, early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 26 34
+
+   * - Ports
+     - Clock
+     - Delay, max and min
+     - Counted from
+   * - adc_data[31:0], adc_valid
+     - adc_clk
+     - input 6.0 and 0.0 ns
+     - the adc_clk edge at the block's pin
+   * - rec_ready
+     - core_clk
+     - input 3.5 and 0.0 ns
+     - the mean core_clk arrival at the block's registers
+   * - rec_data[31:0], rec_valid
+     - core_clk
+     - output 3.1 and 0.0 ns
+     - the mean core_clk arrival at the block's registers
+   * - ring_in
+     - ring_clk
+     - input 20.0 and 0.0 ns
+     - the ring_clk edge at the block's pin
+   * - ring_out
+     - ring_clk
+     - output 20.0 and 0.0 ns
+     - the ring_clk edge at the block's pin
+   * - scan_in[5:0], scan_out[5:0]
+     - core_clk
+     - 2.0 and 0.0 ns each way
+     - the mean core_clk arrival
+   * - scan_in[6], scan_out[6]
+     - adc_clk
+     - 2.0 and 0.0 ns each way
+     - the mean adc_clk arrival
+   * - scan_in[7], scan_out[7]
+     - ring_clk
+     - 2.0 and 0.0 ns each way
+     - the mean ring_clk arrival
+   * - core_rst_n, adc_rst_n, ring_rst_n
+     - none
+     - no input delay
+     - Asynchronous. Inside the block each pin is bounded to one period of its own clock, with
+       no hold check.
+   * - scan_en, scan_mode
+     - none
+     - none
+     - Held at 0, so no path from them is timed.
+
+A budget counted from the mean arrival uses the register whose clock arrives nearest the mean
+at every corner as its reference pin. The constraint file finds that register with
+``at_mean_arrival``, from the sign-off helper /opt/signoff/sdc.tcl that it sources, so the
+reference follows the routed tree of each run.
+
+For the record port this means the following. Take the core_clk edge as it reaches the block's
+registers on average. rec_data and rec_valid leave you 3.1 ns of the period for your wire and
+the setup of your register, and rec_ready must reach its pin within 3.5 ns of that edge. The
+minimum delays of 0.0 ns mean that the block's outputs do not change before that edge, so your
+wire must cover the hold time of your register, and that rec_ready may change right at the
+edge.
+
+adc_data and adc_valid may change only within 0.0 to 6.0 ns after a rising adc_clk edge, with
+the edge and the data both taken at the block's pins. ring_in may change within 0.0 to 20.0 ns
+after a rising ring_clk edge at the pin. ring_out changes no earlier than that edge and leaves
+20 ns of the 50 ns period to the next node of the ring.
+
+In the shift mode (constraints/shift.sdc) the period of every clock is 40 ns, and every data
+and reset port, functional or scan, gets 10.0 ns at most and 0.0 ns at least each way, counted
+from the mean arrival of its clock. Setup uncertainty is 1.2 ns in shift, and the tester holds
+the reset pins inactive while the chains shift.
+
+Resets
+------
+
+Each domain has its own active-low asynchronous reset (core_rst_n, adc_rst_n and ring_rst_n).
+A reset is asserted at once and released inside the block at the second edge of the domain's
+own clock after the pin rises, so the pin needs no timing to any clock. The domain's clock must
+run for the release to happen.
+
+The three resets need no order. A crossing between two domains is cleared by a handshake that
+finishes from either order of release, so at power-up you can hold all three low while the
+clocks start and release them in any order. The handshake needs edges of both clocks, so a link
+comes up only while both of its clocks run. It also assumes that the reset lasted long enough
+for the other side to acknowledge it, up to four cycles of the other side's clock. A shorter
+pulse is allowed and only delays the link by the rest of that time.
+
+While the logic behind a port is in reset, the port accepts nothing. rec_valid is 0 during a
+core reset, ADC words are dropped until the ADC link is up, and the ring node refuses accesses
+with status 1 until the core link is up. The edge counts after each release are given in
+*savona_rx interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - What it does
+   * - core_rst_n
+     - Every core flop, register and counter, the frame number and the timestamp return to their
+       reset values, and records still in the record buffer are lost. Both channel valid vectors
+       clear, so no channel history or open packet survives. The ADC link drops words and the
+       ring node refuses accesses until the links are up again, and the sample path restarts.
+   * - adc_rst_n
+     - The ADC input registers clear and, through the handshake, so does the core side of the
+       FIFO. STATUS.adc_link_up reads 0 until the link is back, and GAP_COUNT counts the
+       restart. Registers and queued records are kept, and each channel's next visit ends its
+       open packet with END(TRUNC), or END(LOST) if the packet was being dropped.
+   * - ring_rst_n
+     - The ring node and the core side of the ring crossing clear. ring_out is 0, and ring_in is
+       ignored until 45 consecutive zero bits have been seen. Registers keep their values. A
+       write that had reached the core before the reset may or may not have taken effect, so
+       read it back.
+
+ring_rst_n must be one reset shared by every node of the ring, or be asserted only while no
+frame is in the ring. A node in reset drives ring_out to 0 at once, so a reset of this node
+alone cuts a passing frame, and the next node reads the cut frame as a whole one.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - scan_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 144 MHz, adc_clk 64 MHz, ring_clk 20 MHz
+   * - shift
+     - 1
+     - 1
+     - one 25 MHz (40 ns) scan clock on all three clock ports
+
+In shift every flop lies on one of eight chains, from scan_in[k] to scan_out[k]. scan_en
+selects the scan input of every flop, opens every clock gate (sg13g2_slgcp_1, whose test enable
+is scan_en) and holds the memory enables low, so the SRAMs stay idle. scan_mode passes each pin
+reset straight to its domain, so shifting through a reset synchronizer never resets the domain.
+Hold the three reset pins high while you shift. Each chain stays in one clock domain, so no
+chain needs a lockup latch.
+
+The chains are stitched by location after placement, so their order and lengths change from
+run to run. The flow writes each chain's clock, length, first and last flop to
+reports/scan_chains.txt in its build folder (``make scan``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain, run full7
+   * - 0 to 5
+     - core_clk
+     - 950 or 951 (5,703 in all)
+   * - 6
+     - adc_clk
+     - 314
+   * - 7
+     - ring_clk
+     - 99
+
+The constraints define the func and shift modes only. A capture cycle, with scan_en at 0 and
+scan_mode at 1, is not a mode of its own and has not been timed.
+
+Views
+-----
+
+``make views`` writes the hand-off views into views/ from the final routed database of
+``make final``. None of them is committed. Setup and maximum delays are checked with the slow
+views and hold with the fast ones. The fast corner of the block combines the standard cells at
+-40 C with the SRAM macros' fast view, which the kit gives at -55 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - Corner or mode
+     - Use
+   * - GDS
+     -
+     - Layout of the block with the kit's standard cells and SRAM macros, for chip assembly,
+       DRC and LVS
+   * - LEF abstract
+     -
+     - Outline, pins and blockages, for the chip's floorplan and routing
+   * - Liberty
+     - slow_1p08V_125C
+     - Setup and maximum-delay checks at the slow corner
+   * - Liberty
+     - fast_1p32V_m40C
+     - Hold checks at the fast corner
+   * - SDC
+     - func, shift
+     - The block's constraints of each mode, for flat timing of the chip and to check your
+       budgets against them
+   * - Netlist
+     -
+     - Verilog of the routed block without fill cells, for gate-level simulation and flat
+       timing
+   * - SPEF
+     - slow, fast
+     - Extracted parasitics of the routed block, for flat timing at those corners
+   * - Skew schedule
+     - slow, fast
+     - The table of ``make skew`` (see Skew schedule)
+
+The SDC files source /opt/signoff/sdc.tcl for ``at_mean_arrival``, so a tool that reads them
+needs that file. Sign-off also times the typical corner (1.20 V, 25 C), for which no view is
+built. LVS of the block ran with the SRAM macros as black boxes, so your chip LVS must supply
+the kit's SRAM views. If the LEF gives no antenna values for the pins, the chip's antenna check
+cannot see the gate area behind each input, so place a diode beside each net where it enters
+the block.
+
+Skew schedule
+-------------
+
+The SRAM clock pins are scheduled early. At the slow corner a macro's clock-to-output is
+5.28 ns, and its input hold time is 0.79 to 0.85 ns on addresses and controls and 0.93 to
+1.03 ns on data, against 0.27 ns clock-to-output of a flop. An early clock on each macro pays
+most of that hold and gives the read path, from the macro output to the register that takes
+its data, the same time back. The write path keeps the macro's negative setup time in hand. The
+offset is made of buffer delay, so it shrinks at the fast corner, and hold repair places delay
+cells on the macro inputs for the rest. No flop has an offset.
+
+Offsets count early from the nominal arrival, which is the mean core_clk arrival of the clock
+table, and each must stay within 0.7 ns of it at the slow and the fast corner. Every two-port
+macro has A_CLK and B_CLK on one branch, and the single-port u_fft_dly has A_CLK only. The two
+right-hand columns are the paths that need the offset: the worst read path into the macro's
+read register at the slow corner and the worst hold path into the macro's inputs at the fast
+corner. The offsets are internal to the block, and you balance nothing for them.
+
+.. list-table:: Skew schedule, run full7 (ns)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Macro
+     - Offset, slow
+     - Offset, fast
+     - Arrival, slow
+     - Arrival, fast
+     - Read setup slack, slow
+     - Input hold slack, fast
+   * - u_fft.u_fft_dly.u_mem
+     - 0.643
+     - 0.295
+     - 1.632
+     - 0.729
+     - 1.486
+     - 0.143
+   * - u_disc.u_prev_bin.u_mem
+     - 0.590
+     - 0.251
+     - 1.685
+     - 0.772
+     - 1.276
+     - 0.074
+   * - u_disc.u_soft_hist.u_mem
+     - 0.475
+     - 0.199
+     - 1.799
+     - 0.824
+     - 1.184
+     - 0.050
+   * - u_corr.u_win_hi.u_mem
+     - 0.547
+     - 0.248
+     - 1.728
+     - 0.776
+     - 1.247
+     - 0.058
+   * - u_corr.u_win_lo.u_mem
+     - 0.557
+     - 0.241
+     - 1.718
+     - 0.783
+     - 1.253
+     - 0.057
+   * - u_tracker.u_pkt_state.u_mem
+     - 0.517
+     - 0.262
+     - 1.758
+     - 0.761
+     - 1.435
+     - 0.056
+   * - u_packer.u_rec_buf.u_mem
+     - 0.488
+     - 0.238
+     - 1.787
+     - 0.786
+     - 1.428
+     - 0.058
+
+The FFT stage 1 loop and the per-channel read-modify-write loops run through the macros, so an
+offset moves slack between the read and write halves of a loop and never adds to it.
+
+Sign-off status
+---------------
+
+Run full7 ended in ``SIGNOFF FAIL``, with 25 checks passing and slack, clocks and electrical
+open under their rows in signoff/pending. Commits after 9be11df change the flow and have not
+been through a whole run. Unless a row says otherwise, the figures are at the slow corner in
+the functional mode.
+
+.. list-table:: Sign-off figures, run full7
+   :header-rows: 1
+   :widths: 30 36 18 16
+
+   * - Check
+     - Result
+     - Limit
+     - Status
+   * - Setup
+     - -0.203 ns on 2 endpoints, the clock-gate enables of disc stage 1
+       (u_fft.bin_valid to u_disc.u_gate_s1)
+     - 0
+     - open
+   * - Hold, slow and fast
+     - +0.170 ns and +0.050 ns
+     - 0
+     - pass
+   * - Hold in shift, typical and fast
+     - -0.026 ns and -0.091 ns on 1 endpoint (u_ring.data_hold[5] to u_ring.reg_wdata[5])
+     - 0
+     - open
+   * - Signal slew
+     - 6 pins at the slow corner, 4 at typical and 3 at fast, all address inputs of
+       u_packer.u_rec_buf, worst B_ADDR[1] at 1.05 ns
+     - 0.595 ns
+     - open
+   * - Clock pin slew, typical
+     - 9 of 6,116 pins, worst 410 ps (u_corr.s11_epres)
+     - 150 ps
+     - open
+   * - Core insertion delay, latest late arrival
+     - 2.777 ns
+     - 2.7 ns
+     - open
+   * - Skew among core flops without an offset
+     - 0.609 ns slow, 0.287 ns fast
+     - 0.6 ns
+     - open
+   * - Macro clock offsets
+     - see the skew schedule table
+     - within 0.7 ns
+     - pass
+   * - Hold buffers
+     - 2.06% of the standard-cell area (1,184 buffers, 221 of them at macro inputs)
+     - under 8%
+     - pass
+   * - Static IR drop, typical corner, workload
+     - 0.125% (1.50 mV)
+     - 2% per rail
+     - pass
+   * - Power, typical corner, workload
+     - 96.94 mW, of which 36.51 mW in the clock network
+     -
+     - reported
+   * - DRC
+     - no marker (kit deck)
+     - none
+     - pass
+   * - LVS
+     - clean, with the SRAM macros as black boxes
+     - clean
+     - pass
+   * - Antenna
+     - 0 nets
+     - none
+     - pass
+   * - Scan shift through every chain at 25 MHz, routed netlist
+     - 8 of 8 chains
+     - every chain
+     - pass
+   * - Placed cells
+     - 55,038 placed, 59,755 in the routed database
+     - about 32,000 planned
+     - open
+
+The setup miss is inside the block. The enable of the disc stage 1 clock gate leaves the FFT
+and must arrive before the gate's clock, which comes ahead of the flops' clock by the depth of
+the gated tree. A timing model of the block's ports does not show it, and at the slow corner the
+block does not reach 144 MHz until it is closed.
+
+The shift-mode hold miss appeared when the routed ECO, which repairs the functional mode only,
+rerouted a path that the shift pass of the tree stage had repaired. It crosses from ring_clk to
+core_clk, so it also depends on how you align the scan clock at the pins (see Clocks and
+latency).
+
+The slew miss is on the record buffer's address inputs, which counters west of the channel
+drive over about 600 um of wire in the channel. The clock pin slew, insertion delay and skew
+misses are inside the core_clk tree, and they reach you only through the latency in the clock
+table. The cell count is far above the requirement's estimate even with NUM_HYP at the bottom of
+its range, so the specification's planned size is corrected, and the locked limit states
+64,000 cells.

@@ -14,6 +14,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
 are in [doc/design_review.rst](doc/design_review.rst). The run table is
 [runs/runs.csv](runs/runs.csv), with a record of each run that decided something.
+The integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 

@@ -68,6 +68,10 @@ tee -q -o $build/reports/synth_stat.json stat -json -liberty $cell_lib {*}[conca
 
 # Flatten into one netlist
 # Cells that mapping left unnamed are numbered first, so that each keeps its unit's prefix.
+# splitnets leaves the wires in the order of their addresses in memory, which differ from
+# run to run once yosys uses threads. Sort the design by name before numbering, so that
+# every run gives the same names.
+sort
 yosys rename -enumerate
 flatten
 opt_clean -purge

@@ -48,7 +48,8 @@ opt
 setundef -zero
 
 # Map logic for delay
-# The kit flow's area script maps with &nf and SOP balancing, which is the faster mapping on this kit.
+# The kit flow's area script maps on structural choices and then buffers and sizes against the
+# delay target, which gave the faster netlist on this kit.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_2"
 puts $constraints "set_load 15.0"

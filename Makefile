@@ -146,6 +146,38 @@ skew: $(BUILD)/reports/skew_schedule.txt
 $(BUILD)/reports/skew_schedule.txt: $(BUILD)/6_final.odb scripts/skew_schedule.tcl
 	$(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/6_skew.log
 
+# Hand-off views of the final database, built into $(BUILD)/views
+# update-views copies the committed ones into views/.
+VIEWS := $(BUILD)/views
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow_1p08V_125C.lib $(DESIGN)_fast_1p32V_m40C.lib \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_skew_schedule.txt
+VIEW_INPUTS := $(BUILD)/6_final.odb $(BUILD)/reports/skew_schedule.txt flow/views.tcl scripts/skew_schedule.tcl \
+  $(SETUP_INPUTS) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+
+.PHONY: views check-views update-views
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	VIEW=constraints MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_func.log
+	VIEW=constraints MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_shift.log
+	VIEW=liberty CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
+	VIEW=liberty CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
+	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_abstract.log
+	VIEW=schedule $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_schedule.log
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/reports/skew_schedule_slow.spef $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef
+	cp $(BUILD)/reports/skew_schedule_fast.spef $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.spef
+	touch $@
+
+check-views: views
+	$(PYTHON) scripts/check_views.py $(BUILD)
+
+update-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
 # Own checks that sign-off does not make
 scan-shift: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/scan_shift $(BUILD)/6_final.v --build build/scan_shift
@@ -155,10 +187,11 @@ fourstate:
 
 # Whole sign-off from the RTL: every stage, the command and the own checks
 # RECORD=1 renews runs/signoff.csv with the run's main figures.
-signoff: skew scan-shift fourstate
+signoff: skew scan-shift fourstate views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched || status=1; \
+	$(PYTHON) scripts/check_views.py $(BUILD) || status=1; \
 	exit $$status
 
 # Global routing estimate of congestion, with the GUI's heat map

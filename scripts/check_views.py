@@ -33,6 +33,8 @@ sys.stdout.reconfigure(line_buffering=True)
 
 build = pathlib.Path(options.build)
 views = build / "views"
+for folder in ("logs", "reports"):
+    (build / folder).mkdir(parents=True, exist_ok=True)
 design = options.design
 failures = []
 
@@ -58,6 +60,7 @@ def finish_openroad(session):
     session["stream"].close()
     print(f"check_views: {session['out'].stem} took {time.time() - session['started']:.0f} s (log {session['log']})")
     if result != 0 or not session["out"].is_file():
+        print("\n".join(session["log"].read_text().splitlines()[-10:]))
         sys.exit(f"check_views: session {session['out'].stem} failed; see {session['log']}")
     return [line.split("\t") for line in session["out"].read_text().splitlines()]
 

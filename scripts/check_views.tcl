@@ -13,31 +13,7 @@ set library ${design}_[dict get $names $corner]
 proc read_text {path} {
   set stream [open $path]
   set text [read $stream]
-  # Port slack of the repository's SDC or of its view
-# Both are read as sign-off reads an SDC: one corner, parasitics first, clocks propagated. The
-# view must give the slack of the repository's SDC at the corner where each delay binds.
-if {$check eq "constraints"} {
-  read_db $build/6_final.odb
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-  }
-  read_spef $views/$library.spef
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  set side [expr {$corner eq "slow" ? "max" : "min"}]
-  set sources [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]]
-  foreach port [get_ports *] {
-    if {$port in $sources} continue
-    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $direction $port -path_delay $side -group_path_count 1]
-    if {![llength $paths]} continue
-    puts $stream [format "port\t%s\t-\t%s\t-\t%.5f" [get_full_name $port] $side [get_property [lindex $paths 0] slack]]
-  }
-  puts "check_views: port slack of $::env(SDC) at $corner measured"
-}
-
-close $stream
+  close $stream
   return $text
 }
 
@@ -57,31 +33,7 @@ proc write_measuring_sdc {path} {
   }
   set stream [open $path w]
   puts $stream [join $kept \n]
-  # Port slack of the repository's SDC or of its view
-# Both are read as sign-off reads an SDC: one corner, parasitics first, clocks propagated. The
-# view must give the slack of the repository's SDC at the corner where each delay binds.
-if {$check eq "constraints"} {
-  read_db $build/6_final.odb
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-  }
-  read_spef $views/$library.spef
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  set side [expr {$corner eq "slow" ? "max" : "min"}]
-  set sources [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]]
-  foreach port [get_ports *] {
-    if {$port in $sources} continue
-    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $direction $port -path_delay $side -group_path_count 1]
-    if {![llength $paths]} continue
-    puts $stream [format "port\t%s\t-\t%s\t-\t%.5f" [get_full_name $port] $side [get_property [lindex $paths 0] slack]]
-  }
-  puts "check_views: port slack of $::env(SDC) at $corner measured"
-}
-
-close $stream
+  close $stream
 }
 
 # Worst arc of each edge at each port that has a port delay

@@ -113,9 +113,10 @@ if {$view eq "constraints"} {
 
 # Liberty model at one corner
 # One corner is loaded, since with both the fast model gets the slow clock-to-output. The
-# model's port arcs are those of the functional mode. Its SDC leaves out set_driving_cell and
-# set_load, because write_timing_model counts the driving cell into every arc and shifts
-# every clock-to-output table by the load that the session sets.
+# model's port arcs are those of the functional mode, from its standalone SDC without
+# set_driving_cell, because write_timing_model counts the driving cell into every arc. The
+# repository's SDC is not used, since its reference-pin budgets moved the clock-to-output
+# tables by up to 44 ps on run full7.
 if {$view eq "liberty"} {
   set corner $::env(CORNER)
   set names {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -123,7 +124,7 @@ if {$view eq "liberty"} {
   foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
   }
-  set kept [lsearch -all -inline -not -regexp [split [read_text $views/${design}_func.sdc] \n] {^set_(driving_cell|load) }]
+  set kept [lsearch -all -inline -not -regexp [split [read_text $views/${design}_func.sdc] \n] {^set_driving_cell }]
   write_text $build/reports/views_${corner}_model.sdc [join $kept \n]
   read_sdc $build/reports/views_${corner}_model.sdc
   read_parasitics $corner

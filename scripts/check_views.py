@@ -11,9 +11,11 @@ import time
 
 # A Liberty arc may differ from flat timing by 10 ps or 1% of the arc, whichever is more, and
 # LEF geometry from the database by 0.005 um. Arcs are judged with no load and with the
-# specification's port load of 15 fF. At 50 fF the difference is only reported, because the
-# model interpolates clock-to-output linearly between load points up to 0.29 pF apart. A
-# model written with the repository's reference-pin SDC is 20 to 44 ps off and fails at 1%.
+# specification's port load of 15 fF. At 50 fF the difference is only reported: the model
+# lumps an output's own wire at its driver, so where that wire is long (rec_data, 0.2 to
+# 0.41 pF on run full7) an outside load sees none of its resistance, and the model's
+# clock-to-output falls 30 to 46 ps short. A model written with the repository's
+# reference-pin SDC is 20 to 44 ps off and fails at 1%.
 ARC_TOLERANCE_NS = 0.010
 ARC_TOLERANCE_SHARE = 0.01
 GEOMETRY_TOLERANCE_UM = 0.005

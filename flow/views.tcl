@@ -293,7 +293,10 @@ if {$view eq "schedule"} {
     set macro [get_full_name [get_cells -of_objects $pin]]
     set inputs [lsearch -all -inline -not -exact [get_pins -quiet -filter "direction==input" $macro/${port}_*] $pin]
     set data [get_pins -quiet $macro/${port}_DIN*]
-    set setup [worst_path max slow -to [expr {[llength $data] ? $data : $inputs}]]
+    set setup [expr {[llength $data] ? [worst_path max slow -to $data] : {}}]
+    if {![llength $setup]} {
+      set setup [worst_path max slow -to $inputs]
+    }
     set hold [worst_path min fast -to $inputs]
     if {![llength $setup] || ![llength $hold]} {
       append text [format "%-36s %s\n" $name "no path into the port"]

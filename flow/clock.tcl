@@ -122,17 +122,26 @@ if {$pass eq "shift"} {
     puts "clock: [llength $pins] flops of $name hang on a root at its west end"
   }
 
+  # Split the wide gated trees and root the free flops by region
+  # A region spans at most 300 um, so that its gate or root drives a tree of two or three
+  # levels, and keeps at least 8 flops.
+  split_wide_gates 300.0 8
+  region_roots $clock_net 300.0 8
+
   # Build the trees of all three clocks
   # The Liberty fanout limit of 8 binds the tree, so clusters hold at most 8 sinks. Strong
   # buffers at most 200 um apart: at 400 um the root buffer of each gated tree drove 16 or 32
   # branches (run full2), over the fanout limit. With two corners loaded the builder finds no
-  # layout for its dummy loads (CTS-0118), so it goes without them.
+  # layout for its dummy loads (CTS-0118), so it goes without them. The top tree's sinks, the
+  # gates and roots, are clustered within 200 um: by default one buffer drove sinks up to
+  # 1,569 um apart.
   clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
+    -macro_clustering_max_diameter 200 \
     -distance_between_buffers 200 \
     -repair_clock_nets \
     -dont_use_dummy_load \
@@ -148,16 +157,23 @@ if {$pass eq "shift"} {
   set arrivals [register_arrivals core_clk]
   puts [format "clock: core flops arrive %.3f to %.3f ns at the slow corner" [dict get $arrivals min slow] [dict get $arrivals max slow]]
 
-  # Split the wide nets and trim the padding
+  # Split the wide nets
   set splits [split_wide_clock_nets [clock_nets]]
   root_beside_gate
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk]
   puts [format "clock: %d buffers split wide nets, core flops arrive %.3f to %.3f ns" $splits [dict get $arrivals min slow] [dict get $arrivals max slow]]
-  trim_padding core_clk 2.25
+
+  # Pad the top tree's sinks by the timer
+  # The sinks come within 0.25 ns of the latest flop here, and the flops within 0.45 ns at
+  # their leaves below, so that little of the padding lands below a clock gate.
+  remove_padding core_clk
+  estimate_parasitics -placement
+  pad_sinks core_clk 0.25 12
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk]
-  puts [format "clock: trimmed, core flops arrive %.3f to %.3f ns, nominal %.3f ns" [dict get $arrivals min slow] [dict get $arrivals max slow] [dict get [dict get $arrivals mean] slow]]
+  puts [format "clock: sinks padded, core flops arrive %.3f to %.3f ns, nominal %.3f ns" [dict get $arrivals min slow] [dict get $arrivals max slow] [dict get [dict get $arrivals mean] slow]]
+
   # Stop at the built tree when only it is to be judged
   if {[info exists ::env(CLOCK_STOP)]} {
     report_check_types -max_fanout -violators

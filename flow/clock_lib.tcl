@@ -216,19 +216,30 @@ proc central_load {iterms} {
 
 # Delay a group of flops by a buffer between their net and their clock pins
 # The new nets are estimated on their own unless the estimate comes from global routes,
-# which are made for them by the next incremental route.
+# which are made for them by the next incremental route. A group of more than eight gets a
+# buffer for each eight, and one of more than four a stronger buffer: the small buffer that
+# the routing stage put in front of a group of the correlator's flops gave them up to 0.41 ns
+# of clock slew at the typical corner (run full7).
 proc delay_group {name iterms buffer_name {estimate 1}} {
-  set buffer [add_buffer $buffer_name]
-  $buffer setLocation {*}[central_load $iterms]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect [[$buffer findITerm X] getNet]
+  set index 0
+  foreach part [split_loads $iterms] {
+    set buffer [add_buffer [expr {[incr index] == 1 ? $buffer_name : "${buffer_name}_$index"}]]
+    if {[llength $part] > 4} {
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    $buffer setLocation {*}[central_load $part]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+    }
+    [$buffer findITerm A] connect [[ord::get_db_block] findNet $name]
+    if {$estimate} {
+      est::estimate_parasitic_net [get_nets [[[$buffer findITerm X] getNet] getName]]
+    }
   }
-  [$buffer findITerm A] connect [[ord::get_db_block] findNet $name]
   if {$estimate} {
     est::estimate_parasitic_net [get_nets $name]
-    est::estimate_parasitic_net [get_nets [[[$buffer findITerm X] getNet] getName]]
   }
 }
 
@@ -273,6 +284,109 @@ proc retune_macro {iterms aim} {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
   }
   return $best
+}
+
+# Split loads into regions no wider than a spread in either direction, by halving the larger
+# spread, down to a smallest part
+proc split_region {iterms spread smallest} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= [ord::microns_to_dbu $spread] || [llength $iterms] < 2 * $smallest} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $spread $smallest] \
+    [split_region [lrange $sorted $half end] $spread $smallest]]
+}
+
+# Loads of a net, its driver left out
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Give each region of a wide gated tree a copy of its clock gate
+# The builder grows one tree below each gate from wherever the gate stands. The second FFT
+# stage's 726 flops lie all over the die, so its tree ran 1.5 ns below the gate and set the
+# latency that every other branch was padded to; the discriminator's gates drove trees 0.7 to
+# 1.0 ns deep, and their enables lost that much of the cycle (run full7). A copy of the gate
+# in each region, fed from the same clock, enable and test enable, is one more sink of the
+# top tree and drives a short tree of its own. Every gate also moves to the centre of its
+# flops.
+proc split_wide_gates {spread smallest} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set parts [split_region [net_loads $net] $spread $smallest]
+    $inst setLocation {*}[central_load [lindex $parts 0]]
+    if {[llength $parts] == 1} continue
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      set name "[$inst getName]_copy_[incr index]"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set gated [odb::dbNet_create $block ${name}_gclk]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      $copy setLocation {*}[central_load $part]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    puts "clock: [$inst getName] split into [llength $parts] gates"
+  }
+  return $copies
+}
+
+# Hang the flops of a net on roots by region
+# The builder's own tree for the free registers reached flops 600 um from its last branch
+# point and spread them over 0.6 ns (run full7). A root at the centre of each region is one
+# sink of the top tree, as a clock gate is, and gets a short tree of its own.
+proc region_roots {net spread smallest} {
+  set flops {}
+  foreach iterm [net_loads $net] {
+    if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  set index 0
+  foreach part [split_region $flops $spread $smallest] {
+    set root [add_buffer region_[incr index]_clock]
+    $root swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect [[$root findITerm X] getNet]
+    }
+    [$root findITerm A] connect $net
+    $root setLocation {*}[central_load $part]
+    $root setPlacementStatus PLACED
+  }
+  puts "clock: [llength $flops] free flops hang on $index roots by region"
+  return $index
 }
 
 # Split a clock net's loads into parts of at most eight, by halving the larger spread
@@ -339,23 +453,6 @@ proc clock_nets {} {
   return $nets
 }
 
-# The delay buffers that feed only one sink of the tree, nearest first
-# The builder pads each sink of its top tree (a clock gate, a channel root or the root of the
-# free registers) with a chain of delay buffers.
-proc dedicated_chain {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match delaybuf_* [$inst getName]]} break
-    lappend chain $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
 # Take a buffer out, its loads joining its input net
 proc bypass_buffer {inst} {
   set input [[$inst findITerm A] getNet]
@@ -395,48 +492,76 @@ proc flops_below {iterm} {
   return $found
 }
 
-# Trim the builder's padding
-# The builder pads the sinks of its top tree (the clock gates, the channel roots and the root
-# of the free registers) with delay buffers, to the latency that it expects of the deepest
-# gated tree. In run tree-2 that was the correlator's stage 11 tree, which came out the
-# earliest at global routing; the free registers carried 12 delay buffers (1.2 ns) and most
-# gates 8 to 14, partly shared. Nearest the root first, a delay buffer goes when every flop
-# below it stays at or after the floor without it; the flops left early are delayed at their
-# leaves afterwards.
-proc trim_padding {clock floor} {
-  set arrival [dict create]
-  foreach pin [register_clock_pins $clock] {
-    dict set arrival [sta::sta_to_db_pin $pin] [pin_arrival $pin slow $clock]
-  }
-  set buffers {}
+# Take out the builder's padding
+# The builder pads each sink of its top tree to the latency that its own model expects of the
+# deepest sink, and that model is not the timer's: the free registers carried 12 delay buffers
+# (1.26 ns) above a tree that the timer found no later than the rest (run full7). All of them
+# go, and pad_sinks pads by the timer's arrivals instead.
+proc remove_padding {clock} {
+  set padding {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
-    if {[catch {set start [pin_arrival [get_pins [$inst getName]/A] slow $clock]}]} continue
-    set step [expr {[pin_arrival [get_pins [$inst getName]/X] slow $clock] - $start}]
-    lappend buffers [list $inst $start $step [flops_below [$inst findITerm A]]]
+    if {[string match delaybuf_*_$clock [$inst getName]]} {
+      lappend padding $inst
+    }
   }
-  set removed 0
-  set saved 0.0
-  foreach entry [lsort -real -index 1 $buffers] {
-    lassign $entry inst start step flops
-    set times {}
-    foreach iterm $flops {
-      if {[dict exists $arrival $iterm]} {
-        lappend times [dict get $arrival $iterm]
-      }
-    }
-    if {![llength $times] || [tcl::mathfunc::min {*}$times] - $step < $floor} continue
-    foreach iterm $flops {
-      if {[dict exists $arrival $iterm]} {
-        dict set arrival $iterm [expr {[dict get $arrival $iterm] - $step}]
-      }
-    }
+  foreach inst $padding {
     bypass_buffer $inst
-    incr removed
-    set saved [expr {$saved + $step}]
   }
-  puts [format "clock: %d of %d delay buffers removed with a floor of %.2f ns at the slow corner" $removed [llength $buffers] $floor]
-  return $removed
+  puts "clock: [llength $padding] delay buffers of the builder removed from $clock"
+  return [llength $padding]
+}
+
+# Sinks of a clock's top tree: its clock gates and the roots of its regions and channels
+proc top_sinks {clock} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match *_clock [$inst getName]]} {
+      set input [$inst findITerm A]
+    } else {
+      continue
+    }
+    if {[$input getNet] eq "NULL"} continue
+    set clocks [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] clocks]
+    if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $clock} {
+      lappend sinks $input
+    }
+  }
+  return $sinks
+}
+
+# Pad the sinks of the top tree whose flops all arrive early
+# Each sink whose latest flop arrives more than a window ahead of the latest flop of the clock
+# gets a buffer in front of its input, once a round. The padding then sits above a clock gate
+# rather than below it, so the gate is clocked as late as its tree allows.
+proc pad_sinks {clock window rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrival [dict create]
+    foreach pin [register_clock_pins $clock] {
+      dict set arrival [sta::sta_to_db_pin $pin] [pin_arrival $pin slow $clock]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set early {}
+    foreach input [top_sinks $clock] {
+      set times {}
+      foreach iterm [flops_below $input] {
+        if {[dict exists $arrival $iterm]} {
+          lappend times [dict get $arrival $iterm]
+        }
+      }
+      if {[llength $times] && [tcl::mathfunc::max {*}$times] < $latest - $window} {
+        lappend early $input
+      }
+    }
+    if {![llength $early]} break
+    foreach input $early {
+      delay_group [[$input getNet] getName] [list $input] sink_pad_[incr total]
+    }
+    puts [format "clock: round %d, %d sinks padded, latest flop %.3f ns" $round [llength $early] $latest]
+  }
+  return $total
 }
 
 # Pad a macro's branch with a buffer between its head and tail

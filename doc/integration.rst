@@ -377,14 +377,16 @@ scan_mode at 1, is not a mode of its own and has not been timed.
 Views
 -----
 
-``make views`` writes the hand-off views into views/ from the final routed database of
-``make final``. None of them is committed. Setup and maximum delays are checked with the slow
+``make views`` writes the hand-off views from the final routed database into the build
+folder, and ``make update-views`` copies the LEF, the two Liberty files, the two SDC files and
+the skew schedule table into views/, where they are committed. Sign-off checks that each
+committed view equals a fresh build of it. Setup and maximum delays are checked with the slow
 views and hold with the fast ones. The fast corner of the block combines the standard cells at
 -40 C with the SRAM macros' fast view, which the kit gives at -55 C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 26 22 52
 
    * - View
      - Corner or mode
@@ -392,37 +394,56 @@ views and hold with the fast ones. The fast corner of the block combines the sta
    * - GDS
      -
      - Layout of the block with the kit's standard cells and SRAM macros, for chip assembly,
-       DRC and LVS
-   * - LEF abstract
+       DRC and LVS (built, not committed)
+   * - LEF abstract (views/savona_rx.lef)
      -
-     - Outline, pins and blockages, for the chip's floorplan and routing
-   * - Liberty
-     - slow_1p08V_125C
+     - Outline, pins with their layers, blockages over Metal1 to TopMetal1 and the pins'
+       antenna gate and diffusion areas, for the chip's floorplan and routing
+   * - Liberty (views/savona_rx_slow_1p08V_125C.lib)
+     - slow_1p08V_125C, func
      - Setup and maximum-delay checks at the slow corner
-   * - Liberty
-     - fast_1p32V_m40C
+   * - Liberty (views/savona_rx_fast_1p32V_m40C.lib)
+     - fast_1p32V_m40C, func
      - Hold checks at the fast corner
-   * - SDC
+   * - SDC (views/savona_rx_func.sdc, views/savona_rx_shift.sdc)
      - func, shift
-     - The block's constraints of each mode, for flat timing of the chip and to check your
-       budgets against them
+     - The block's constraints of each mode, standalone, for flat timing of the chip and to
+       check your budgets against them
    * - Netlist
      -
      - Verilog of the routed block without fill cells, for gate-level simulation and flat
-       timing
+       timing (built, not committed)
    * - SPEF
      - slow, fast
-     - Extracted parasitics of the routed block, for flat timing at those corners
-   * - Skew schedule
+     - Extracted parasitics of the routed block, for flat timing at those corners (built, not
+       committed)
+   * - Skew schedule (views/savona_rx_skew_schedule.txt)
      - slow, fast
-     - The table of ``make skew`` (see Skew schedule)
+     - Arrival and offset of every macro clock pin and the paths that need them (see Skew
+       schedule)
 
-The SDC files source /opt/signoff/sdc.tcl for ``at_mean_arrival``, so a tool that reads them
-needs that file. Sign-off also times the typical corner (1.20 V, 25 C), for which no view is
-built. LVS of the block ran with the SRAM macros as black boxes, so your chip LVS must supply
-the kit's SRAM views. If the LEF gives no antenna values for the pins, the chip's antenna check
-cannot see the gate area behind each input, so place a diode beside each net where it enters
-the block.
+Each Liberty view is written in a session with only its own corner loaded, from the
+standalone func SDC without a driving cell, so that its arcs carry neither the other corner's
+delays nor a driver that your chip replaces. Its arcs are nominal, without the block's on-chip
+variation derates or clock uncertainty, which your chip applies itself.
+
+The SDC views need none of this repository's scripts. Where the repository's constraints count
+a budget from the mean clock arrival at the block's registers, the views write that arrival as
+a number, with a comment that names the database and the report it came from.
+
+``make check-views``, which ``make signoff`` runs, compares the views with the routed block at
+both corners. Every port arc of the Liberty views must agree with flat timing of the block with
+its parasitics within 10 ps or 1% of the arc, whichever is larger, with no load and with the
+15 fF port load, and the clock latencies within 10 ps. The LEF must match the database's size and
+pin shapes within 0.005 um, and the SDC views must give the port slack of the repository's
+constraints within 10 ps. At a 50 fF load the arcs of the long rec_data outputs come out 28 to 46 ps short
+in the model, because the model lumps the output's internal wire at its driver; that figure is
+reported and not held to the tolerance.
+
+Sign-off also times the typical corner (1.20 V, 25 C), for which no view is built, and no view
+is built for shift mode timing. LVS of the block ran with the SRAM macros as black boxes, so your
+chip LVS must supply the kit's SRAM views. The LEF gives no partial metal areas for the pins, so
+the chip's antenna check sees the gate area behind each input but not the block's own wire on it.
 
 Skew schedule
 -------------

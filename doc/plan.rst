@@ -1048,6 +1048,37 @@ sign-off's ``coverage/uncovered.txt``:
      - A truncation in the benches always meets a channel in the active state; no case
        masks or restarts a channel while it is in the drop state.
 
+Hand-off views
+--------------
+
+The block is handed to the chip as a GDS, a LEF abstract, Liberty models at slow_1p08V_125C
+and fast_1p32V_m40C with the arcs of ``func``, a standalone SDC for each mode, the netlist,
+SPEF at both corners and the skew schedule table, all written by ``make views`` from the final
+routed database. The integration notes describe each view for the chip team.
+
+The views must agree with the routed block, which ``make check-views`` measures at both
+corners against flat timing with the block's own parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Tolerance
+   * - Port arcs (setup, hold, clock-to-output), at no load and at the 15 fF port load
+     - 10 ps or 1% of the arc, whichever is larger
+   * - Clock latency of each clock
+     - 10 ps
+   * - LEF size and pin shapes against the database
+     - 0.005 um
+   * - Port slack under the SDC views against the repository's constraints
+     - 10 ps
+
+1% is the widest tolerance that still fails a model written against the wrong reference pin
+(372 arcs over at 1%, none at the slow corner at 2%). Arcs at 50 fF are reported only: the
+model lumps an output's own wire at its driver, so the long rec_data outputs come out up to
+46 ps short there.
+
 Sizes and results
 -----------------
 

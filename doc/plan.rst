@@ -624,41 +624,56 @@ an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns among sinks wi
 scheduled offset. The macros are detached before clock tree synthesis and reconnected to an
 earlier tap of the same tree afterwards, which schedules their clock pins early.
 
-The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow/route.tcl``):
-
 Offsets and skew are measured against the nominal arrival, the mean clock arrival of the core
-flops at each corner. A gated register in a channel stays on its clock gate's tree; the
-others hang on the channel's root.
+flops at each corner.
+
+The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow/route.tcl``):
 
 1. Each clock pin gets a strong buffer just inside it, so the port drives one short load;
    the 187 fF of wire from the core_clk pin to the root cost 0.43 ns (run tree-1).
 2. The ungated registers of each channel hang on a root buffer at the channel's mouth, which is
    one sink of the core tree. The builder's tree over the whole core reached the record
    buffer's channel through 13 buffers that ran east under the macro, back to the mouth and
-   east again, 0.7 ns later than the rest at global routing (run tree-1).
-3. The tree builder clusters at most 8 sinks, with buffers at most 200 um apart, and builds a
-   tree below each clock gate and channel root.
-4. A clock net that still drives more than 8 loads gets a level of buffers, one for each
-   part of at most 8 loads.
-5. The builder pads every sink of its top tree with delay buffers to the latency that it
-   expects of the deepest gated tree, and its estimate is far from the routed one: the
-   correlator's stage 11 tree, which set the padding, came out the earliest at global
-   routing (run tree-2). Nearest the root first, a delay buffer is removed when every flop
-   below it stays at or after 2.25 ns at the slow corner without it.
-6. The flops of each clock net that arrive more than 0.45 ns ahead of the latest net's get a
-   buffer of their own, up to three rounds on the placement's estimate.
-7. The macros are hung on taps of the core trunk, as below, and setup and hold are repaired.
-8. On the global routes, in a session of its own, the flops are balanced again in the same
-   way (up to three rounds, each followed by an incremental global route), each macro branch
-   outside the 0.5 to 0.65 ns window is resized to the pair of buffers nearest the middle,
-   and a branch still more than 0.65 ns early gets a small buffer beside its tail for each
-   0.09 ns. The signal repair then runs in a second session on that database.
-9. After detailed routing and antenna repair, the ECO stage extracts the routed wires in a
-   session of its own, repairs the electrical limits, setup and hold with 50 ps of margin in
-   ``func``, unroutes and routes again every net whose pins moved or changed, and repairs
-   their antennas. In run full7 it took setup from -0.375 to -0.203 ns and hold from -0.038
-   to +0.170 ns at the slow corner; it does not repair ``shift``, whose hold the tree stage's
-   shift pass repaired before routing.
+   east again, 0.7 ns later than the rest at global routing (run tree-1). The strip below the
+   stack gets such a root too.
+3. A clock gate whose registers spread over more than 300 um gets a copy of itself for each
+   region of at most 300 um (and at least 8 registers), fed from the same clock, enable and
+   test enable, and the registers of a gate that lie in a channel get a copy of their own at
+   the channel's west end. Every gate stands at the centre of its registers. The second FFT
+   stage's 726 registers lie all over the die, so its single gate drove a tree of 8 levels,
+   1.5 ns deep, which set the padding of the whole core tree (12 delay buffers, 1.26 ns, on
+   the ungated registers' branch), and every gate's enable lost the depth of its tree from the
+   cycle: -0.203 ns at the discriminator's stage 1 gate (run full7). A copy of a gate is one
+   more sink of the core tree and drives a tree of two or three levels.
+4. The other ungated registers hang on one root buffer for each region of at most 300 um.
+5. The tree builder clusters at most 8 sinks, with buffers at most 200 um apart, and builds a
+   tree below each clock gate and root. The top tree's sinks are clustered within 200 um.
+6. A clock net that still drives more than 8 loads gets a level of buffers, one for each
+   part of at most 8 loads, and each gated tree's root buffer moves beside its gate.
+7. The builder's own delay buffers are removed: it padded to its estimate of the deepest
+   gated tree, which was far from the routed one (run tree-2). Each sink of the top tree (a
+   gate or a root) whose registers arrive more than 0.25 ns ahead of the latest register is
+   padded in front of it instead, by the timer's arrivals, so that the padding lands above
+   the gates and their enables keep the cycle.
+8. The registers of each clock net that arrive more than 0.45 ns ahead of the latest net's
+   get a buffer of their own, up to three rounds on the placement's estimate; a group of more
+   than four registers gets an 8x buffer, and a group of more than eight is split, because a
+   weaker buffer's net had 0.30 ns of clock slew at the typical corner (run full7).
+9. The macros are hung on taps of the core trunk, as below, and setup and hold are repaired.
+10. On the global routes, in a session of its own, the registers are balanced again in the
+    same way (up to three rounds, each followed by an incremental global route), and each
+    macro branch outside the 0.5 to 0.65 ns window is resized to the pair of buffers, each
+    pair timed with its nets estimated again, whose arrival is nearest the middle; a branch
+    still more than 0.65 ns early gets a small buffer beside its tail for each 0.09 ns. The
+    signal repair then runs in a second session on that database.
+11. After detailed routing and antenna repair, the ECO stage extracts the routed wires in a
+    session of its own, repairs the electrical limits, setup and hold with 50 ps of margin,
+    unroutes and routes again every net whose pins moved or changed, and repairs their
+    antennas.
+
+The clock gates were copied rather than the enables moved a cycle earlier, so the RTL is
+unchanged: the copies hold the same function, and sign-off's equivalence, gate-level
+simulation and LVS checks see them in the routed netlist.
 
 At the slow corner a macro's clock-to-output is 5.28 ns. Its input hold time is 0.79 to
 0.85 ns on addresses and controls and 0.93 to 1.03 ns on data (0.28 to 0.40 ns at the fast

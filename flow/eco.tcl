@@ -3,26 +3,14 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/legalize.tcl
 
-# Pick the pass
-# Each mode is repaired in a session of its own, since OpenSTA can't replace the port delays
-# that one mode's constraints tie to a register. The functional pass first starts the shift
-# pass (ECO_PASS=shift), which repairs the shift mode's hold on the routed database and writes
-# 5_3_shift. The functional repairs then see its hold buffers, and every net that either pass
-# changed is routed again. In run full7 the ECO repaired the functional mode alone and left a
-# shift hold path at -0.091 ns at the fast corner.
-set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
-if {$pass eq "func"} {
-  exec env ECO_PASS=shift openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr
-}
-
 # Read the routed database
-read_db $build/[expr {$pass eq "shift" ? "5_route" : "5_3_shift"}].odb
+read_db $build/5_route.odb
 source scripts/skew_schedule.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 read_timing_views
 set ::clock_tree_built 1
-read_constraints $pass
+read_constraints func
 set_wire_estimates
 set_dont_use $dont_use_cells
 limit_slew
@@ -37,113 +25,17 @@ foreach corner {slow fast} {
 proc report_slacks {stage} {
   foreach side {max min} {
     foreach corner {slow fast} {
-      puts "eco: $::pass mode, $stage, worst $side slack at the $corner corner [worst_slack $side $corner] ns"
+      puts "eco: $stage, worst $side slack at the $corner corner [worst_slack $side $corner] ns"
     }
   }
 }
 report_slacks "routed"
 
-# Estimate the nets that a repair changes from their placement
-# Without a source the resizer times a changed net by the wire load model, with no wire at
-# all. In run full7 the ECO so saw the clock-gate enable of u_disc.u_gate_s1 at +0.017 ns,
-# which came out at -0.203 ns once routed, and took the record buffer's address slews as
-# repaired. The nets that no repair touches keep their extracted wires.
-est::set_parasitics_src placement
-
 # Note each cell's place and master
-# The shift pass writes them before it changes anything, and the functional pass compares
-# its result with them, so that the nets of both passes are routed again.
-set places $build/reports/5_3_eco_places.txt
-if {$pass eq "shift"} {
-  remove_fillers
-  set stream [open $places w]
-  foreach inst [$block getInsts] {
-    puts $stream [list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  close $stream
-
-  # Repair the shift mode's hold and keep it for the functional pass
-  if {![try_repair repair_timing -hold -hold_margin 0.05]} {
-    legalize
-    try_repair repair_timing -hold -hold_margin 0.05
-  }
-  legalize
-  report_slacks "hold repaired, changed nets estimated"
-  save_stage 5_3_shift
-  puts "eco: shift pass done in [expr {[clock seconds] - $started}] s"
-  exit
-}
+remove_fillers
 set before [dict create]
-set stream [open $places]
-while {[gets $stream line] >= 0} {
-  lassign $line name location master
-  dict set before $name [list $location $master]
-}
-close $stream
-
-# Buffer macro inputs driven from beyond the macro's far side
-# A macro blocks Metal1 to Metal4, so the wire from a driver below a macro to a pin on its top
-# edge runs around the macro's end, about four times the straight distance that the resizer
-# buffers by, and the resizer's own buffers land on the macro and are moved far off. In run
-# full7 the record buffer's address counters sat below it and B_ADDR[1] saw 875 um of wire and
-# 1.05 ns of slew against its 0.595 ns limit. A buffer beside the middle of the macro's open
-# end splits each such net into two halves that run straight.
-proc buffer_around_macros {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set edge [ord::microns_to_dbu 2.0]
-  set gap [ord::microns_to_dbu 10.0]
-  set added 0
-  foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set box [$macro getBBox]
-    set crossing [dict create]
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set pin [$iterm getBBox]
-      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      foreach other [$net getITerms] {
-        if {![$other isOutputSignal]} continue
-        set driver [[$other getInst] getBBox]
-        set x [expr {([$driver xMin] + [$driver xMax]) / 2}]
-        set y [expr {([$driver yMin] + [$driver yMax]) / 2}]
-        if {$x <= [$box xMin] || $x >= [$box xMax]} continue
-        if {($pin_y >= [$box yMax] - $edge && $y < [$box yMin]) ||
-            ($pin_y <= [$box yMin] + $edge && $y > [$box yMax])} {
-          dict lappend crossing [$net getName] $iterm
-          dict set sources [$net getName] $x
-        }
-      }
-    }
-
-    # Take the nearer end that is not at the core's edge
-    dict for {name iterms} $crossing {
-      set pin_x [[[lindex $iterms 0] getBBox] xMin]
-      set source_x [dict get $sources $name]
-      set west [expr {$source_x + $pin_x - 2 * [$box xMin]}]
-      set east [expr {2 * [$box xMax] - $source_x - $pin_x}]
-      if {[$box xMin] - $gap <= [$core xMin]} { set west Inf }
-      if {[$box xMax] + $gap >= [$core xMax]} { set east Inf }
-      if {$west == Inf && $east == Inf} continue
-      set side [expr {$west <= $east ? "west" : "east"}]
-      set x [expr {$side eq "west" ? [$box xMin] - $gap - [$master getWidth] : [$box xMax] + $gap}]
-      set buffer [odb::dbInst_create $block $master around_macro_$added]
-      set net [odb::dbNet_create $block around_macro_${added}_net]
-      [$buffer findITerm A] connect [$block findNet $name]
-      [$buffer findITerm X] connect $net
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
-      $buffer setPlacementStatus PLACED
-      puts "eco: [$macro getName] [join [lmap iterm $iterms {[$iterm getMTerm] getName}]] buffered at its $side end"
-      incr added
-    }
-  }
-  return $added
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair on the extracted wires
@@ -151,7 +43,6 @@ proc buffer_around_macros {} {
 # setup. With no margin, one round on run tree-4's route left -0.037 ns of setup and
 # -0.001 ns of hold once routed, so both keep 50 ps.
 global_route -start_incremental
-puts "eco: [buffer_around_macros] macro input nets buffered around their macros"
 try_repair repair_design -slew_margin 10 -cap_margin 10
 try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 if {![try_repair repair_timing -hold -hold_margin 0.05]} {

@@ -77,10 +77,12 @@ proc adopt_channel_cells {} {
 # Move stray cells off the macros, blockages and channels
 # Strong nets pull a few cells onto a macro, a blockage or a fence that is not theirs, and detailed
 # placement searches only a few hundred sites for a legal spot, less than a macro's length.
-# Such a cell goes to the west edge of the stack, or below the FFT macro.
+# Such a cell goes to the nearest side of the keep-out that is free, or else to the west edge
+# of the stack, or below the FFT macro.
 proc evict_strays {} {
   set block [ord::get_db_block]
-  set core_right [[$block getCoreArea] xMax]
+  set core [$block getCoreArea]
+  set core_right [$core xMax]
   set keepouts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -108,7 +110,10 @@ proc evict_strays {} {
       if {$owner ne "NULL" && [$inst getGroup] eq $owner} continue
       if {[$cell xMax] <= $x_min || [$cell xMin] >= $x_max ||
           [$cell yMax] <= $y_min || [$cell yMin] >= $y_max} continue
-      if {$x_max == $core_right} {
+      set side [free_side $inst $cell $box $core $keepouts]
+      if {[llength $side]} {
+        $inst setLocation {*}$side
+      } elseif {$x_max == $core_right} {
         $inst setLocation [expr {$x_min - [$cell getDX]}] [$cell yMin]
       } else {
         $inst setLocation [$cell xMin] [expr {$y_min - [$cell getDY]}]
@@ -118,6 +123,38 @@ proc evict_strays {} {
     }
   }
   puts "place: moved $evicted stray cells off macros, blockages and channels"
+}
+
+# Place just outside the nearest side of a box that is free of the other keep-outs
+# A clock buffer that the tree builder put on the stack for flops in the strip below it went to
+# the stack's west edge, 500 um from its flops, which then saw 0.235 ns of clock slew at the
+# typical corner and arrived 0.06 ns after every other flop (run full10). A side that lies on
+# another macro or in a fence that is not the cell's own is no place for it either.
+proc free_side {inst cell box core keepouts} {
+  lassign $box x_min y_min x_max y_max
+  set sides [list \
+    [list [expr {[$cell yMax] - $y_min}] [$cell xMin] [expr {$y_min - [$cell getDY]}]] \
+    [list [expr {$y_max - [$cell yMin]}] [$cell xMin] $y_max] \
+    [list [expr {[$cell xMax] - $x_min}] [expr {$x_min - [$cell getDX]}] [$cell yMin]] \
+    [list [expr {$x_max - [$cell xMin]}] $x_max [$cell yMin]]]
+  foreach side [lsort -integer -index 0 $sides] {
+    lassign $side distance x y
+    set x_end [expr {$x + [$cell getDX]}]
+    set y_end [expr {$y + [$cell getDY]}]
+    if {$x < [$core xMin] || $y < [$core yMin] || $x_end > [$core xMax] || $y_end > [$core yMax]} continue
+    set clear 1
+    foreach {other owner} $keepouts {
+      lassign $other o_x_min o_y_min o_x_max o_y_max
+      if {$owner ne "NULL" && [$inst getGroup] eq $owner} continue
+      if {$x_end <= $o_x_min || $x >= $o_x_max || $y_end <= $o_y_min || $y >= $o_y_max} continue
+      set clear 0
+      break
+    }
+    if {$clear} {
+      return [list $x $y]
+    }
+  }
+  return {}
 }
 
 # Run a repair whose own legalization may fail

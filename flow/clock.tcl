@@ -243,6 +243,14 @@ if {$pass eq "shift"} {
   write_schedule $build/reports/4_cts_tree.txt
   puts "clock: scheduled in [expr {[clock seconds] - $started}] s"
 
+  # Buffer the test enable of the clock gates
+  # Both modes hold scan_en constant, so no repair sees its slew, and every copy of a clock
+  # gate joined its original's test enable net: 171 gate pins saw up to 5.3 ns of slew at the
+  # slow corner against 2.5 ns (run full10). It is repaired with the case analysis lifted.
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+
   # Repair setup, then hold at both corners
   # Hold is repaired with 50 ps to spare, since sign-off's extracted wires differ from the
   # estimate.

@@ -265,15 +265,22 @@ proc macro_branch {iterms} {
 }
 
 # Resize a macro's branch to the size pair whose arrival lands nearest the aim
-# The wires stay as they are routed, so only the cells change and no net is estimated again.
+# Each pair is timed with the branch's three nets estimated again. Timed without that, the
+# weakest pair was taken for 0.576 ns early and came out 0.045 ns early once routed again,
+# and the next macro's branch came after the nominal arrival (run clk-7).
 proc retune_macro {iterms aim} {
   set branch [macro_branch $iterms]
+  lassign $branch head tail
+  set nets [lmap iterm [list [$head findITerm A] [$head findITerm X] [$tail findITerm X]] {[$iterm getNet] getName}]
   set best {}
   foreach cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4}
                  {sg13g2_buf_16 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8} {sg13g2_buf_4 sg13g2_buf_8}
                  {sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8}} {
     foreach buffer $branch cell $cells {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    foreach name $nets {
+      est::estimate_parasitic_net [get_nets $name]
     }
     set arrival [branch_arrival $iterms]
     if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 1] - $aim)} {
@@ -282,6 +289,9 @@ proc retune_macro {iterms aim} {
   }
   foreach buffer $branch cell [lindex $best 0] {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  foreach name $nets {
+    est::estimate_parasitic_net [get_nets $name]
   }
   return $best
 }
@@ -319,6 +329,18 @@ proc net_loads {net} {
   return $loads
 }
 
+# Channel fences of the macro stack, each with its box in dbu
+proc channel_fences {} {
+  set fences {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      set box [lindex [$region getBoundaries] 0]
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $fences
+}
+
 # Give each region of a wide gated tree a copy of its clock gate
 # The builder grows one tree below each gate from wherever the gate stands. The second FFT
 # stage's 726 flops lie all over the die, so its tree ran 1.5 ns below the gate and set the
@@ -326,19 +348,58 @@ proc net_loads {net} {
 # 1.0 ns deep, and their enables lost that much of the cycle (run full7). A copy of the gate
 # in each region, fed from the same clock, enable and test enable, is one more sink of the
 # top tree and drives a short tree of its own. Every gate also moves to the centre of its
-# flops.
+# flops. The flops in a channel get a gate of their own at the channel's west end, as its
+# free flops get a root there: a gate inside the fence is moved out to the stack's edge by
+# legalization, and a copy that the discriminator's stage 10 had there drove its tree 1.16 ns
+# deep (run clk-5). No two of these gates, nor a gate and a channel root, share a point: the
+# builder left the clock pin of a gate unconnected that stood exactly on a channel root
+# (run clk-6).
 proc split_wide_gates {spread smallest} {
   set block [ord::get_db_block]
+  set fences [channel_fences]
+  set placed [dict create]
   set copies 0
   foreach inst [$block getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    set parts [split_region [net_loads $net] $spread $smallest]
-    $inst setLocation {*}[central_load [lindex $parts 0]]
+    set outside {}
+    set inside [dict create]
+    foreach iterm [net_loads $net] {
+      lassign [$iterm getAvgXY] found x y
+      set fenced 0
+      foreach box $fences {
+        lassign $box x_min y_min x_max y_max
+        if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+          dict lappend inside $box $iterm
+          set fenced 1
+          break
+        }
+      }
+      if {!$fenced} {
+        lappend outside $iterm
+      }
+    }
+    set parts {}
+    set sites {}
+    if {[llength $outside]} {
+      foreach part [split_region $outside $spread $smallest] {
+        lappend parts $part
+        lappend sites [central_load $part]
+      }
+    }
+    dict for {box part} $inside {
+      lassign $box x_min y_min x_max y_max
+      lappend parts $part
+      set y [lindex [central_load $part] 1]
+      set earlier [expr {[dict exists $placed $box] ? [dict get $placed $box] : 0}]
+      lappend sites [list [expr {$x_min - [ord::microns_to_dbu [expr {12.0 + 6.0 * $earlier}]]}] $y]
+      dict incr placed $box
+    }
+    $inst setLocation {*}[lindex $sites 0]
     if {[llength $parts] == 1} continue
     set index 0
-    foreach part [lrange $parts 1 end] {
+    foreach part [lrange $parts 1 end] site [lrange $sites 1 end] {
       set name "[$inst getName]_copy_[incr index]"
       set copy [odb::dbInst_create $block [$inst getMaster] $name]
       foreach iterm [$inst getITerms] {
@@ -353,11 +414,11 @@ proc split_wide_gates {spread smallest} {
         $iterm disconnect
         $iterm connect $gated
       }
-      $copy setLocation {*}[central_load $part]
+      $copy setLocation {*}$site
       $copy setPlacementStatus PLACED
       incr copies
     }
-    puts "clock: [$inst getName] split into [llength $parts] gates"
+    puts "clock: [$inst getName] split into [llength $parts] gates, [dict size $inside] of them for channels"
   }
   return $copies
 }

@@ -86,8 +86,8 @@ CTS_INPUTS := $(BUILD)/3_scan.odb flow/clock.tcl flow/clock_lib.tcl flow/legaliz
   constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/clock_lib.tcl flow/legalize.tcl scripts/skew_schedule.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/antenna.tcl flow/legalize.tcl scripts/skew_schedule.tcl \
-  $(SETUP_INPUTS) constraints/func.sdc /opt/signoff/sdc.tcl
+ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/antenna.tcl flow/legalize.tcl flow/clock_lib.tcl scripts/skew_schedule.tcl \
+  $(SETUP_INPUTS) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 FINAL_INPUTS := $(BUILD)/5_eco.odb flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
@@ -129,9 +129,11 @@ $(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb FORCE
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
 	STAGE=5_route $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
-	ANTENNA_FROM=5_3_eco ANTENNA_TO=5_eco $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_antenna.log || \
+	STAGE=5_3_eco $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract_shift.log
+	ECO_PASS=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_shift.log
+	ANTENNA_FROM=5_3_shift ANTENNA_TO=5_eco $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_antenna.log || \
 	  (echo "eco: antenna repair failed, keeping the ECO's route with its antenna nets for sign-off to judge"; \
-	   cp $(BUILD)/5_3_eco.odb $(BUILD)/5_eco.odb)
+	   cp $(BUILD)/5_3_shift.odb $(BUILD)/5_eco.odb)
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/6_final.stamp: $(BUILD)/5_eco.odb FORCE

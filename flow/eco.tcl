@@ -2,34 +2,55 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/legalize.tcl
+source $::env(FLOW_DIR)/clock_lib.tcl
+
+# Pick the pass
+# Each mode is repaired in a session of its own, since OpenSTA can't replace the port delays
+# that one mode's constraints tie to a register. The functional pass repairs the extracted
+# route of 5_route and writes 5_3_eco; the shift pass repairs the shift mode's hold on the
+# extracted route of 5_3_eco and writes 5_3_shift. In run full7 the ECO repaired the
+# functional mode alone and left a shift hold path at -0.091 ns at the fast corner. Each pass
+# routes its own changes: when the shift pass's hold buffers were routed by the functional
+# session instead, the global router had not seen them change, and three of their nets were
+# left with no route at all (ECO on run full9).
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
+set input [dict get {func 5_route shift 5_3_eco} $pass]
+set output [dict get {func 5_3_eco shift 5_3_shift} $pass]
 
 # Read the routed database
-read_db $build/5_route.odb
+read_db $build/$input.odb
 source scripts/skew_schedule.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 read_timing_views
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $pass
 set_wire_estimates
 set_dont_use $dont_use_cells
 limit_slew
 set_propagated_clock [all_clocks]
 
 # Read the routed wires at both corners
-# The skew script extracts them in a session of its own (STAGE=5_route), since an extraction
-# in this session would drop the router's patches from the database that it writes.
+# The skew script extracts them in a session of its own (STAGE=5_route or 5_3_eco), since an
+# extraction in this session would drop the router's patches from the database that it writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/5_route_schedule_$corner.spef
+  read_spef -corner $corner $build/reports/${input}_schedule_$corner.spef
 }
 proc report_slacks {stage} {
   foreach side {max min} {
     foreach corner {slow fast} {
-      puts "eco: $stage, worst $side slack at the $corner corner [worst_slack $side $corner] ns"
+      puts "eco: $::pass mode, $stage, worst $side slack at the $corner corner [worst_slack $side $corner] ns"
     }
   }
 }
 report_slacks "routed"
+
+# Estimate the nets that a repair changes from their placement
+# Without a source the resizer times a changed net by the wire load model, with no wire at
+# all. In run full7 the ECO so saw the clock-gate enable of u_disc.u_gate_s1 at +0.017 ns,
+# which came out at -0.203 ns once routed, and took the record buffer's address slews as
+# repaired. The nets that no repair touches keep their extracted wires.
+est::set_parasitics_src placement
 
 # Note each cell's place and master
 remove_fillers
@@ -38,13 +59,103 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Buffer macro inputs driven from beyond the macro's far side
+# A macro blocks Metal1 to Metal4, so the wire from a driver below a macro to a pin on its top
+# edge runs around the macro's end, about four times the straight distance that the resizer
+# buffers by, and the resizer's own buffers land on the macro and are moved far off. In run
+# full7 the record buffer's address counters sat below it and B_ADDR[1] saw 875 um of wire and
+# 1.05 ns of slew against its 0.595 ns limit. A buffer beside the middle of the macro's open
+# end splits each such net into two halves that run straight.
+proc buffer_around_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set edge [ord::microns_to_dbu 2.0]
+  set gap [ord::microns_to_dbu 10.0]
+  set added 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set crossing [dict create]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [[$other getInst] getBBox]
+        set x [expr {([$driver xMin] + [$driver xMax]) / 2}]
+        set y [expr {([$driver yMin] + [$driver yMax]) / 2}]
+        if {$x <= [$box xMin] || $x >= [$box xMax]} continue
+        if {($pin_y >= [$box yMax] - $edge && $y < [$box yMin]) ||
+            ($pin_y <= [$box yMin] + $edge && $y > [$box yMax])} {
+          dict lappend crossing [$net getName] $iterm
+          dict set sources [$net getName] $x
+        }
+      }
+    }
+
+    # Take the nearer end that is not at the core's edge
+    dict for {name iterms} $crossing {
+      set pin_x [[[lindex $iterms 0] getBBox] xMin]
+      set source_x [dict get $sources $name]
+      set west [expr {$source_x + $pin_x - 2 * [$box xMin]}]
+      set east [expr {2 * [$box xMax] - $source_x - $pin_x}]
+      if {[$box xMin] - $gap <= [$core xMin]} { set west Inf }
+      if {[$box xMax] + $gap >= [$core xMax]} { set east Inf }
+      if {$west == Inf && $east == Inf} continue
+      set side [expr {$west <= $east ? "west" : "east"}]
+      set x [expr {$side eq "west" ? [$box xMin] - $gap - [$master getWidth] : [$box xMax] + $gap}]
+      set buffer [odb::dbInst_create $block $master around_macro_$added]
+      set net [odb::dbNet_create $block around_macro_${added}_net]
+      [$buffer findITerm A] connect [$block findNet $name]
+      [$buffer findITerm X] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      puts "eco: [$macro getName] [join [lmap iterm $iterms {[$iterm getMTerm] getName}]] buffered at its $side end"
+      incr added
+    }
+  }
+  return $added
+}
+
 # Repair on the extracted wires
 # Setup and the electrical limits are repaired first, since a hold buffer must not cost
 # setup. With no margin, one round on run tree-4's route left -0.037 ns of setup and
 # -0.001 ns of hold once routed, so both keep 50 ps.
 global_route -start_incremental
-try_repair repair_design -slew_margin 10 -cap_margin 10
-try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+if {$pass eq "func"} {
+  # Delay the earliest flops on the extracted clock wires
+  # The tree is balanced on global routes, whose clock wires differ from the routed ones by
+  # up to 0.1 ns a net: the core flops spread over 0.42 ns there and 0.63 ns once routed
+  # (run full10). Each net's flops that arrive more than 0.55 ns ahead of the latest net's get
+  # a buffer of their own, before the repairs time the result. Where more than 40 nets are
+  # that early, the spread comes from a late net that a delay cannot mend, and the tree is
+  # left as routed: with a late net at 2.30 ns, 546 nets were delayed and 1,975 nets routed
+  # again (ECO on run full10). The new nets are left to the resizer's estimate, since
+  # estimating one net here stopped the session (signal 11).
+  lassign [early_groups core_clk 0.55] latest early
+  if {[llength $early] > 40} {
+    puts [format "eco: warning: %d flop groups more than 0.55 ns ahead of the latest (%.3f ns), none delayed" [llength $early] $latest]
+  } else {
+    set index 0
+    foreach group $early {
+      lassign $group name iterms arrival
+      delay_group $name $iterms eco_balance_$index 0
+      incr index
+    }
+    puts [format "eco: %d flop groups more than 0.55 ns ahead of the latest (%.3f ns) delayed" $index $latest]
+  }
+
+  puts "eco: [buffer_around_macros] macro input nets buffered around their macros"
+  try_repair repair_design -slew_margin 10 -cap_margin 10
+  try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+}
 if {![try_repair repair_timing -hold -hold_margin 0.05]} {
   legalize
   try_repair repair_timing -hold -hold_margin 0.05
@@ -73,14 +184,23 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets touched, $unrouted of them unrouted"
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${output}_congestion.rpt
 
 # Fill and route the touched nets in detail
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: routed in [expr {[clock seconds] - $started}] s"
 
+# Report touched nets that the router left open
+set open_nets {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets $name
+  }
+}
+puts "eco: [llength $open_nets] touched nets without a route [lrange $open_nets 0 9]"
+
 # Write the database before any extraction, which would drop the router's patches
-save_stage 5_3_eco
+save_stage $output

@@ -336,3 +336,96 @@ column names the run that measures the case, or says that it stays open.
        enable gate and the wire from the mouth.
      - run full7 (port timing)
 
+
+Review of the clock gate copies and the hand-off views
+------------------------------------------------------
+
+Run full7 left the clock-gate enables of the discriminator's stage 1 short of setup and the
+core tree over its insertion target, so the clock tree steps changed again (copies of a wide
+clock gate for each region, regional roots for the ungated registers, padding by the timer
+above the gates), and the hand-off views were specified. The changed sections were reviewed
+by the same rules, from the requirements and the specification alone. Run full10 (933695b) is
+the first routed run with the copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The second FFT stage's enable fans out to some 35 copies spread over the die, and each
+       copy still takes its own tree's depth out of the cycle; no budget covers an enable.
+     - serious
+     - Every copy's enable is a clock-gating check that the repairs and sign-off time at every
+       corner. The copies cut the depth below a gate from up to 1.5 ns to 0.5 to 0.7 ns. The
+       FFT stage enables fell from about 2.7 ns of slack to about 0.4 ns before repair, and
+       stay positive.
+     - run full10 (setup at the slow corner +0.073 ns, no enable among the worst paths)
+   * - G2
+     - The regions are not defined, and two registers 1 um apart can fall on different copies
+       padded apart, up to the whole skew window.
+     - moderate
+     - The specification now defines a region: the registers are halved at the median of the
+       longer side of their bounding box until a part spans at most 300 um or holds fewer than
+       16 registers. Registers of different copies are balanced like any others, and a short
+       path between them gets its hold repaired at both corners.
+     - run full10 (hold at the fast corner, hold-buffer share)
+   * - G3
+     - Padding only delays early sinks, and nothing corrects the tree after detailed routing,
+       where the spread grew from 0.42 ns on the global routes to 0.63 ns.
+     - serious
+     - The ECO now delays each clock net whose flops arrive more than 0.55 ns ahead of the
+       latest on the extracted wires, before its repairs, when at most 40 nets are that early.
+       A clock buffer that the builder put on the stack is now moved to the nearest free side
+       of the macro instead of the stack's west edge, which had made one net 0.06 ns later
+       than the rest (run full10). Insertion delay is the latest late
+       arrival of a core flop, and skew is the spread of the core flops' arrivals, both as
+       ``make skew`` reports them.
+     - the final run (skew schedule)
+   * - G4
+     - The offsets are tuned on global routes only, and the window is only 0.05 ns from the
+       0.7 ns limit.
+     - moderate
+     - The offsets are measured after routing at both corners in the skew schedule table; the
+       0.5 to 0.65 ns window is an aim and the 0.7 ns limit the rule.
+     - the final run (skew schedule table)
+   * - G5
+     - No step said which modes hold repair covers; run full7 left -0.091 ns in ``shift`` at
+       the fast corner.
+     - serious
+     - The ECO repairs ``func`` and then, in a pass of its own on the extracted result, the
+       hold of ``shift``, and routes each pass's changes.
+     - run full10 (shift hold +0.054 ns at the fast corner)
+   * - G6
+     - The netlist has up to 35 gate cells where the RTL has one; the equivalence check must
+       match them, and LVS cannot catch a wrong copy.
+     - moderate
+     - Sign-off's equivalence check and gate-level simulation pass on the routed netlist with
+       the copies; LVS compares the layout with that netlist.
+     - run full10 (equiv, gatesim, lvs)
+   * - G7
+     - The two flops of a synchronizer could fall on different roots, and a hold buffer
+       between them shortens the settling time.
+     - moderate
+     - Not fixed in the flow: the synchronizer flops are ungated and adjacent, so they fall in
+       one region, but no step keeps them on one net. Sign-off's crossings check passes; a
+       count of synchronizer pairs split over two clock nets is not made.
+     - run full10 (crossings); open
+   * - G8
+     - The power of the extra gates is not estimated.
+     - minor
+     - Sign-off measures the power on the workload after routing.
+     - run full10 (power)
+   * - G9
+     - The view tolerances are two-sided, the 1% figure sits near the size of a known fault, the
+       rec_data arcs at 50 fF are exempt, and the Liberty views carry no shift arcs.
+     - moderate
+     - The check holds every arc to 10 ps or 1% at no load and 15 fF, the port load that the
+       specification gives; a 50 fF load is outside it. The LEF check compares obstructions and
+       layers as well as the pins. Shift mode is timed flat from the netlist, the SPEF and the
+       shift SDC view, as the integration notes say; no shift Liberty view is built.
+     - check-views in the final run

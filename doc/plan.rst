@@ -624,8 +624,10 @@ an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns among sinks wi
 scheduled offset. The macros are detached before clock tree synthesis and reconnected to an
 earlier tap of the same tree afterwards, which schedules their clock pins early.
 
-Offsets and skew are measured against the nominal arrival, the mean clock arrival of the core
-flops at each corner.
+Offsets are measured against the nominal arrival, the mean clock arrival of the core flops at
+each corner. The insertion delay is the latest late arrival of a core flop at the slow corner,
+and the skew is the spread of the core flops' arrivals (the latest less the earliest) among
+flops without a scheduled offset, both on the routed database as ``make skew`` reports them.
 
 The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow/route.tcl``):
 
@@ -637,14 +639,17 @@ The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow
    east again, 0.7 ns later than the rest at global routing (run tree-1). The strip below the
    stack gets such a root too.
 3. A clock gate whose registers spread over more than 300 um gets a copy of itself for each
-   region of at most 300 um (and at least 8 registers), fed from the same clock, enable and
-   test enable, and the registers of a gate that lie in a channel get a copy of their own at
+   region, fed from the same clock, enable and test enable, and the registers of a gate that lie in a channel get a copy of their own at
    the channel's west end. Every gate stands at the centre of its registers. The second FFT
    stage's 726 registers lie all over the die, so its single gate drove a tree of 8 levels,
    1.5 ns deep, which set the padding of the whole core tree (12 delay buffers, 1.26 ns, on
    the ungated registers' branch), and every gate's enable lost the depth of its tree from the
    cycle: -0.203 ns at the discriminator's stage 1 gate (run full7). A copy of a gate is one
-   more sink of the core tree and drives a tree of two or three levels.
+   more sink of the core tree and drives a tree of two or three levels. The regions are made
+   by halving the registers at the median of the longer side of their bounding box until a
+   part spans at most 300 um or holds fewer than 16 registers. The copies' test enables are
+   buffered with scan_en's case analysis lifted, since both modes hold it constant and no
+   repair would see its slew.
 4. The other ungated registers hang on one root buffer for each region of at most 300 um.
 5. The tree builder clusters at most 8 sinks, with buffers at most 200 um apart, and builds a
    tree below each clock gate and root. The top tree's sinks are clustered within 200 um.
@@ -667,9 +672,13 @@ The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow
     still more than 0.65 ns early gets a small buffer beside its tail for each 0.09 ns. The
     signal repair then runs in a second session on that database.
 11. After detailed routing and antenna repair, the ECO stage extracts the routed wires in a
-    session of its own, repairs the electrical limits, setup and hold with 50 ps of margin,
-    unroutes and routes again every net whose pins moved or changed, and repairs their
-    antennas.
+    session of its own. On them it delays each clock net whose flops arrive more than 0.55 ns
+    ahead of the latest net's (when at most 40 nets are that early; more point at a late net,
+    which a delay cannot mend), buffers macro inputs whose driver lies beyond the macro's far
+    side at the macro's open end, repairs the electrical limits, setup and hold of ``func``
+    with 50 ps of margin, and unroutes and routes again every net whose pins moved or
+    changed. It then extracts the result and repairs the hold of ``shift`` in a pass of its
+    own, routes those changes, and repairs the antennas.
 
 The clock gates were copied rather than the enables moved a cycle earlier, so the RTL is
 unchanged: the copies hold the same function, and sign-off's equivalence, gate-level

@@ -351,12 +351,19 @@ proc channel_fences {} {
 # flops. The flops in a channel get a gate of their own at the channel's west end, as its
 # free flops get a root there: a gate inside the fence is moved out to the stack's edge by
 # legalization, and a copy that the discriminator's stage 10 had there drove its tree 1.16 ns
-# deep (run clk-5). No two of these gates, nor a gate and a channel root, share a point: the
-# builder left the clock pin of a gate unconnected that stood exactly on a channel root
-# (run clk-6).
+# deep (run clk-5). The strip below the stack gets a copy at its west end too, as its free
+# flops get a root there: the tree of a copy for flops there and elsewhere was built over the
+# stack, its buffers were moved to the stack's west edge, 500 um from the strip's flops, and
+# those saw 0.247 ns of clock slew at the typical corner (runs full10 and full11). No two of
+# these gates, nor a gate and a channel root, share a point: the builder left the clock pin of
+# a gate unconnected that stood exactly on a channel root (run clk-6).
 proc split_wide_gates {spread smallest} {
   set block [ord::get_db_block]
   set fences [channel_fences]
+  lassign [stack_strip] strip_found x_min y_min x_max y_max
+  if {$strip_found} {
+    lappend fences [list $x_min $y_min $x_max $y_max]
+  }
   set placed [dict create]
   set copies 0
   foreach inst [$block getInsts] {

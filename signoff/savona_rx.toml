@@ -92,3 +92,36 @@ scheme = "reset"
 from = ["core_rst_n", "adc_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each pin reset reaches only its own domain's reset synchronizer, which asserts at once and releases after two edges"
+
+# Hand-off views, built by make views from the final database and copied into views/ by make update-views
+[[rebuilt]]
+committed = "views/savona_rx.lef"
+built = "$build/views/savona_rx.lef"
+
+[[rebuilt]]
+committed = "views/savona_rx_*.lib"
+built = "$build/views/savona_rx_*.lib"
+
+[[rebuilt]]
+committed = "views/savona_rx_*.sdc"
+built = "$build/views/savona_rx_*.sdc"
+
+[[rebuilt]]
+committed = "views/savona_rx_skew_schedule.txt"
+built = "$build/views/savona_rx_skew_schedule.txt"
+
+# A fast Liberty view that carries the slow corner's arcs, as a session with both corners loaded writes it
+[[fault]]
+name = "fast_view_with_slow_arcs"
+build = "cp $build/views/savona_rx_slow_1p08V_125C.lib $build/views/savona_rx_fast_1p32V_m40C.lib"
+command = "python3 scripts/check_views.py $build --only liberty"
+says = "check_views: FAIL fast"
+needs = ["$build/6_final.odb", "$build/views/savona_rx_slow_1p08V_125C.spef", "$build/views/savona_rx_fast_1p32V_m40C.spef"]
+
+# A LEF abstract whose size is not the die's
+[[fault]]
+name = "lef_size"
+build = "sed -i 's/^  SIZE [0-9.]* BY/  SIZE 1000 BY/' $build/views/savona_rx.lef"
+command = "python3 scripts/check_views.py $build --only lef"
+says = "check_views: FAIL LEF size"
+needs = ["$build/6_final.odb", "$build/views/savona_rx_slow_1p08V_125C.spef"]

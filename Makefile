@@ -131,9 +131,11 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 	STAGE=5_3_eco $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract_shift.log
 	ECO_PASS=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_shift.log
-	ANTENNA_FROM=5_3_shift ANTENNA_TO=5_eco $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_antenna.log || \
+	STAGE=5_3_shift $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract_hold.log
+	ECO_PASS=hold $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_hold.log
+	ANTENNA_FROM=5_3_hold ANTENNA_TO=5_eco $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_antenna.log || \
 	  (echo "eco: antenna repair failed, keeping the ECO's route with its antenna nets for sign-off to judge"; \
-	   cp $(BUILD)/5_3_shift.odb $(BUILD)/5_eco.odb)
+	   cp $(BUILD)/5_3_hold.odb $(BUILD)/5_eco.odb)
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/6_final.stamp: $(BUILD)/5_eco.odb FORCE

@@ -678,7 +678,9 @@ The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow
     side at the macro's open end, repairs the electrical limits, setup and hold of ``func``
     with 50 ps of margin, and unroutes and routes again every net whose pins moved or
     changed. It then extracts the result and repairs the hold of ``shift`` in a pass of its
-    own, routes those changes, and repairs the antennas.
+    own, extracts again and repairs the hold of ``func`` once more (the nets that the first
+    pass changed were timed by their placement), routes each pass's changes, and repairs the
+    antennas.
 
 The clock gates were copied rather than the enables moved a cycle earlier, so the RTL is
 unchanged: the copies hold the same function, and sign-off's equivalence, gate-level

@@ -13,9 +13,13 @@ source $::env(FLOW_DIR)/clock_lib.tcl
 # routes its own changes: when the shift pass's hold buffers were routed by the functional
 # session instead, the global router had not seen them change, and three of their nets were
 # left with no route at all (ECO on run full9).
+# A last pass (ECO_PASS=hold) repairs the functional hold again on the extracted result of
+# both: the functional pass times the nets it changes by their placement, and a macro address
+# hold that it left at +0.05 ns came out at -0.002 ns once routed (run full12).
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
-set input [dict get {func 5_route shift 5_3_eco} $pass]
-set output [dict get {func 5_3_eco shift 5_3_shift} $pass]
+set input [dict get {func 5_route shift 5_3_eco hold 5_3_shift} $pass]
+set output [dict get {func 5_3_eco shift 5_3_shift hold 5_3_hold} $pass]
+set mode [dict get {func func shift shift hold func} $pass]
 
 # Read the routed database
 read_db $build/$input.odb
@@ -24,7 +28,7 @@ set block [ord::get_db_block]
 set started [clock seconds]
 read_timing_views
 set ::clock_tree_built 1
-read_constraints $pass
+read_constraints $mode
 set_wire_estimates
 set_dont_use $dont_use_cells
 limit_slew

@@ -8,7 +8,7 @@ words enter on the west edge, records leave for the capture-memory controller on
 and the register ring runs along the south edge. What the ports and registers do is in
 *savona_rx interface*, and the design itself is in *savona_rx specification*.
 
-The block is not signed off. Every measured figure here comes from run full7 (commit 9be11df),
+The block is not signed off. Every measured figure here comes from run full12 (commit 6a76b07),
 the last ``make signoff`` from a clean checkout. The misses that remain open are listed under
 Sign-off status.
 
@@ -25,7 +25,7 @@ Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along
 south edges and on Metal3 along the east and west edges. The floorplan script spreads each
 interface evenly over its span in the order given, and the spans follow from the outline and
 the macro sizes, so the pins stay where they are as long as those do. The positions are pin
-centres in run full7.
+centres in run full12.
 
 .. list-table::
    :header-rows: 1
@@ -75,22 +75,22 @@ to Metal4 over their own area.
 
    * - Layer
      - Use in the block
-     - Routed signal wire, run full7
+     - Routed signal wire, run full12
    * - Metal1
      - Cell rails and pin access
      - none
    * - Metal2
      - Signals and clocks, north and south pins
-     - 719 mm
+     - 720 mm
    * - Metal3
      - Signals and clocks, east and west pins
-     - 1,221 mm
+     - 1,237 mm
    * - Metal4
      - Signals and clocks, SRAM supply pins
-     - 504 mm
+     - 525 mm
    * - Metal5
      - Signals and clocks, supply stripes over the SRAMs
-     - 536 mm
+     - 522 mm
    * - TopMetal1
      - Supply stripes, which are the block's VDD and VSS pins
      - none
@@ -147,8 +147,9 @@ balance among themselves.
 
 The latency below is the clock arrival from the port to the register clock pins, taken at each
 register midway between its early and late arrival and averaged over the registers of the
-clock, with the macros left out. It is sign-off's clock arrival figure of run full7, and
-``make skew`` gives the same means. The macros' own arrivals are in the skew schedule table.
+clock, with the macros left out. It is sign-off's clock arrival figure of run full12, and
+``make skew`` gives the same means at the slow and fast corners. The macros' own arrivals are
+in the skew schedule table.
 
 .. list-table::
    :header-rows: 1
@@ -164,23 +165,23 @@ clock, with the macros left out. It is sign-off's clock arrival figure of run fu
      - north
      - 6.944 ns
      - 5,703
-     - 2.275 ns
-     - 1.472 ns
-     - 1.024 ns
+     - 1.898 ns
+     - 1.231 ns
+     - 0.853 ns
    * - adc_clk
      - west
      - 15.625 ns
      - 314
-     - 0.962 ns
+     - 0.966 ns
      - 0.621 ns
-     - 0.425 ns
+     - 0.422 ns
    * - ring_clk
      - south
      - 50 ns
      - 99
-     - 0.570 ns
-     - 0.364 ns
-     - 0.249 ns
+     - 0.582 ns
+     - 0.370 ns
+     - 0.252 ns
 
 Balance the chip's core_clk tree so that the registers of the capture-memory controller that
 face the record port receive the clock at the block's core_clk pin arrival plus the core_clk
@@ -194,9 +195,9 @@ with adc_data, so route it to the west pins with the same delay as adc_data and 
 In the shift mode all three clock ports carry one 25 MHz scan clock. The shift constraints
 create three clocks of the same waveform with no exception between them, so sign-off times the
 paths between the domains as if the edges reached the three pins together. Deliver the scan
-clock to core_clk, adc_clk and ring_clk with equal delay. The shift-mode hold miss of run full7
-is such a path, from ring_clk to core_clk, and a scan clock that reaches ring_clk ahead of
-core_clk makes it worse.
+clock to core_clk, adc_clk and ring_clk with equal delay. A path between two domains loses
+as much hold margin as the scan clock reaches its launching port ahead of its capturing port.
+Shift-mode hold is met in run full12, and its worst slack is +0.062 ns at the fast corner.
 
 Port budgets
 ------------
@@ -360,7 +361,7 @@ reports/scan_chains.txt in its build folder (``make scan``).
 
    * - Chains
      - Clock
-     - Flops per chain, run full7
+     - Flops per chain, run full12
    * - 0 to 5
      - core_clk
      - 950 or 951 (5,703 in all)
@@ -461,9 +462,10 @@ table, and each must stay within 0.7 ns of it at the slow and the fast corner. E
 macro has A_CLK and B_CLK on one branch, and the single-port u_fft_dly has A_CLK only. The two
 right-hand columns are the paths that need the offset: the worst read path into the macro's
 read register at the slow corner and the worst hold path into the macro's inputs at the fast
-corner. The offsets are internal to the block, and you balance nothing for them.
+corner. Where the A_CLK and B_CLK figures of a macro differ, by 1 ps at most, the table gives
+A_CLK. The offsets are internal to the block, and you balance nothing for them.
 
-.. list-table:: Skew schedule, run full7 (ns)
+.. list-table:: Skew schedule, run full12 (ns)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -475,54 +477,54 @@ corner. The offsets are internal to the block, and you balance nothing for them.
      - Read setup slack, slow
      - Input hold slack, fast
    * - u_fft.u_fft_dly.u_mem
-     - 0.643
-     - 0.295
-     - 1.632
-     - 0.729
-     - 1.486
-     - 0.143
-   * - u_disc.u_prev_bin.u_mem
-     - 0.590
-     - 0.251
-     - 1.685
-     - 0.772
-     - 1.276
-     - 0.074
-   * - u_disc.u_soft_hist.u_mem
-     - 0.475
-     - 0.199
-     - 1.799
-     - 0.824
-     - 1.184
-     - 0.050
-   * - u_corr.u_win_hi.u_mem
-     - 0.547
-     - 0.248
-     - 1.728
-     - 0.776
-     - 1.247
-     - 0.058
-   * - u_corr.u_win_lo.u_mem
-     - 0.557
-     - 0.241
-     - 1.718
-     - 0.783
-     - 1.253
-     - 0.057
-   * - u_tracker.u_pkt_state.u_mem
-     - 0.517
-     - 0.262
-     - 1.758
-     - 0.761
-     - 1.435
+     - 0.611
+     - 0.289
+     - 1.288
+     - 0.565
+     - 1.411
      - 0.056
+   * - u_disc.u_prev_bin.u_mem
+     - 0.469
+     - 0.217
+     - 1.429
+     - 0.636
+     - 1.127
+     - 0.054
+   * - u_disc.u_soft_hist.u_mem
+     - 0.516
+     - 0.222
+     - 1.383
+     - 0.631
+     - 1.193
+     - 0.048
+   * - u_corr.u_win_hi.u_mem
+     - 0.504
+     - 0.222
+     - 1.395
+     - 0.632
+     - 1.169
+     - 0.060
+   * - u_corr.u_win_lo.u_mem
+     - 0.493
+     - 0.271
+     - 1.405
+     - 0.583
+     - 1.119
+     - 0.027
+   * - u_tracker.u_pkt_state.u_mem
+     - 0.506
+     - 0.221
+     - 1.393
+     - 0.632
+     - 1.276
+     - 0.051
    * - u_packer.u_rec_buf.u_mem
-     - 0.488
-     - 0.238
-     - 1.787
-     - 0.786
-     - 1.428
-     - 0.058
+     - 0.434
+     - 0.222
+     - 1.465
+     - 0.631
+     - 1.176
+     - 0.133
 
 The FFT stage 1 loop and the per-channel read-modify-write loops run through the macros, so an
 offset moves slack between the read and write halves of a loop and never adds to it.
@@ -530,12 +532,12 @@ offset moves slack between the read and write halves of a loop and never adds to
 Sign-off status
 ---------------
 
-Run full7 ended in ``SIGNOFF FAIL``, with 25 checks passing and slack, clocks and electrical
-open under their rows in signoff/pending. Commits after 9be11df change the flow and have not
-been through a whole run. Unless a row says otherwise, the figures are at the slow corner in
-the functional mode.
+Run full12 ended in ``SIGNOFF FAIL``, with 27 checks passing and two failing, slack and clocks.
+The project's own scripts that ``make signoff`` runs with the command passed: the scan shift,
+the four-state simulation, scripts/check_floorplan.py and scripts/check_views.py.
+Unless a row says otherwise, the figures are at the slow corner in the functional mode.
 
-.. list-table:: Sign-off figures, run full7
+.. list-table:: Sign-off figures, run full12
    :header-rows: 1
    :widths: 30 36 18 16
 
@@ -543,50 +545,50 @@ the functional mode.
      - Result
      - Limit
      - Status
-   * - Setup
-     - -0.203 ns on 2 endpoints, the clock-gate enables of disc stage 1
-       (u_fft.bin_valid to u_disc.u_gate_s1)
-     - 0
-     - open
-   * - Hold, slow and fast
-     - +0.170 ns and +0.050 ns
+   * - Setup, func
+     - +0.036 ns slow (u_corr.u_win_lo.rd_data[31] to u_corr.s11_partial[11]), +1.480 ns
+       typical, +2.142 ns fast
      - 0
      - pass
-   * - Hold in shift, typical and fast
-     - -0.026 ns and -0.091 ns on 1 endpoint (u_ring.data_hold[5] to u_ring.reg_wdata[5])
+   * - Hold, func
+     - -0.002 ns slow on 1 endpoint (u_corr.read_ch[2] to u_corr.u_win_lo.u_mem A_ADDR[2]),
+       +0.015 ns typical, +0.027 ns fast
      - 0
-     - open
+     - fail
+   * - Setup and hold, shift
+     - setup +23.733 ns slow, hold +0.200 ns slow, +0.123 ns typical and +0.062 ns fast
+     - 0
+     - pass
    * - Signal slew
-     - 6 pins at the slow corner, 4 at typical and 3 at fast, all address inputs of
-       u_packer.u_rec_buf, worst B_ADDR[1] at 1.05 ns
+     - 0 pins over at every corner, worst 0.569 ns (u_corr.u_win_hi.u_mem B_DIN[27])
      - 0.595 ns
-     - open
+     - pass
    * - Clock pin slew, typical
-     - 9 of 6,116 pins, worst 410 ps (u_corr.s11_epres)
+     - 0 of 6,116 pins over, worst 135 ps (u_corr.s11_valid)
      - 150 ps
-     - open
+     - pass
    * - Core insertion delay, latest late arrival
-     - 2.777 ns
+     - 2.141 ns slow, 0.985 ns fast
      - 2.7 ns
-     - open
+     - pass
    * - Skew among core flops without an offset
-     - 0.609 ns slow, 0.287 ns fast
+     - 0.279 ns slow, 0.149 ns fast
      - 0.6 ns
-     - open
+     - pass
    * - Macro clock offsets
-     - see the skew schedule table
+     - 0.434 to 0.611 ns slow, 0.217 to 0.289 ns fast (see the skew schedule table)
      - within 0.7 ns
      - pass
    * - Hold buffers
-     - 2.06% of the standard-cell area (1,184 buffers, 221 of them at macro inputs)
+     - 1.15% of the standard-cell area (657 buffers, 223 of them at macro inputs)
      - under 8%
      - pass
    * - Static IR drop, typical corner, workload
-     - 0.125% (1.50 mV)
+     - 0.0525% (0.63 mV) on VDD, 0.0465% (0.56 mV) on VSS
      - 2% per rail
      - pass
    * - Power, typical corner, workload
-     - 96.94 mW, of which 36.51 mW in the clock network
+     - 95.96 mW, of which 35.65 mW in the clock network
      -
      - reported
    * - DRC
@@ -605,24 +607,33 @@ the functional mode.
      - 8 of 8 chains
      - every chain
      - pass
+   * - Hand-off views against the routed block (``make check-views``)
+     - Every arc within tolerance, the largest difference with the 15 fF load being 9.8 ps
+       slow and 13.2 ps fast (rec_data). Port slack of the SDC views within 0.4 ps, clock
+       latencies within 1 ps, LEF within tolerance. At 50 fF (reported only) rec_data comes
+       out up to 32.4 ps slow and 43.3 ps fast short.
+     - 10 ps or 1%, 0.005 um
+     - pass
    * - Placed cells
-     - 55,038 placed, 59,755 in the routed database
+     - 55,291 placed, 59,628 in the routed database
      - about 32,000 planned
      - open
 
-The setup miss is inside the block. The enable of the disc stage 1 clock gate leaves the FFT
-and must arrive before the gate's clock, which comes ahead of the flops' clock by the depth of
-the gated tree. A timing model of the block's ports does not show it, and at the slow corner the
-block does not reach 144 MHz until it is closed.
+The slack check fails on one hold endpoint, a macro input at the slow corner that is 2 ps
+short. u_corr.read_ch[2] drives A_ADDR[2] of u_corr.u_win_lo.u_mem straight from its Q pin,
+with no delay cell between. The flop's clock arrives at 1.683 ns and the macro's at 1.476 ns,
+and at the 0.28 ns slew on that pin the macro needs 0.627 ns of hold. The pending list has no
+slack row, so the miss fails the check rather than staying open. The path is inside the block,
+and a timing model of the block's ports does not show it. Because it is a hold miss, running
+the block below 144 MHz does not remove it.
 
-The shift-mode hold miss appeared when the routed ECO, which repairs the functional mode only,
-rerouted a path that the shift pass of the tree stage had repaired. It crosses from ring_clk to
-core_clk, so it also depends on how you align the scan clock at the pins (see Clocks and
-latency).
+The clocks check fails only on its own row in signoff/pending (savona_rx:clocks). Every check
+under that row passes in run full12, so the row is stale and sign-off asks for it to be
+removed. The pending list also still holds core_insertion_delay and core_skew with run full7's
+figures, while run full12 meets both limits (2.141 ns and 0.279 ns, from
+scripts/skew_schedule.tcl), so those rows are stale too. The electrical check, whose row was
+removed before this run, passes.
 
-The slew miss is on the record buffer's address inputs, which counters west of the channel
-drive over about 600 um of wire in the channel. The clock pin slew, insertion delay and skew
-misses are inside the core_clk tree, and they reach you only through the latency in the clock
-table. The cell count is far above the requirement's estimate even with NUM_HYP at the bottom of
-its range, so the specification's planned size is corrected, and the locked limit states
-64,000 cells.
+The row placed_cells_plan stays open. The cell count is far above the requirement's estimate
+even with NUM_HYP at the bottom of its range, so the specification's planned size is
+corrected, and the locked limit states 64,000 cells.

@@ -625,15 +625,15 @@ with no delay cell between. The flop's clock arrives at 1.683 ns and the macro's
 and at the 0.28 ns slew on that pin the macro needs 0.627 ns of hold. The pending list has no
 slack row, so the miss fails the check rather than staying open. The path is inside the block,
 and a timing model of the block's ports does not show it. Because it is a hold miss, running
-the block below 144 MHz does not remove it.
+the block below 144 MHz does not remove it. Commit e914e1d adds an ECO pass that repairs
+functional hold on the extracted result, and it has not been through a whole run.
 
-The clocks check fails only on its own row in signoff/pending (savona_rx:clocks). Every check
-under that row passes in run full12, so the row is stale and sign-off asks for it to be
-removed. The pending list also still holds core_insertion_delay and core_skew with run full7's
-figures, while run full12 meets both limits (2.141 ns and 0.279 ns, from
-scripts/skew_schedule.tcl), so those rows are stale too. The electrical check, whose row was
-removed before this run, passes.
+The clocks check failed only on its own row in signoff/pending (savona_rx:clocks), because
+every check under that row passes in run full12. That row has since been removed, together
+with core_insertion_delay and core_skew, whose limits run full12 meets (2.141 ns and 0.279 ns,
+from scripts/skew_schedule.tcl). The electrical check, whose row was removed before this run,
+passes.
 
-The row placed_cells_plan stays open. The cell count is far above the requirement's estimate
-even with NUM_HYP at the bottom of its range, so the specification's planned size is
-corrected, and the locked limit states 64,000 cells.
+The one row left open in signoff/pending is placed_cells_plan. The cell count is far above the
+requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
+planned size is corrected, and the locked limit states 64,000 cells.

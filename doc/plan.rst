@@ -1123,19 +1123,19 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - Routed and signed off from a clean checkout (run full7, 9be11df): setup -0.203 ns at the
-       slow corner on 2 clock-gate enables; hold +0.170 ns slow and +0.050 ns fast in
-       ``func``, -0.091 ns fast on 1 endpoint in ``shift``. Placed with ideal clocks: +0.143 ns
-       setup on core_clk.
+     - Routed and signed off from a clean checkout (run full12, 6a76b07): setup +0.036 ns at
+       the slow corner; hold -0.002 ns at the slow corner on 1 endpoint in ``func`` (+0.027 ns
+       at the fast), +0.062 ns at the fast corner in ``shift``. Placed with ideal clocks:
+       +0.143 ns setup on core_clk (run full7).
    * - Skew schedule and hold-buffer share
-     - run full7 after routing (``make skew``): latest core flop 2.777 ns (late arrival),
-       skew 0.609 ns among flops without an offset, macro offsets 0.475 to 0.643 ns early at
-       the slow corner and 0.199 to 0.295 ns at the fast, hold buffers 2.06% of the
-       standard-cell area
+     - run full12 after routing (``make skew``): latest core flop 2.141 ns (late arrival),
+       skew 0.279 ns among flops without an offset (0.149 ns at the fast corner), macro offsets
+       0.434 to 0.611 ns early at the slow corner and 0.217 to 0.289 ns at the fast, hold
+       buffers 1.15% of the standard-cell area
    * - Static IR drop and power
-     - 0.125% (1.50 mV) at 96.9 mW on the workload (run full7)
+     - 0.053% on VDD and 0.047% on VSS at 95.96 mW on the workload (run full12)
    * - Routed cells and utilization
-     - 59,755 cells and 62.0% of the core after the tree, repair and the ECO (run full7)
+     - 59,628 cells and 61.8% of the core after the tree, repair and the ECO (run full12)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

@@ -27,3 +27,7 @@ full5,RTL at e4040fa with read registers alone in the channels (d5ed58f),placeme
 full6,RTL at e4040fa (bcfdf3b),make signoff from a clean checkout: SIGNOFF FAIL with 24 checks passing,-0.372,,-0.007,0,0 markers; 0 antenna nets,724384,57.4,11_signoff.rst
 full7,RTL at e4040fa (9be11df) with the routed ECO,make signoff from a clean checkout: SIGNOFF FAIL with 25 checks passing (OPEN with the present pending list),-0.203,,0.050,0,0 markers; 0 antenna nets,724384,57.4,11_signoff.rst
 full8,RTL at e4040fa (9c769fc),stopped in the signal pass of routing (DPL-0036 in the hold repair's own placement),,,,0,not routed,724384,,11_signoff.rst
+full9,RTL at e4040fa (9478b99) with the frozen outline,make signoff from a clean checkout: SIGNOFF OPEN with 26 checks passing (slack; clocks; electrical open),-1.744,,0.042,0,0 markers; 0 antenna nets,724384,,12_closure.rst
+full10,RTL at e4040fa (933695b) with clock gate copies and the two-mode ECO,make signoff from a clean checkout: SIGNOFF FAIL with 26 checks passing (slack failed only on its stale pending row; clocks; electrical open),0.073,,0.053,0,0 markers; 0 antenna nets,724384,,12_closure.rst
+full11,RTL at e4040fa (c1f5a02) with the per-pass ECO and gate copies in channels,make signoff from a clean checkout: SIGNOFF FAIL with 27 checks passing (electrical failed only on its stale pending row; clocks open; check-views 2 arcs over),0.010,,0.042,0,0 markers; 0 antenna nets,724384,61.7,12_closure.rst
+full12,RTL at e4040fa (6a76b07) with gate copies for the strip below the stack,make signoff from a clean checkout: SIGNOFF FAIL with 27 checks passing (slack: one hold endpoint -0.002 ns at the slow corner; clocks failed only on its stale pending row; check-views pass),0.036,,0.027,0,0 markers; 0 antenna nets,724384,57.5,12_closure.rst

@@ -8,7 +8,7 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Routed layout of savona_rx, run full7](runs/layout.png)
+![Routed layout of savona_rx, run full12](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
@@ -18,62 +18,74 @@ The integration notes for the chip are in [doc/integration.rst](doc/integration.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at e4040fa (NUM_HYP 4), and `make signoff` has
-run end to end from a clean checkout: run full7 on commit 9be11df
-([runs/11_signoff.rst](runs/11_signoff.rst)), with every stage from synthesis, `signoff run`
-with every check in both modes and at the slow, typical and fast corners, the skew schedule,
-the scan shift and four-state simulations and the floorplan check.
+The design is not signed off. Run full12 ends in `SIGNOFF FAIL` with 27 checks passing,
+among them drc, lvs, equiv, gatesim, rtl, crossings, antenna, electrical, coverage, mutants,
+power, ir, routing, grid and macros. Two checks fail. Slack fails on one endpoint: functional
+hold at the slow corner is -0.002 ns from u_corr.read_ch[2] to A_ADDR[2] of u_corr.u_win_lo
+(the ECO timed that net by its placement and left it at +0.05 ns; it passes at the typical and
+fast corners). Clocks failed only because its pending row had nothing left to cover; the row
+is removed. A third ECO pass that repairs the functional hold once more on the extracted result
+(e914e1d) repaired that endpoint on full12's database (-0.003 to +0.070 ns estimated) but has
+not been through a whole run, and the views committed under views/ come from full12. The only
+row left in [signoff/pending](signoff/pending) is the cell count against the requirement's
+estimate.
 
-Its verdict is `SIGNOFF FAIL`. 25 checks pass, among them drc, lvs, equiv, gatesim, rtl,
-crossings, coverage, mutants, power, ir, routing, grid and macros. Slack, clocks and
-electrical fail under their pending rows. Antenna and record failed only because their
-pending rows had nothing left to cover (no net breaks an antenna rule, and the record was
-written); those rows are now removed. A partial run on full7's database with the present
-pending list (`--only antenna,slack,clocks,electrical`) gives antenna PASS and the other three
-OPEN; the whole command has not been run again.
-The floorplan check at the end of that `make signoff` failed on the routed database, so the
-target exited with an error; the fixed check (below) passes on it. What is open stands in
-[signoff/pending](signoff/pending) with its figure. The figures below are from full7 unless
-the table says otherwise.
-
-Commits after 9be11df change the flow and the project's own scripts, and have not been
-through a whole run: the scan stitcher now follows inverters to a synchronizer's first stage
-(a chain of run full6 ended on one, which the crossings check failed); the floorplan check
-judges a routed database by its floorplan's fences and traces chains through buffers (it
-failed on the routed databases of full6 and full7, which have no fences after the antenna
-stage; the fixed check passes on both); and the repairs let the flow's legalization place
-the cells that the resizer's own placement could not. Run full8, a third clean checkout on
-9c769fc, stopped in the signal pass of routing on that last fault (28 hold buffers at macro
-pins, DPL-0036); with the fix, its signal pass was run through global routing only.
+The RTL is frozen at e4040fa (NUM_HYP 4). The figures below come from run full12, `make
+signoff RECORD=1` from a clean checkout of commit 6a76b07 at the Makefile's 8 threads
+([runs/12_closure.rst](runs/12_closure.rst)): every stage from synthesis, the hand-off views
+and their check, `signoff run` with every check in both modes at the slow, typical and fast
+corners, the skew schedule, the scan shift and four-state simulations and the floorplan check.
+Synthesis repeats byte for byte from a clean checkout (runs full10 to full12), and the outline
+is frozen in the floorplan script.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, core cycles per frame | at most 144 | 144 | full7 bench, 9be11df |
-| Channel decisions per frame | at least 79 | 79 | full7 bench, 9be11df |
+| Throughput, core cycles per frame | at most 144 | 144 | full12 bench, 6a76b07 |
+| Channel decisions per frame | at least 79 | 79 | full12 bench, 6a76b07 |
 | Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, 5e755cd |
-| Setup on core_clk, slow corner, placed | WNS at least -0.35 ns at placement | +0.143 ns | full7, 9be11df |
-| Setup, slow corner, routed | slack at least 0 | -0.203 ns, 2 endpoints (clock-gate enables) | full7, 9be11df |
-| Hold, slow and fast corners, routed | slack at least 0 | +0.170 ns and +0.050 ns in func; -0.091 ns at the fast corner on 1 shift-mode endpoint | full7, 9be11df |
-| Starting utilization | 56% | 55.9% at floorplan, 57.4% placed, 62.0% routed | full7, 9be11df |
-| Outline | 1.3 : 1 | die 1837.84 x 1413.72 um (2.598 mm2), core 1817.28 x 1391.04 um | full7, 9be11df |
-| Global-route overflow | none | 0 | full7, 9be11df |
-| Placed cells | about 32,000 planned | 55,038 placed (52,460 synthesized), 59,755 in the routed database | full7, 9be11df |
-| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.777 ns slow | full7 `make skew`, 9be11df |
-| Skew among sinks without an offset | at most 0.6 ns | 0.609 ns slow, 0.287 ns fast | full7 `make skew`, 9be11df |
-| Scheduled macro clock offsets | within 0.7 ns | 0.475 to 0.643 ns slow, 0.199 to 0.295 ns fast | full7 `make skew`, 9be11df |
-| Hold buffers | under 8% of cell area | 2.06% | full7 `make skew`, 9be11df |
-| Static IR drop | within 2% per rail | 0.125% (1.50 mV) at 96.9 mW | full7, 9be11df |
-| Power on the workload | reported | 96.94 mW | full7, 9be11df |
-| DRC and LVS | no marker | pass (kit deck, no marker; LVS with the macros as black boxes) | full7, 9be11df |
-| Antenna | no net over the ratio | pass, 0 nets | full7, 9be11df |
-| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist | full7, 9be11df |
-| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | full7, 9be11df |
-| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.0% of branches, no exclusion | full7, 9be11df |
+| Setup, slow corner, routed | slack at least 0 | +0.036 ns slow, +1.480 ns typical, +2.142 ns fast | full12, 6a76b07 |
+| Hold, every corner, both modes, routed | slack at least 0 | func -0.002 ns slow (1 endpoint), +0.015 ns typical, +0.027 ns fast; shift +0.200, +0.123 and +0.062 ns | full12, 6a76b07 |
+| Electrical limits (slew, capacitance, fanout) | none over | none over at any corner in either mode (worst slew 0.569 ns against 0.595 ns) | full12, 6a76b07 |
+| Clock pin slew | at most 150 ps | none over; worst 135 ps at the typical corner | full12, 6a76b07 |
+| Die area (frozen outline) | at most 2,598,192 um2 | 1837.84 x 1413.72 um (2,598,192 um2), core 1817.28 x 1391.04 um | full12, 6a76b07 |
+| Starting utilization | 56% | 55.6% at floorplan, 57.5% placed, 61.8% routed | full12, 6a76b07 |
+| Placed cells | about 32,000 planned | 55,291 placed (52,460 synthesized), 59,628 in the routed database | full12, 6a76b07 |
+| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.141 ns slow, 0.985 ns fast | full12 `make skew`, 6a76b07 |
+| Skew among core flops without an offset | at most 0.6 ns | 0.279 ns slow, 0.149 ns fast | full12 `make skew`, 6a76b07 |
+| Scheduled macro clock offsets | within 0.7 ns | 0.434 to 0.611 ns slow, 0.217 to 0.289 ns fast | full12 `make skew`, 6a76b07 |
+| Hold buffers | under 8% of cell area | 1.15% (657 cells) | full12 `make skew`, 6a76b07 |
+| Static IR drop | within 2% per rail | 0.053% on VDD, 0.047% on VSS | full12, 6a76b07 |
+| Power on the workload | reported | 95.96 mW | full12, 6a76b07 |
+| DRC and LVS | no marker | pass (kit deck, no marker; LVS with the macros as black boxes) | full12, 6a76b07 |
+| Antenna | no net over the ratio | pass, 0 nets | full12, 6a76b07 |
+| Hand-off views against the routed block (own script) | within the specification's tolerances | pass: arcs within 9.8 ps slow and 13.2 ps fast at 15 fF, SDC slack within 0.4 ps, LEF exact | full12, 6a76b07 |
+| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist | full12, 6a76b07 |
+| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | full12, 6a76b07 |
+| Floorplan, outline and scan targets (own script) | every item | pass | full12, 6a76b07 |
+| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.0% of branches, no exclusion | full12, 6a76b07 |
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
 bottom of its range, so the specification's planned size is corrected (section "Sizes and
 results" of the specification) and no logic was added or cut to reach a size. The locked limits
 state 64,000 cells.
+
+Known weaknesses, none of which a check fails on:
+
+- Three mutants survive sign-off's mutation run in every run: u_ring.u_ring_link.run's term
+  `~other_hold_sync` held at 1 (rtl/link_reset.sv), and `u_disc.s8_last` and
+  `u_packer.dec_drop` left without a reset. No bench tells them apart yet; the tests that would
+  (a ring link whose other side holds, and a scan-mode start without reset) are not written.
+- The Liberty views lump each output's own wire at its driver. The rec_data registers sit in
+  the strip below the macro stack and their pins at the third channel's mouth, so at a 50 fF
+  load the model is up to 43 ps faster than the block (reported by the view check, not held to
+  its tolerance), and at the 15 fF port load the largest difference, 13.2 ps at the fast
+  corner, lies close to the tolerance of 1% of an arc of about 1.3 ns. Run full11's view check
+  failed there by 0.4 ps. Placing the record registers at the pins (or the pins at the strip)
+  would remove the wire; the floorplan is not changed yet.
+- Nothing in the flow keeps the two flops of a synchronizer on one clock net; sign-off's
+  crossings check passes, but no count of split pairs is made.
+- Release 1.0 is not made: the views under views/ are run full12's, and no `make signoff` with
+  `signoff run --release` has run on a commit that holds them.
 
 ## Building and testing
 
@@ -96,9 +108,12 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place.odb`; a stage reruns only when its inputs' content changes |
-| `make scan`, `make cts`, `make route`, `make eco`, `make final` | scan chains, clock trees, routing (a tree pass that balances the clocks on the global routes, then a signal pass), the timing ECO on the extracted routed database, and the final database, netlist, DEF and GDS |
+| `make scan`, `make cts`, `make route`, `make eco`, `make final` | scan chains, clock trees, routing (a tree pass that balances the clocks on the global routes, then a signal pass), the timing ECO on the extracted routed database (a `func` pass, then a `shift` hold pass on the result extracted again), and the final database, netlist, DEF and GDS |
 | `make skew` | the skew schedule table from the routed database |
-| `make signoff` | every stage, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check; `RECORD=1` renews `runs/signoff.csv` |
+| `make views` | the hand-off views from the final database in `build/flow/views`: LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, standalone SDC of each mode, the skew schedule table, and copies of the GDS, netlist and SPEF |
+| `make check-views` | compares the views with flat timing of the routed block and with the database, within the specification's tolerances |
+| `make update-views` | copies the LEF, Liberty, SDC and skew schedule views into `views/`, where they are committed |
+| `make signoff` | every stage, the views and their check, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check; `RECORD=1` renews `runs/signoff.csv` |
 | `make check` | floorplan and scan targets of the placed database |
 | `make images` | placement and congestion pictures |
 | `scripts/run_bench.sh [RUN ...]` | the testbench runs on Verilator, with their CPU times |

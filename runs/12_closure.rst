@@ -260,8 +260,16 @@ The flop drives the macro's address pin with no delay cell; its clock arrives at
 macro's at 1.476 ns. The ECO's functional pass timed this net by its placement and left it at
 +0.05 ns; routed, it came out 52 ps shorter. A third ECO pass (e914e1d) repairs the functional
 hold again on the extracted result of the first two and routes its own changes. On full12's
-database it saw the same endpoint at -0.003 ns and left every hold at +0.050 ns or more in its
-estimate; that pass has not been through a whole run. The clocks check failed only because its
+database (run hold-1) it saw the same endpoint at -0.003 ns, touched 12 nets and routed them;
+sign-off's slack check on the result (``--only slack``, before any antenna repair or DRC)
+passes all 42 items::
+
+   func  slow_1p08V_125C  setup     0.0373  u_corr.u_win_lo.rd_data[31]$_DFF_P_ -> u_corr.s11_partial[11]$_DFF_P_
+   func  slow_1p08V_125C  hold      0.0704  u_disc.hist_write[29]$_DFF_P_ -> u_disc.u_soft_hist.u_mem
+   func  fast_1p32V_m40C  hold      0.0502  u_disc.hist_write[29]$_DFF_P_ -> u_disc.u_soft_hist.u_mem
+   shift fast_1p32V_m40C  hold      0.0616  u_fft.u_stage_2.line_i[163]$_DFF_P_ -> u_packer.stage_word[81]$_DFFE_PP_
+
+That pass has not been through a whole run. The clocks check failed only because its
 pending row had nothing left to cover, and the row is removed, with the own rows for insertion
 delay and skew.
 
@@ -277,7 +285,8 @@ What was not run or stays open
 ------------------------------
 
 - No run has yet passed every check: full12's one hold endpoint is fixed only in an ECO pass
-  that has not been through a whole run.
+  that was tried on full12's database (hold-1, slack alone) and has not been through a whole
+  run.
 - ``signoff run --release`` has not run, and the rebuilt and faults checks of the committed
   views (listed after full12) have not run in a whole ``make signoff``.
 - The trunk non-default rule was tried once at global routing (run clk-3) and dropped; the

@@ -31,3 +31,4 @@ full9,RTL at e4040fa (9478b99) with the frozen outline,make signoff from a clean
 full10,RTL at e4040fa (933695b) with clock gate copies and the two-mode ECO,make signoff from a clean checkout: SIGNOFF FAIL with 26 checks passing (slack failed only on its stale pending row; clocks; electrical open),0.073,,0.053,0,0 markers; 0 antenna nets,724384,,12_closure.rst
 full11,RTL at e4040fa (c1f5a02) with the per-pass ECO and gate copies in channels,make signoff from a clean checkout: SIGNOFF FAIL with 27 checks passing (electrical failed only on its stale pending row; clocks open; check-views 2 arcs over),0.010,,0.042,0,0 markers; 0 antenna nets,724384,61.7,12_closure.rst
 full12,RTL at e4040fa (6a76b07) with gate copies for the strip below the stack,make signoff from a clean checkout: SIGNOFF FAIL with 27 checks passing (slack: one hold endpoint -0.002 ns at the slow corner; clocks failed only on its stale pending row; check-views pass),0.036,,0.027,0,0 markers; 0 antenna nets,724384,57.5,12_closure.rst
+hold-1,full12's ECO result (e914e1d),functional hold pass of the ECO on 5_3_shift; sign-off slack alone: 42 of 42 items pass,0.037,,0.050,0,not checked,724384,,12_closure.rst

@@ -25,8 +25,10 @@ hold at the slow corner is -0.002 ns from u_corr.read_ch[2] to A_ADDR[2] of u_co
 (the ECO timed that net by its placement and left it at +0.05 ns; it passes at the typical and
 fast corners). Clocks failed only because its pending row had nothing left to cover; the row
 is removed. A third ECO pass that repairs the functional hold once more on the extracted result
-(e914e1d) repaired that endpoint on full12's database (-0.003 to +0.070 ns estimated) but has
-not been through a whole run, and the views committed under views/ come from full12. The only
+(e914e1d) was run on full12's database (run hold-1): routed, sign-off's slack check passes
+all 42 items there (functional hold +0.070 ns slow and +0.050 ns fast, setup +0.037 ns), but
+that database had no antenna repair or DRC after it, and the pass has not been through a
+whole run, and the views committed under views/ come from full12. The only
 row left in [signoff/pending](signoff/pending) is the cell count against the requirement's
 estimate.
 

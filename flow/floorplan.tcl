@@ -311,6 +311,12 @@ proc feeds_itself {flop} {
   }
   return 0
 }
+# Order cells by name
+# A handle's text is its address, which differs from run to run, so sorting handles would
+# change the fence's member order and with it the placement.
+proc by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
 proc macro_side_cells {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -342,7 +348,7 @@ proc macro_side_cells {inst} {
     }
   }
   set kept {}
-  foreach cell [lsort -unique $found] {
+  foreach cell [lsort -unique -command by_name $found] {
     if {[string match sg13g2_*df* [[$cell getMaster] getName]] && [feeds_itself $cell]} continue
     lappend kept $cell
   }
@@ -357,7 +363,7 @@ foreach channel $channels {
   odb::dbBox_create $region [ord::microns_to_dbu $stack_x] [ord::microns_to_dbu [expr {$bottom + $halo}]] \
     [ord::microns_to_dbu $core_right] [ord::microns_to_dbu [expr {$top - $halo}]]
   set group [odb::dbGroup_create $region $name]
-  set members [lsort -unique [concat [macro_side_cells [find_macro $upper]] [macro_side_cells [find_macro $lower]]]]
+  set members [lsort -unique -command by_name [concat [macro_side_cells [find_macro $upper]] [macro_side_cells [find_macro $lower]]]]
   foreach cell $members {
     $group addInst $cell
   }

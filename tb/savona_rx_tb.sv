@@ -38,6 +38,7 @@ module savona_rx_tb;
   localparam logic [7:0] OP_READY = 8'h08;
   localparam logic [7:0] OP_ZERO_BITS = 8'h09;
   localparam logic [7:0] OP_LOSSY = 8'h0A;
+  localparam logic [7:0] OP_SCAN_RESET = 8'h0B;
   localparam logic [7:0] OP_DRAIN = 8'h0C;
   localparam logic [7:0] OP_WATCHDOG = 8'h0D;
   localparam logic [7:0] OP_FIGURES = 8'h0E;
@@ -62,6 +63,7 @@ module savona_rx_tb;
   localparam int FLAG_STRICT = 9;
   localparam int FLAG_FRAME = 10;
   localparam int FLAG_CORE_PAUSE = 11;
+  localparam int FLAG_CORE_RESET = 12;
 
   // Record port modes
   localparam int READY_HIGH = 0;
@@ -989,6 +991,35 @@ module savona_rx_tb;
     $display("[%0.0f ns] core reset released; the word offered in the first cycle after it must be refused", $realtime);
   endtask
 
+  // Core reset pulse in scan mode, inside the core cycle a given delay after the last ADC word
+  // In scan mode the pin reaches the flops directly, so the pulse clears them without a clock edge. The pin
+  // rises within the cycle, and scan_mode stays 1 until the synchronizer has released too.
+  task automatic scan_reset(int delay);
+    longint target;
+    target = word_cycle[word_pointer - 1] + timestamp_base + longint'(delay);
+    adc_cycle(1'b0, $urandom);
+    if (core_cycle() >= target) begin
+      fail($sformatf("the scan-mode reset is due %0d core cycles after the last word, which has passed", delay));
+    end
+    while (core_cycle() < target) @(posedge core_clk);
+    #(core_period / 4.0);
+    $display("[%0.0f ns] core reset pulse in scan mode, %0d core cycles after the last ADC word", $realtime, delay);
+    scan_mode = 1'b1;
+    core_rst_n = 1'b0;
+    close_segment(0);
+    #(core_period / 8.0);
+    core_rst_n = 1'b1;
+    previous_valid = 1'b0;
+
+    // Count the timestamp from the pin, two edges ahead of a synchronized release
+    timestamp_base = core_cycle() - 2;
+    release_cycle = core_cycle();
+    repeat (4) @(posedge core_clk);
+    #(core_period / 4.0);
+    scan_mode = 1'b0;
+    $display("[%0.0f ns] scan mode off", $realtime);
+  endtask
+
   // Decode a ring item from four stimulus words
   function automatic ring_item_t ring_item(logic [63:0] first, logic [63:0] second, logic [63:0] third, logic [63:0] fourth);
     ring_item_t item;
@@ -1016,6 +1047,19 @@ module savona_rx_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Core reset from the ring host, at a chosen bit of a frame
+  task automatic ring_core_reset(int cycles);
+    $display("[%0.0f ns] core reset for %0d ring cycles, timed to a ring frame", $realtime, cycles);
+    core_rst_n = 1'b0;
+    close_segment(0);
+    repeat (cycles) @(posedge ring_clk);
+    #(ring_period / 2.0);
+    core_rst_n = 1'b1;
+    timestamp_base = core_cycle();
+    release_cycle = core_cycle();
+    $display("[%0.0f ns] core reset released", $realtime);
+  endtask
+
   // Stop the core clock for a number of ring cycles
   task automatic core_pause(int cycles);
     $display("[%0.0f ns] core clock stopped for %0d ring cycles", $realtime, cycles);
@@ -1038,6 +1082,10 @@ module savona_rx_tb;
       if (position == item.reset_bit && item.flags[FLAG_CORE_PAUSE]) begin
         fork
           core_pause(item.reset_length);
+        join_none
+      end else if (position == item.reset_bit && item.flags[FLAG_CORE_RESET]) begin
+        fork
+          ring_core_reset(item.reset_length);
         join_none
       end else if (position == item.reset_bit) begin
         fork
@@ -1328,6 +1376,7 @@ module savona_rx_tb;
         end
         OP_ADC_RESET: adc_reset(int'(command[31:0]));
         OP_CORE_RESET: core_reset(int'(command[31:0]), int'(command[55:32]));
+        OP_SCAN_RESET: scan_reset(int'(command[31:0]));
         OP_RING: begin
           item = ring_item(command, stim_memory[program_counter], stim_memory[program_counter + 1],
                            stim_memory[program_counter + 2]);

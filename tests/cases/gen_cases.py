@@ -35,6 +35,7 @@ OP_RING_WAIT = 0x07
 OP_READY = 0x08
 OP_ZERO_BITS = 0x09
 OP_LOSSY = 0x0A
+OP_SCAN_RESET = 0x0B
 OP_DRAIN = 0x0C
 OP_WATCHDOG = 0x0D
 OP_FIGURES = 0x0E
@@ -57,6 +58,7 @@ FLAG_DEC_DROP = 1 << 8
 FLAG_STRICT = 1 << 9
 FLAG_FRAME = 1 << 10
 FLAG_CORE_PAUSE = 1 << 11
+FLAG_CORE_RESET = 1 << 12
 
 # Record port modes
 READY_HIGH = 0
@@ -116,6 +118,20 @@ GAP_IDLE = 120
 STAGING_WORDS = 4
 DECISION_PAUSE = 4
 DECISION_REACH = 12
+
+# Scan-mode reset pulses, in core cycles after the bench presents the word with sample 13 of a frame, which
+# lets position 127 of the frame two earlier out of the FFT. The first pulse lands while that position's
+# frame-end flag is in discriminator stage 8, and the second in the cycle after the packer refuses the frame's
+# DECISION record. Both cycles were found in RTL simulation and hold for the frozen RTL.
+LAST_BIN_WORD = 6
+SCAN_RESET_FRAME_END = 18
+SCAN_RESET_REFUSAL = 26
+
+# Ring cycles of a core reset that the ring host times to a bit of a read
+RING_CORE_RESET = 6
+
+# Frames whose DECISION records fill the buffer and port with rec_ready low, the last ones refused
+REFUSED_FRAMES = 70
 
 
 def frame(write, hop, address, data, status=0):
@@ -188,6 +204,8 @@ class Case:
         self.watchdog_us = 0
         self.adc_cycles = 0
         self.ring_free_ns = 0.0
+        # Requests issued at the design's node since both ring toggles were last cleared, None if unknown
+        self.requests = 0
         print(f"case {name}", flush=True)
 
     def now_ns(self):
@@ -214,6 +232,14 @@ class Case:
         self.command(OP_CORE_RESET, (allowed << 32) | cycles)
         self.adc_cycles += cycles + 1
         self.design.reset()
+        self.requests = None
+
+    def scan_reset(self, delay):
+        """Core reset pulse in scan mode, delay core cycles after the last ADC word."""
+        self.command(OP_SCAN_RESET, delay)
+        self.adc_cycles += 2 + int(delay * CORE_PERIOD / ADC_PERIOD)
+        self.design.reset()
+        self.requests = 0 if self.ring_free_ns <= self.now_ns() else None
 
     def ready(self, mode):
         self.command(OP_READY, mode)
@@ -257,6 +283,7 @@ class Case:
 
     def ring_reset(self, cycles, overlap=0):
         self.ring_item(RING_RESET, cycles, overlap=overlap, length=cycles - 10 if overlap else cycles + 1)
+        self.requests = None
 
     def ring_wait_core_reset(self, cycles):
         self.ring_item(RING_WAIT_CORE_RESET, cycles, length=cycles)
@@ -281,9 +308,15 @@ class Case:
                 returned |= STATUS_FIELD
                 if write and late:
                     self.design.write(address, data)
+                if late and self.requests is not None:
+                    self.requests += 1
                 continue
             returned &= ~STATUS_FIELD
             if node == 1:
+                if flags & FLAG_RECORD_STATUS:
+                    self.requests = None
+                elif self.requests is not None:
+                    self.requests += 1
                 if write and applied:
                     self.design.write(address, data)
                 elif not write:
@@ -300,6 +333,8 @@ class Case:
         returned = (returned & ~(0xF << 39)) | (current_hop << 39)
         if node_flags & FLAG_LEARN_ID:
             mask &= ~(0xFF << 1)
+        if "reset_bit" in extra and not flags & (FLAG_CORE_PAUSE | FLAG_CORE_RESET):
+            self.requests = None
         return self.ring_item(RING_FRAME, sent, returned, mask, flags | node_flags, hypothesis=hypothesis,
                               length=45, **extra)
 
@@ -308,6 +343,20 @@ class Case:
 
     def read(self, address, **options):
         return self.access(1, 0, address, **options)
+
+    def reset_under_read(self, address, reset_bit):
+        """A read refused because the ring host asserts core_rst_n while it sends the given bit.
+
+        The reset clears both ring toggles. With an even number of requests since they were last cleared, the
+        toggles were already 0, so an acknowledge taken from the cleared toggles would pass the read as answered.
+        """
+        if self.requests is None or self.requests % 2:
+            raise RuntimeError(f"{self.name}: a read under a core reset needs an even number of earlier requests")
+        start = self.read(address, refused=True, flags=FLAG_CORE_RESET, reset_bit=reset_bit,
+                          reset_length=RING_CORE_RESET)
+        self.design.reset()
+        self.requests = 0
+        return start
 
     # Expected records
     def expect(self, stream, word, variants=1, kind=KIND_WORD, segment=0, aux=0):
@@ -810,7 +859,8 @@ def packets():
 
 
 def reset_core():
-    """Core reset alone in mid-traffic, with ring and ADC accesses around it."""
+    """Core reset alone in mid-traffic, with ring and ADC accesses around it, then a scan-mode reset and core
+    resets timed to ring reads."""
     rng = np.random.default_rng(303)
     case = Case("reset_core")
     words = sync_words(rng, 2)
@@ -853,6 +903,25 @@ def reset_core():
         raise RuntimeError("reset_core: the packets are not as planned")
     case.drain(300)
     final_reads(run, (CTRL, CORR))
+
+    # Reset in scan mode while a frame end is in the channel pipeline
+    # The frame is never counted, so no DECISION record follows and FRAME reads 0.
+    case.adc_words([0] * (2 * FRAME_WORDS + LAST_BIN_WORD + 1))
+    case.scan_reset(SCAN_RESET_FRAME_END)
+    case.idle(LINK_IDLE)
+    case.read(FRAME, value=0)
+    case.read(DEC_DROP, value=0)
+
+    # Time core resets to two reads
+    # The node first sees the core held in the cycle after it samples bit 11 of the first read, and two
+    # cycles after it issues the request of the second, which the core never answers. Both are refused.
+    case.ring_idle(10)
+    case.reset_under_read(GUARD, 19)
+    case.ring_idle(10)
+    case.reset_under_read(GUARD, 21)
+    case.ring_idle(10)
+    case.read(GUARD)
+    case.ring_wait()
     case.end()
     run.save()
 
@@ -922,7 +991,8 @@ def reset_ring():
 
 
 def backpressure():
-    """rec_ready held low past the record buffer, then toggling near empty."""
+    """rec_ready held low past the record buffer, then toggling near empty, and a scan-mode reset just after
+    a refused DECISION record."""
     rng = np.random.default_rng(606)
     case = Case("backpressure")
     words = sync_words(rng)
@@ -963,6 +1033,16 @@ def backpressure():
     case.core_reset(20, 0)
     case.idle(LINK_IDLE)
     for address in (PKT_DROP, DEC_DROP, GAP_COUNT, FRAME):
+        case.read(address, value=0)
+    case.ring_wait()
+
+    # Fill the buffer until DECISION records are refused, and reset in scan mode right after a refusal
+    # DEC_DROP counts only refusals since the reset, so it reads 0.
+    case.ready(READY_LOW)
+    case.adc_words([0] * (REFUSED_FRAMES * FRAME_WORDS + LAST_BIN_WORD + 1))
+    case.scan_reset(SCAN_RESET_REFUSAL)
+    case.idle(LINK_IDLE)
+    for address in (DEC_DROP, FRAME):
         case.read(address, value=0)
     case.ring_wait()
     case.end()

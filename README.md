@@ -73,10 +73,12 @@ state 64,000 cells.
 
 Known weaknesses, none of which a check fails on:
 
-- Three mutants survive sign-off's mutation run in every run: u_ring.u_ring_link.run's term
-  `~other_hold_sync` held at 1 (rtl/link_reset.sv), and `u_disc.s8_last` and
-  `u_packer.dec_drop` left without a reset. No bench tells them apart yet; the tests that would
-  (a ring link whose other side holds, and a scan-mode start without reset) are not written.
+- The bench catches mutants 8, 93 and 103 (the ring link's run held on its first hold cycle,
+  and the lost resets of `u_disc.s8_last` and `u_packer.dec_drop`) only through two timed
+  events in the reset_core and backpressure runs: a core reset pulse in scan mode 18 or 26
+  core cycles after the last ADC word, and ring reads timed to the core's hold. The timings
+  were taken from the frozen RTL's simulation, so a change of the pipeline's latency would
+  leave both runs passing on good RTL while they no longer catch these mutants.
 - The Liberty views lump each output's own wire at its driver. The rec_data registers sit in
   the strip below the macro stack and their pins at the third channel's mouth, so at a 50 fF
   load the model is up to 43 ps faster than the block (reported by the view check, not held to
@@ -86,8 +88,9 @@ Known weaknesses, none of which a check fails on:
   would remove the wire; the floorplan is not changed yet.
 - Nothing in the flow keeps the two flops of a synchronizer on one clock net; sign-off's
   crossings check passes, but no count of split pairs is made.
-- Release 1.0 is not made: the views under views/ are run full12's, and no `make signoff` with
-  `signoff run --release` has run on a commit that holds them.
+- The views under views/ come from runs full14 and full15, two clean builds of 27053ce at 8
+  threads whose final databases and views are byte-identical. The release run of the commit
+  that holds them is under way and is recorded here when it ends.
 
 ## Building and testing
 

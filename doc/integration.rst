@@ -8,9 +8,9 @@ words enter on the west edge, records leave for the capture-memory controller on
 and the register ring runs along the south edge. What the ports and registers do is in
 *savona_rx interface*, and the design itself is in *savona_rx specification*.
 
-The block is not signed off. Every measured figure here comes from run full12 (commit 6a76b07),
-the last ``make signoff`` from a clean checkout. The misses that remain open are listed under
-Sign-off status.
+This is release 1.0 of the block, commit 92d47bd. Every measured figure here comes from run
+full16, the ``make signoff`` of that commit from a clean checkout, which is the release run.
+Sign-off status gives its verdict and the items that remain open.
 
 Outline and pins
 ----------------
@@ -25,7 +25,7 @@ Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along
 south edges and on Metal3 along the east and west edges. The floorplan script spreads each
 interface evenly over its span in the order given, and the spans follow from the outline and
 the macro sizes, so the pins stay where they are as long as those do. The positions are pin
-centres in run full12.
+centres in run full16.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ to Metal4 over their own area.
 
    * - Layer
      - Use in the block
-     - Routed signal wire, run full12
+     - Routed signal wire, run full16
    * - Metal1
      - Cell rails and pin access
      - none
@@ -147,7 +147,7 @@ balance among themselves.
 
 The latency below is the clock arrival from the port to the register clock pins, taken at each
 register midway between its early and late arrival and averaged over the registers of the
-clock, with the macros left out. It is sign-off's clock arrival figure of run full12, and
+clock, with the macros left out. It is sign-off's clock arrival figure of run full16, and
 ``make skew`` gives the same means at the slow and fast corners. The macros' own arrivals are
 in the skew schedule table.
 
@@ -197,7 +197,7 @@ create three clocks of the same waveform with no exception between them, so sign
 paths between the domains as if the edges reached the three pins together. Deliver the scan
 clock to core_clk, adc_clk and ring_clk with equal delay. A path between two domains loses
 as much hold margin as the scan clock reaches its launching port ahead of its capturing port.
-Shift-mode hold is met in run full12, and its worst slack is +0.062 ns at the fast corner.
+Shift-mode hold is met in run full16, and its worst slack is +0.062 ns at the fast corner.
 
 Port budgets
 ------------
@@ -361,7 +361,7 @@ reports/scan_chains.txt in its build folder (``make scan``).
 
    * - Chains
      - Clock
-     - Flops per chain, run full12
+     - Flops per chain, run full16
    * - 0 to 5
      - core_clk
      - 950 or 951 (5,703 in all)
@@ -465,7 +465,7 @@ read register at the slow corner and the worst hold path into the macro's inputs
 corner. Where the A_CLK and B_CLK figures of a macro differ, by 1 ps at most, the table gives
 A_CLK. The offsets are internal to the block, and you balance nothing for them.
 
-.. list-table:: Skew schedule, run full12 (ns)
+.. list-table:: Skew schedule, run full16 (ns)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -496,34 +496,34 @@ A_CLK. The offsets are internal to the block, and you balance nothing for them.
      - 1.383
      - 0.631
      - 1.193
-     - 0.048
+     - 0.050
    * - u_corr.u_win_hi.u_mem
      - 0.504
      - 0.222
      - 1.395
      - 0.632
      - 1.169
-     - 0.060
+     - 0.057
    * - u_corr.u_win_lo.u_mem
      - 0.493
      - 0.271
      - 1.405
      - 0.583
      - 1.119
-     - 0.027
+     - 0.085
    * - u_tracker.u_pkt_state.u_mem
      - 0.506
      - 0.221
      - 1.393
      - 0.632
-     - 1.276
-     - 0.051
+     - 1.277
+     - 0.057
    * - u_packer.u_rec_buf.u_mem
      - 0.434
      - 0.222
      - 1.465
      - 0.631
-     - 1.176
+     - 1.177
      - 0.133
 
 The FFT stage 1 loop and the per-channel read-modify-write loops run through the macros, so an
@@ -532,12 +532,15 @@ offset moves slack between the read and write halves of a loop and never adds to
 Sign-off status
 ---------------
 
-Run full12 ended in ``SIGNOFF FAIL``, with 27 checks passing and two failing, slack and clocks.
-The project's own scripts that ``make signoff`` runs with the command passed: the scan shift,
-the four-state simulation, scripts/check_floorplan.py and scripts/check_views.py.
+Run full16 ended in ``SIGNOFF PASS``: 31 checks pass, and frozen, levels and record do not
+apply. ``signoff run --release`` on the same build also ended in ``SIGNOFF PASS``, with 32
+checks passing. Its DRC leaves out the kit's extra rules at this size, which full16's own DRC
+ran with no marker, and neither run checks metal density. The project's own scripts that
+``make signoff`` runs with the command passed: the scan shift, the four-state simulation,
+scripts/check_floorplan.py and scripts/check_views.py.
 Unless a row says otherwise, the figures are at the slow corner in the functional mode.
 
-.. list-table:: Sign-off figures, run full12
+.. list-table:: Sign-off figures, run full16
    :header-rows: 1
    :widths: 30 36 18 16
 
@@ -546,15 +549,15 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - Limit
      - Status
    * - Setup, func
-     - +0.036 ns slow (u_corr.u_win_lo.rd_data[31] to u_corr.s11_partial[11]), +1.480 ns
+     - +0.038 ns slow (u_corr.u_win_lo.rd_data[31] to u_corr.s11_partial[11]), +1.480 ns
        typical, +2.142 ns fast
      - 0
      - pass
    * - Hold, func
-     - -0.002 ns slow on 1 endpoint (u_corr.read_ch[2] to u_corr.u_win_lo.u_mem A_ADDR[2]),
-       +0.015 ns typical, +0.027 ns fast
+     - +0.070 ns slow (u_disc.hist_write[29] to u_disc.u_soft_hist.u_mem), +0.068 ns
+       typical, +0.050 ns fast
      - 0
-     - fail
+     - pass
    * - Setup and hold, shift
      - setup +23.733 ns slow, hold +0.200 ns slow, +0.123 ns typical and +0.062 ns fast
      - 0
@@ -580,7 +583,7 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - within 0.7 ns
      - pass
    * - Hold buffers
-     - 1.15% of the standard-cell area (657 buffers, 223 of them at macro inputs)
+     - 1.16% of the standard-cell area (662 buffers, 228 of them at macro inputs)
      - under 8%
      - pass
    * - Static IR drop, typical corner, workload
@@ -608,32 +611,28 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - every chain
      - pass
    * - Hand-off views against the routed block (``make check-views``)
-     - Every arc within tolerance, the largest difference with the 15 fF load being 9.8 ps
+     - Every arc within tolerance, the largest difference with the 15 fF load being 11.2 ps
        slow and 13.2 ps fast (rec_data). Port slack of the SDC views within 0.4 ps, clock
        latencies within 1 ps, LEF within tolerance. At 50 fF (reported only) rec_data comes
-       out up to 32.4 ps slow and 43.3 ps fast short.
+       out up to 32.6 ps slow and 43.4 ps fast short.
      - 10 ps or 1%, 0.005 um
      - pass
+   * - Committed views against a rebuild (sign-off's rebuilt check)
+     - LEF, both Liberty files, both SDC files and the skew schedule equal the views built
+       in the run
+     - equal
+     - pass
    * - Placed cells
-     - 55,291 placed, 59,628 in the routed database
+     - 55,291 placed, 59,633 in the routed database
      - about 32,000 planned
      - open
 
-The slack check fails on one hold endpoint, a macro input at the slow corner that is 2 ps
-short. u_corr.read_ch[2] drives A_ADDR[2] of u_corr.u_win_lo.u_mem straight from its Q pin,
-with no delay cell between. The flop's clock arrives at 1.683 ns and the macro's at 1.476 ns,
-and at the 0.28 ns slew on that pin the macro needs 0.627 ns of hold. The pending list has no
-slack row, so the miss fails the check rather than staying open. The path is inside the block,
-and a timing model of the block's ports does not show it. Because it is a hold miss, running
-the block below 144 MHz does not remove it. Commit e914e1d adds an ECO pass that repairs
-functional hold on the extracted result, and it has not been through a whole run.
-
-The clocks check failed only on its own row in signoff/pending (savona_rx:clocks), because
-every check under that row passes in run full12. That row has since been removed, together
-with core_insertion_delay and core_skew, whose limits run full12 meets (2.141 ns and 0.279 ns,
-from scripts/skew_schedule.tcl). The electrical check, whose row was removed before this run,
-passes.
-
-The one row left open in signoff/pending is placed_cells_plan. The cell count is far above the
+The one row in signoff/pending is placed_cells_plan. The cell count is far above the
 requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
 planned size is corrected, and the locked limit states 64,000 cells.
+
+The rec_data arcs carry 0.2 to 0.4 pF of each output's own wire, from the record registers in
+the strip below the macro stack to the pins at the third channel's mouth. The Liberty model
+lumps that wire at the driver, so at loads well above the 15 fF budget it comes out faster
+than the block (43 ps at 50 fF, fast corner). Keep the load on rec_data at the budget, or add
+that margin at the top.

@@ -1041,8 +1041,8 @@ The outline frozen with the RTL: die 1,837.84 x 1,413.72 um (2.598 mm2), core 1,
 1,391.04 um (2.528 mm2), 55.9% utilization at the floorplan and 57.4% after placement, with
 55,038 placed cells (run full7).
 
-Coverage on the frozen RTL (sign-off coverage, run full1): 97.3% of lines (1,056 of 1,085)
-and 96.0% of branches (405 of 422), against 90% for each. No exclusion is configured and no
+Coverage on the frozen RTL (sign-off coverage, run full16): 97.3% of lines (1,056 of 1,085)
+and 96.2% of branches (406 of 422), against 90% for each. No exclusion is configured and no
 pragma switches coverage off. The branches that the benches do not reach, as listed in
 sign-off's ``coverage/uncovered.txt``:
 
@@ -1067,9 +1067,6 @@ sign-off's ``coverage/uncovered.txt``:
    * - ``disc_csa_tree`` zero carry (``else`` arm of the carry select)
      - Set by parameters: every instance leaves two rows at the last level, so the arm that
        ties the carry to zero is never selected.
-   * - ``reset_sync`` scan-mode bypass
-     - The RTL benches run in ``func`` with scan_mode at 0; only the scan shift simulation,
-       on the routed netlist, sets it.
    * - ``tracker`` truncation of a dropped packet (``REASON_LOST`` arm)
      - A truncation in the benches always meets a channel in the active state; no case
        masks or restarts a channel while it is in the drop state.
@@ -1103,7 +1100,7 @@ corners against flat timing with the block's own parasitics:
 1% is the widest tolerance that still fails a model written against the wrong reference pin
 (372 arcs over at 1%, none at the slow corner at 2%). Arcs at 50 fF are reported only: the
 model lumps an output's own wire at its driver, so the long rec_data outputs come out up to
-46 ps short there.
+43 ps short there (run full16, fast corner).
 
 Sizes and results
 -----------------
@@ -1123,19 +1120,19 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - Routed and signed off from a clean checkout (run full12, 6a76b07): setup +0.036 ns at
-       the slow corner; hold -0.002 ns at the slow corner on 1 endpoint in ``func`` (+0.027 ns
-       at the fast), +0.062 ns at the fast corner in ``shift``. Placed with ideal clocks:
+     - Routed and signed off from a clean checkout (run full16, release 1.0, 92d47bd): setup
+       +0.038 ns at the slow corner; hold +0.070 ns at the slow corner and +0.050 ns at the
+       fast in ``func``, +0.062 ns at the fast corner in ``shift``. Placed with ideal clocks:
        +0.143 ns setup on core_clk (run full7).
    * - Skew schedule and hold-buffer share
-     - run full12 after routing (``make skew``): latest core flop 2.141 ns (late arrival),
+     - run full16 after routing (``make skew``): latest core flop 2.141 ns (late arrival),
        skew 0.279 ns among flops without an offset (0.149 ns at the fast corner), macro offsets
        0.434 to 0.611 ns early at the slow corner and 0.217 to 0.289 ns at the fast, hold
-       buffers 1.15% of the standard-cell area
+       buffers 1.16% of the standard-cell area
    * - Static IR drop and power
-     - 0.053% on VDD and 0.047% on VSS at 95.96 mW on the workload (run full12)
+     - 0.053% on VDD and 0.047% on VSS at 95.96 mW on the workload (run full16)
    * - Routed cells and utilization
-     - 59,628 cells and 61.8% of the core after the tree, repair and the ECO (run full12)
+     - 59,633 cells and 61.8% of the core after the tree, repair and the ECO (run full16)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

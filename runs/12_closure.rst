@@ -295,3 +295,6 @@ What was not run or stays open
   the cap it has not yet had to act (0 nets in full11 and full12).
 - Placement is not shown to repeat between clean runs: full11 and full12 placed from identical
   netlists and floorplans but with different flow scripts.
+
+The whole run of the hold pass, the release run and the placement's repeatability followed
+this record, in the record of release 1.0.

@@ -32,3 +32,10 @@ full10,RTL at e4040fa (933695b) with clock gate copies and the two-mode ECO,make
 full11,RTL at e4040fa (c1f5a02) with the per-pass ECO and gate copies in channels,make signoff from a clean checkout: SIGNOFF FAIL with 27 checks passing (electrical failed only on its stale pending row; clocks open; check-views 2 arcs over),0.010,,0.042,0,0 markers; 0 antenna nets,724384,61.7,12_closure.rst
 full12,RTL at e4040fa (6a76b07) with gate copies for the strip below the stack,make signoff from a clean checkout: SIGNOFF FAIL with 27 checks passing (slack: one hold endpoint -0.002 ns at the slow corner; clocks failed only on its stale pending row; check-views pass),0.036,,0.027,0,0 markers; 0 antenna nets,724384,57.5,12_closure.rst
 hold-1,full12's ECO result (e914e1d),functional hold pass of the ECO on 5_3_shift; sign-off slack alone: 42 of 42 items pass,0.037,,0.050,0,not checked,724384,,12_closure.rst
+rep-1,RTL at e4040fa (9981bee),two clean builds side by side stopped during routing: identical netlists; floorplan databases differ in fence member order,,,,,not routed,724384,,13_release.rst
+rep-2,RTL at e4040fa (9981bee),as rep-1,,,,,not routed,724384,,13_release.rst
+det-1,RTL at e4040fa (27053ce) at 2 threads,through 4_cts: byte-identical to det-2 at every stage,,,,,not routed,724384,57.5,13_release.rst
+det-2,RTL at e4040fa (27053ce) at 2 threads,as det-1,,,,,not routed,724384,57.5,13_release.rst
+full14,RTL at e4040fa (27053ce) with the ECO's hold pass and fence members by name,make signoff from a clean checkout: SIGNOFF FAIL with 30 checks passing (rebuilt: the committed skew schedule was full12's),0.038,,0.050,0,0 markers; 0 antenna nets,724384,57.5,13_release.rst
+full15,RTL at e4040fa (27053ce),flow and views from a clean checkout beside full14: byte-identical databases and views; signoff run stopped,,,,0,not checked,724384,57.5,13_release.rst
+full16,RTL at e4040fa (92d47bd) with full14's views,make signoff from a clean checkout: SIGNOFF PASS with 31 checks passing; signoff run --release on its build: SIGNOFF PASS with 32 checks passing (release 1.0),0.038,,0.050,0,0 markers; 0 antenna nets,724384,57.5,13_release.rst

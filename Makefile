@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP_I
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate signoff \
+.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs signoff \
   congestion images check early ci-flow ci clean FORCE
 
 all: place
@@ -189,6 +189,9 @@ scan-shift: $(BUILD)/6_final.odb
 fourstate:
 	$(PYTHON) scripts/fourstate --build build/fourstate
 
+sync-pairs: $(BUILD)/reports/skew_schedule.txt
+	$(OPENROAD) scripts/sync_pairs.tcl 2>&1 | tee $(BUILD)/logs/6_sync_pairs.log
+
 # Whole sign-off from the RTL: every stage, the command and the own checks
 # RECORD=1 renews runs/signoff.csv with the run's main figures.
 signoff: skew scan-shift fourstate views
@@ -196,6 +199,7 @@ signoff: skew scan-shift fourstate views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched || status=1; \
 	$(PYTHON) scripts/check_views.py $(BUILD) || status=1; \
+	$(MAKE) sync-pairs || status=1; \
 	exit $$status
 
 # Global routing estimate of congestion, with the GUI's heat map

@@ -412,9 +412,13 @@ the first routed run with the copies.
        between them shortens the settling time.
      - moderate
      - Not fixed in the flow: the synchronizer flops are ungated and adjacent, so they fall in
-       one region, but no step keeps them on one net. Sign-off's crossings check passes; a
-       count of synchronizer pairs split over two clock nets is not made.
-     - run full10 (crossings); open
+       one region, but no step keeps them on one net. Sign-off's crossings check passes.
+       ``make sync-pairs`` fails when any cell lies between the two flops of a pair (seen
+       failing on a copy of the final database with a buffer in front of
+       u_adc_rst.stage2) and reports the split pairs: on full16's database 8 of 20 pairs sit on
+       two leaf clock nets, the capturing flop at most 29 ps early, no pair has a cell between
+       its flops, and the least setup slack of a pair is 5.922 ns at the slow corner.
+     - run full16 (crossings), run sync-1 (pair check on full16's database)
    * - G8
      - The power of the extra gates is not estimated.
      - minor

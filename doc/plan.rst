@@ -452,6 +452,12 @@ ring node crosses a request toggle to the core and an acknowledge toggle back, e
 ``sync_2ff``, with the address and data held stable while the toggle crosses. Each domain's
 reset release goes through its own ``reset_sync``.
 
+In the routed block the second flop of every synchronizer must take the first flop's Q directly
+on its D pin, with no buffer between, so that the whole cycle less one clock-to-output and one
+setup time is left for the first flop to settle. ``make sync-pairs`` checks this on the final
+database and reports, for each pair, whether both flops hang on one leaf clock net, the
+difference of their clock arrivals and the setup slack between them at the slow corner.
+
 Resets
 ------
 

@@ -190,6 +190,25 @@ time as full16's own sign-off::
 The release run leaves out the kit's extra DRC rules at this size; full16's own DRC ran them
 and found no marker. Neither run checked metal density.
 
+Synchronizer pairs
+------------------
+
+Nothing in the flow keeps the two flops of a synchronizer on one leaf clock net, so the pairs
+of the final database were measured afterwards (run sync-1). ``scripts/sync_pairs.tcl`` on
+full16's database, and ``make sync-pairs`` on full14's identical one, both found::
+
+   sync_pairs: 20 pairs, 8 on two leaf clock nets, least setup slack 5.922 ns at slow (u_ring.u_core_link.u_sync.meta\[1\]$_DFF_PN0_)
+   sync_pairs: PASSED
+
+No pair has a cell between its flops, and the capturing flop of a split pair arrives at most
+29 ps early (u_ring.u_core_link.u_sync, slow corner). On a copy of the database with a buffer
+put in front of u_adc_rst.stage2 the check failed::
+
+   FAIL  u_adc_rst.stage1$_DFF_PN0_ drives no flop D pin directly (loads: bad_buffer/A, u_adc_rst.stage2$_DFF_PN0_/SCD)
+   sync_pairs: FAILED, 1 pairs
+
+The check joined ``make signoff`` after the release commit and was not part of full16.
+
 What was not run or stays open
 ------------------------------
 

@@ -39,3 +39,4 @@ det-2,RTL at e4040fa (27053ce) at 2 threads,as det-1,,,,,not routed,724384,57.5,
 full14,RTL at e4040fa (27053ce) with the ECO's hold pass and fence members by name,make signoff from a clean checkout: SIGNOFF FAIL with 30 checks passing (rebuilt: the committed skew schedule was full12's),0.038,,0.050,0,0 markers; 0 antenna nets,724384,57.5,13_release.rst
 full15,RTL at e4040fa (27053ce),flow and views from a clean checkout beside full14: byte-identical databases and views; signoff run stopped,,,,0,not checked,724384,57.5,13_release.rst
 full16,RTL at e4040fa (92d47bd) with full14's views,make signoff from a clean checkout: SIGNOFF PASS with 31 checks passing; signoff run --release on its build: SIGNOFF PASS with 32 checks passing (release 1.0),0.038,,0.050,0,0 markers; 0 antenna nets,724384,57.5,13_release.rst
+sync-1,full16 database (92d47bd) with scripts/sync_pairs.tcl,the synchronizer pair check on the final database (make sync-pairs on full14's identical database gives the same table): 20 pairs with no cell between; 8 on two leaf clock nets (at most 29 ps); least setup slack 5.922 ns at slow,,,,,,,,13_release.rst

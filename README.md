@@ -62,6 +62,7 @@ is the project's own: the placed cell count against the requirement's estimate o
 | Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist | full16, 92d47bd |
 | Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | full16, 92d47bd |
 | Floorplan, outline and scan targets (own script) | every item | pass | full16, 92d47bd |
+| Synchronizer pairs, no cell between the two flops (own script) | every pair | 20 of 20; 8 on two leaf clock nets, least setup slack 5.922 ns | sync-1, full16's database |
 | Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.2% of branches, no exclusion | full16, 92d47bd |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | 30 of 30 and 20 of 20 | full16, 92d47bd |
 
@@ -85,8 +86,11 @@ Known weaknesses, none of which a check fails on:
   corner, lies close to the tolerance of 1% of an arc of about 1.3 ns. Run full11's view check
   failed there by 0.4 ps. Placing the record registers at the pins (or the pins at the strip)
   would remove the wire; the floorplan is not changed.
-- Nothing in the flow keeps the two flops of a synchronizer on one clock net; sign-off's
-  crossings check passes, but no count of split pairs is made.
+- Nothing in the flow keeps the two flops of a synchronizer on one clock net. On full16's
+  database 8 of the 20 pairs hang on two leaf nets, with the capturing flop at most 29 ps
+  early and at least 5.922 ns of setup slack left to settle (run sync-1). The check, `make
+  sync-pairs`, fails only when a cell sits between the two flops. It joined `make signoff`
+  after release 1.0, so the release run did not include it.
 - The global-route database (``5_1_grt.odb``) differs in its bytes between clean builds of one
   commit while its DEF and route guides are identical, and everything after it is identical;
   the cause was not traced.
@@ -119,6 +123,7 @@ Other targets:
 | `make update-views` | copies the LEF, Liberty, SDC and skew schedule views into `views/`, where they are committed |
 | `make signoff` | every stage, the views and their check, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check; `RECORD=1` renews `runs/signoff.csv` |
 | `signoff run signoff/savona_rx.toml --release --out build/signoff/release` | the release bars on a finished build: every check in one run, with the committed views equal to the rebuilt ones |
+| `make sync-pairs` | the synchronizer pairs of the final database: a cell between the two flops fails it, and each pair's leaf clock nets, arrival difference and setup slack are written to `build/flow/reports/sync_pairs.txt` |
 | `make check` | floorplan and scan targets of the placed database |
 | `make images` | placement and congestion pictures |
 | `scripts/run_bench.sh [RUN ...]` | the testbench runs on Verilator, with their CPU times |

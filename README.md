@@ -91,7 +91,7 @@ Known weaknesses, none of which a check fails on:
   early and at least 5.922 ns of setup slack left to settle (run sync-1). The check, `make
   sync-pairs`, fails only when a cell sits between the two flops. It joined `make signoff`
   after release 1.0, so the release run did not include it.
-- The global-route database (``5_1_grt.odb``) differs in its bytes between clean builds of one
+- The global-route database (`5_1_grt.odb`) differs in its bytes between clean builds of one
   commit while its DEF and route guides are identical, and everything after it is identical;
   the cause was not traced.
 

@@ -39,12 +39,12 @@ OPENROAD := openroad -no_init -exit
 
 STAMP := $(PYTHON) scripts/stamp.py
 SETUP_INPUTS := flow/setup.tcl $(PLATFORM)/setRC.tcl
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP_INPUTS) \
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/legalize.tcl flow/pdn.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs signoff \
+.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs record-port signoff \
   congestion images check early ci-flow ci clean FORCE
 
 all: place
@@ -192,6 +192,13 @@ fourstate:
 sync-pairs: $(BUILD)/reports/skew_schedule.txt
 	$(OPENROAD) scripts/sync_pairs.tcl 2>&1 | tee $(BUILD)/logs/6_sync_pairs.log
 
+# Figures of the record port: register to pin wire and transitions, Liberty arcs against flat
+# timing (from the view check's tables)
+record-port: $(BUILD)/reports/skew_schedule.txt
+	CORNER=slow $(OPENROAD) scripts/record_port.tcl 2>&1 | tee $(BUILD)/logs/6_record_port_slow.log
+	CORNER=fast $(OPENROAD) scripts/record_port.tcl 2>&1 | tee $(BUILD)/logs/6_record_port_fast.log
+	$(PYTHON) scripts/port_arcs.py $(BUILD) | tee $(BUILD)/reports/record_port_arcs.txt
+
 # Whole sign-off from the RTL: every stage, the command and the own checks
 # RECORD=1 renews runs/signoff.csv with the run's main figures.
 signoff: skew scan-shift fourstate views
@@ -200,6 +207,7 @@ signoff: skew scan-shift fourstate views
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched || status=1; \
 	$(PYTHON) scripts/check_views.py $(BUILD) || status=1; \
 	$(MAKE) sync-pairs || status=1; \
+	$(MAKE) record-port || status=1; \
 	exit $$status
 
 # Global routing estimate of congestion, with the GUI's heat map

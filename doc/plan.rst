@@ -454,9 +454,25 @@ reset release goes through its own ``reset_sync``.
 
 In the routed block the second flop of every synchronizer must take the first flop's Q directly
 on its D pin, with no buffer between, so that the whole cycle less one clock-to-output and one
-setup time is left for the first flop to settle. ``make sync-pairs`` checks this on the final
-database and reports, for each pair, whether both flops hang on one leaf clock net, the
-difference of their clock arrivals and the setup slack between them at the slow corner.
+setup time is left for the first flop to settle. The two flops stand next to each other, the
+second stacked on the first in the neighbouring row at the same x (centres 3.78 um apart), and
+hang on one leaf clock net, so that the capturing flop's clock is the launching flop's and
+no skew between two leaf nets comes off the settling time. The netlist has 20 pairs: the
+ADC FIFO's write pointer (5 bits) and read pointer (4 bits), the hold and acknowledge of the
+four link_reset sides (2 bits each), and the three reset synchronizers.
+
+Placement stacks each pair and locks both flops, so that no later legalization moves them.
+The clock tree step joins each pair on one leaf net right after the builder's tree, ahead of
+the balancing and every repair, so that no repair sees a pair on two nets. The second flop
+joins the first one's net, or the first the second's, whichever has room under the fanout
+limit of 8. With both nets full, the second flop's clock pin is exchanged with that of the
+first net's flop nearest the second net's driver that belongs to no synchronizer, and the
+flow stops if there is none. The routing stage's tree pass repeats the join after its
+balancing, and the ECO's clock delays move whole nets. A join adds one load to a leaf net,
+and sign-off's clock pin slew check judges the result. ``make sync-pairs`` checks all 20
+pairs on the final database: it fails a pair with a cell between its flops, with flops more
+than 4 um apart, or on two leaf nets, and reports for each pair the distance, the difference
+of the clock arrivals, the setup slack at the slow corner and the hold slack at the fast.
 
 Resets
 ------
@@ -595,7 +611,9 @@ for the clock, reset and scan pins.
        such as an address counter, sits with that logic west of the mouth: a macro input has
        about 5 ns of setup to spare and its longer wire only adds to its hold, while with the
        address counters in the channel (run full3) each carry chain ran between the channel
-       and its logic across the macro and missed setup by 2.3 ns.
+       and its logic across the macro and missed setup by 2.3 ns. The record channel also
+       holds the record port's cells at its east end (see Port registers): their loops close
+       at the pins and cross no macro.
    * - Pair 1 (north)
      - ``u_prev_bin`` over ``u_soft_hist``, with ``disc`` west of it
    * - Pair 2 (middle)
@@ -603,12 +621,44 @@ for the clock, reset and scan pins.
        channel's mouth.
    * - Pair 3 (south)
      - ``u_pkt_state`` over ``u_rec_buf``, with ``tracker`` and ``packer`` west of it. The
-       record pins are on the east edge at the east end of this channel, and the buffers that
-       serve only them sit in the channel, so the record port's wires run along it.
+       record pins are on the east edge at the east end of this channel, and the record
+       port's registers stand there at their pins (see Port registers below).
    * - South edge, west of the stack
      - Ring pins, ``ring_if`` and ``cfg_regs``
    * - North edge, between ``u_fft_dly`` and the stack
      - core_clk, core_rst_n and the scan pins
+
+Port registers
+~~~~~~~~~~~~~~
+
+A register that drives an output of the record port stands at its pin: the wire from its Q
+pin through the port buffer to the pin is at most 50 um long, and the gates of its hold loop
+(the gates that take its own output back to its input, so that it keeps its word while
+rec_ready is low) stand beside it. The first gates that rec_ready reaches, and every gate on its paths to those registers, stand
+there too.
+The reason is the hand-off model: a Liberty view lumps an output's wire at its driver, so
+a register far from its pin gives a model that is right at the 15 fF port load and wrong at a
+chip's larger loads, and an output transition that the block's wire sets rather than a cell.
+In release 1.0 the rec_data registers stood in the strip below the stack, about 1 mm from
+their pins, each output drove 0.2 to 0.4 pF of its own wire, and the model was up to 32.6 ps
+(slow corner) and 43.4 ps (fast corner) faster than the block at 50 fF. At 50 um, the wire's
+share of that error falls to about 2 ps, well inside the views' tolerance.
+
+The flow keeps the rule so. The floorplan puts the 33 registers of rec_data and rec_valid,
+their hold-loop gates, the gates on the rec_ready net and five buffers that split the loops'
+shared select (33 loads, 8 a buffer) in the record channel's fence. After global placement
+each register goes to the channel's row nearest its pin, two to a row, with its port buffer
+between it and the core edge, and is locked there; legalization places the gates beside them
+and moves the channel's other cells aside. A fence of the port's own, 52.8 um wide at the
+pins, was tried first: global placement left its cells where it started them and diverged
+(GPL-0307). ``make check`` and the floorplan check of ``make signoff`` fail a record register
+more than 60 um from the core edge, and ``make record-port`` reports each pin's wire and
+transition.
+
+The rule covers the record port, whose budgets are the tightest of the block's ports. The
+ADC port has only inputs. ring_out and the scan outputs are placed by the timing-driven placer
+without such a rule, and the view check holds their arcs at 50 fF to the same tolerance, so a
+register that drifts from those pins fails the check.
 
 Macro placement, pin placement, channel-mouth blockages and the power grid are scripts that
 find their instances by query. Signals route on Metal1 to Metal5. The grid uses Metal1
@@ -762,7 +812,10 @@ fast corner. Setup uncertainty is 3% of each period (0.21 ns on core_clk), hold 
    * - Record outputs
      - 6.944 - 3.1 - 0.21 = 3.63 ns from the clock pin, less insertion delay and clock-to-output
    * - rec_ready input
-     - 6.944 - 3.5 - 0.21 = 3.23 ns to the first register, plus insertion delay
+     - 6.944 - 3.5 - 0.21 = 3.23 ns to the farthest register, plus insertion delay. The port
+       registers stand at the pin. The farthest are the read-ahead queue's words in the record
+       channel, up to about 700 um west of the pin, which the enable reaches through the
+       gates at the pin.
    * - Ring in and out
      - 50 - 20 - 1.5 = 28.5 ns each
 
@@ -1094,7 +1147,8 @@ corners against flat timing with the block's own parasitics:
 
    * - Figure
      - Tolerance
-   * - Port arcs (setup, hold, clock-to-output), at no load and at the 15 fF port load
+   * - Port arcs: setup and hold of every input, clock-to-output of every output with no
+       load, with the 15 fF port load (the constraints' set_load) and with 50 fF
      - 10 ps or 1% of the arc, whichever is larger
    * - Clock latency of each clock
      - 10 ps
@@ -1104,9 +1158,12 @@ corners against flat timing with the block's own parasitics:
      - 10 ps
 
 1% is the widest tolerance that still fails a model written against the wrong reference pin
-(372 arcs over at 1%, none at the slow corner at 2%). Arcs at 50 fF are reported only: the
-model lumps an output's own wire at its driver, so the long rec_data outputs come out up to
-43 ps short there (run full16, fast corner).
+(372 arcs over at 1%, none at the slow corner at 2%). 50 fF stands for a chip's wire of about
+300 um to the next block at the block's edge, and is held to the same tolerance for every
+output (rec_data, rec_valid, ring_out and the scan outputs). The model lumps an output's own
+wire at its driver, so it parts from the block at such a load wherever an output's register
+stands far from its pin: release 1.0's rec_data outputs came out 32.6 ps short at the slow
+corner and 43.4 ps at the fast (run full16).
 
 Sizes and results
 -----------------

@@ -117,7 +117,12 @@ if {$pass eq "shift"} {
       $iterm connect [[$root findITerm X] getNet]
     }
     [$root findITerm A] connect $clock_net
-    $root setLocation [expr {$x_min - [ord::microns_to_dbu 20.0]}] [expr {($y_min + $y_max) / 2}]
+    # The record port's fence adjoins the record channel's, so its root stands inside it.
+    if {$name eq "fence_record_port"} {
+      $root setLocation [expr {$x_min + [ord::microns_to_dbu 4.0]}] [expr {($y_min + $y_max) / 2}]
+    } else {
+      $root setLocation [expr {$x_min - [ord::microns_to_dbu 20.0]}] [expr {($y_min + $y_max) / 2}]
+    }
     $root setPlacementStatus PLACED
     puts "clock: [llength $pins] flops of $name hang on a root at its west end"
   }
@@ -160,6 +165,7 @@ if {$pass eq "shift"} {
   # Split the wide nets
   set splits [split_wide_clock_nets [clock_nets]]
   root_beside_gate
+  join_sync_pairs
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk]
   puts [format "clock: %d buffers split wide nets, core flops arrive %.3f to %.3f ns" $splits [dict get $arrivals min slow] [dict get $arrivals max slow]]
@@ -263,6 +269,7 @@ if {$pass eq "shift"} {
   puts "clock: repaired in [expr {[clock seconds] - $started}] s"
 
   # Legalise
+  join_sync_pairs
   legalize
   estimate_parasitics -placement
 

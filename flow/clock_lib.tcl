@@ -675,3 +675,78 @@ proc root_beside_gate {} {
   puts "clock: $moved gated tree roots moved beside their clock gates"
   return $moved
 }
+
+# Put the two flops of each synchronizer on one leaf clock net
+# The builder clusters sinks by location only, so a pair that abuts can still fall on two
+# leaf nets, whose arrivals differ (8 of 20 pairs, capturing flop up to 29 ps early, in
+# release 1.0). The second flop joins the first one's net, or the first the second's, whichever
+# net has room under the fanout limit of 8; with both full, the second flop trades places
+# with the first net's flop nearest the second net's driver. A leaf buffer weaker than 8x
+# that now drives more than four flops becomes an 8x buffer, as the balancing's buffers do,
+# and one left without a load is taken out.
+proc join_sync_pairs {} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach pair [sync_pairs] {
+    foreach flop $pair {
+      dict set members [$flop getName] 1
+    }
+  }
+  set joined 0
+  set traded 0
+  foreach pair [sync_pairs] {
+    lassign $pair first second
+    set first_pin [$first findITerm CLK]
+    set second_pin [$second findITerm CLK]
+    set first_net [$first_pin getNet]
+    set second_net [$second_pin getNet]
+    if {$first_net eq $second_net} continue
+    if {[llength [net_loads $first_net]] < 8} {
+      $second_pin disconnect
+      $second_pin connect $first_net
+      set emptied $second_net
+    } elseif {[llength [net_loads $second_net]] < 8} {
+      $first_pin disconnect
+      $first_pin connect $second_net
+      set emptied $first_net
+    } else {
+      lassign [[[$second_net getFirstOutput] getInst] getLocation] x0 y0
+      set best ""
+      foreach iterm [net_loads $first_net] {
+        set inst [$iterm getInst]
+        if {[dict exists $members [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $iterm]
+        }
+      }
+      if {$best eq ""} {
+        error "synchronizer [$first getName]: both leaf nets are full of synchronizer flops"
+      }
+      set other [lindex $best 1]
+      $other disconnect
+      $other connect $second_net
+      $second_pin disconnect
+      $second_pin connect $first_net
+      set emptied NULL
+      incr traded
+    }
+    incr joined
+    foreach net [list $first_net $second_net] {
+      set driver [[$net getFirstOutput] getInst]
+      if {[llength [net_loads $net]] > 4 && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      }
+    }
+    if {$emptied ne "NULL" && ![llength [net_loads $emptied]]} {
+      set driver [[$emptied getFirstOutput] getInst]
+      if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $emptied
+      }
+    }
+  }
+  puts "clock: $joined synchronizer pairs joined on one leaf net, $traded of them by a trade"
+  return $joined
+}

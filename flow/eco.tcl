@@ -157,7 +157,14 @@ if {$pass eq "func"} {
   }
 
   puts "eco: [buffer_around_macros] macro input nets buffered around their macros"
+
+  # Repair the electrical limits with scan_en's case analysis lifted
+  # Both modes hold scan_en constant, so the resizer skips its nets, and on the extracted wires
+  # a buffer of its tree drove 0.43 pF across the stack to the macro wrappers' read enables,
+  # 2.647 ns of slew at the slow corner against 2.507 ns (13 pins, trial port-3 of release 1.1).
+  unset_case_analysis [get_ports scan_en]
   try_repair repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 }
 if {![try_repair repair_timing -hold -hold_margin 0.05]} {

@@ -1,6 +1,7 @@
 # Floorplan of savona_rx
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 
 # Read the netlist
 read_lef $tech_lef
@@ -426,6 +427,72 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no pin"
   }
 }
+
+# Keep the record port at its pins
+# The record pins stand on the east edge at the record channel's east end. The registers that
+# drive rec_data and rec_valid, the gates of their hold loops (each register keeps its word
+# through gates that take its own output back to its input), the gates on rec_ready's paths
+# to them and the gates that rec_ready reaches first join the record channel's fence, and placement puts each register at the
+# channel's east end in the row of its pin (flow/place.tcl), so that the wire between each
+# register and its pin stays short. Each output's wire is then part of its register's cell and
+# port buffer, which the Liberty views model, and not about 1 mm of wire that they lump at the
+# driver (release 1.0: rec_data registers in the strip below the stack, 0.2 to 0.4 pF of wire
+# on each output). A fence of their own at the pins, 52.8 um wide, was tried first: global
+# placement left its cells where it started them (overflow 1.12 throughout) and diverged
+# (GPL-0307).
+set port_group [$block findGroup fence_[lindex [split [lindex $channels 2 2] /] end]]
+lassign [record_port_cells] registers first_cells
+set port_cells $first_cells
+foreach entry $registers {
+  lassign $entry flop buffers cells
+  lappend port_cells $flop {*}$cells
+}
+set port_cells [lsort -unique -command by_name $port_cells]
+foreach cell $port_cells {
+  if {[$cell getGroup] eq "NULL"} {
+    $port_group addInst $cell
+  } elseif {[$cell getGroup] ne $port_group} {
+    error "[$cell getName] of the record port is already in [[$cell getGroup] getName]"
+  }
+}
+
+# Split the fence's wide nets under buffers of at most 8 loads each
+# The hold-loop select reaches one gate of every bit (33 loads); clock and tie nets are left
+# to the tree and the tie repair. Global placement starts a
+# fence's cells at one point, and its timing-driven rebuffering of that critical net, with all
+# 33 loads there, found no option within the fanout limit of 8 and stopped (RSZ-2008; a first
+# trial, with the port's cells in a fence of their own). The
+# buffers, in the fence, hold 8 loads each, taken in name order, which is bit order. Placement
+# keeps them through global placement.
+set split_buffers 0
+set wide {}
+foreach cell $port_cells {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend wide [[$iterm getNet] getName] $iterm
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach name [lsort [dict keys $wide]] {
+  set loads [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [dict get $wide $name]]
+  if {[llength $loads] <= 8} continue
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set buffer [odb::dbInst_create $block $buffer_master record_port_split_[incr split_buffers]]
+    set output [odb::dbNet_create $block record_port_split_[set split_buffers]_net]
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm X] connect $output
+    foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $port_group addInst $buffer
+    lappend port_cells $buffer
+  }
+  puts "floorplan: record port net $name split over [expr {([llength $loads] + 7) / 8}] buffers"
+}
+puts [format "floorplan: the record channel's fence takes the record port's %d cells" [llength $port_cells]]
 
 save_stage 2_1_macros
 

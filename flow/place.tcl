@@ -125,7 +125,90 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # Place globally, driven by timing
+# The record port's split buffers stay through it (see the floorplan).
+set split_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] record_port_split_*]
+foreach name $split_buffers {
+  set_dont_touch [get_cells $name]
+}
 global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+foreach name $split_buffers {
+  unset_dont_touch [get_cells $name]
+}
+
+# Put the record port's registers at their pins
+# Global placement kept them in the record channel's fence. Taken in the order of their pins,
+# each register goes to the channel's row nearest its pin, two to a row, with its port buffer
+# between it and the core edge, and is locked there. Its hold-loop gates and the cells on
+# rec_ready's paths to it (with any buffer that global placement put there, which joins the
+# fence) start beside it, the cells that take rec_ready beside the middle row, and
+# legalization places them and moves the channel's other cells out of the way.
+proc place_record_port {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set region [[$block findGroup fence_u_pkt_state] getRegion]
+  set fence [lindex [$region getBoundaries] 0]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax] && [$box xMax] == [$core xMax]} {
+      lappend rows [list [$box yMin] [$row getOrient]]
+    }
+  }
+  lassign [record_port_cells] registers first_cells
+  set ports {}
+  foreach entry $registers {
+    lassign $entry flop buffers cells
+    if {![llength $buffers]} {
+      error "the register [$flop getName] drives its pin without a port buffer"
+    }
+    set port_net [[[lindex $buffers 0] findITerm X] getNet]
+    set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+    lappend ports [list [expr {([$box yMin] + [$box yMax]) / 2}] [$flop getName] $flop $buffers $cells]
+  }
+  set used [dict create]
+  set moved {}
+  foreach port [lsort -integer -index 0 $ports] {
+    lassign $port pin_y name flop buffers cells
+    set best ""
+    foreach row $rows {
+      lassign $row y orient
+      if {[dict exists $used $y] && [dict get $used $y] >= 2} continue
+      set distance [expr {abs($y + [[$flop getMaster] getHeight] / 2 - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $y $orient]
+      }
+    }
+    if {$best eq ""} {
+      error "the record channel has no row left for $name"
+    }
+    lassign $best - y orient
+    set slot [expr {[dict exists $used $y] ? [dict get $used $y] : 0}]
+    dict set used $y [expr {$slot + 1}]
+    set pair_width [expr {[[$flop getMaster] getWidth] + [[[lindex $buffers 0] getMaster] getWidth]}]
+    set x [expr {[$core xMax] - ($slot + 1) * $pair_width}]
+    $flop setOrient $orient
+    $flop setLocation $x $y
+    $flop setPlacementStatus LOCKED
+    foreach cell $buffers {
+      $cell setOrient $orient
+      $cell setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+    }
+    foreach cell $cells {
+      if {[$cell getGroup] eq "NULL"} {
+        [$block findGroup fence_u_pkt_state] addInst $cell
+      }
+      $cell setLocation [expr {$x - [ord::microns_to_dbu 8.0]}] $y
+    }
+    lappend moved $flop
+  }
+  set x [expr {[$core xMax] - 2 * [ord::microns_to_dbu 19.2] - [ord::microns_to_dbu 8.0]}]
+  set middle [lindex [lindex $rows [expr {[llength $rows] / 2}]] 0]
+  foreach cell $first_cells {
+    $cell setLocation $x $middle
+  }
+  puts "place: [llength $moved] record port registers placed at their pins and locked"
+}
+place_record_port
 save_stage 3_1_global
 
 # Gather the tied pins by constant and fence
@@ -244,6 +327,10 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 legalize
 optimize_mirroring
+
+# Stack each synchronizer's two flops and lock them, then legalize around them
+stack_sync_pairs
+legalize
 
 # Check that repair kept every tie
 check_ties $tied

@@ -111,6 +111,12 @@ if {$pass eq "tree"} {
     report_tree "balance round $round, $index groups delayed"
   }
 
+  # Keep each synchronizer on one leaf net
+  global_route -start_incremental
+  join_sync_pairs
+  legalize
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_sync.rpt
+
   # Tune the macro branches on the global routes
   # Each branch whose offset left the 0.5 to 0.65 ns window at the slow corner is resized to
   # the pair of buffers that lands nearest the middle.

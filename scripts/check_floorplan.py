@@ -220,6 +220,106 @@ def reached(inst, depth=4):
                         following.append((other.getInst(), crossed or not buffer))
         frontier = following
     return seen
+
+
+def driver_of(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+    return drivers[0].getInst() if drivers else None
+
+
+def port_register(name):
+    """The register that drives an output port, through its port buffers, and those buffers."""
+    cell, buffers = driver_of(block.findBTerm(name).getNet()), []
+    while cell is not None and re.match(r"sg13g2_buf", cell.getMaster().getName()):
+        buffers.append(cell)
+        cell = driver_of(cell.findITerm("A").getNet())
+    return (cell if cell is not None and FLOP.match(cell.getMaster().getName()) else None), buffers
+
+
+def hold_loop(flop, depth=4):
+    """Gates within a few levels both after a register's Q and before its D.
+
+    The flow takes three levels (flow/legalize.tcl) before the floorplan splits the loop's
+    select under buffers; four levels take those buffers in."""
+    after, front = set(), [flop.findITerm("Q").getNet()]
+    for _ in range(depth):
+        following = []
+        for net in front:
+            for iterm in net.getITerms():
+                cell = iterm.getInst()
+                if not iterm.isInputSignal() or cell.getMaster().isBlock() or re.match(r"sg13g2_s?df", cell.getMaster().getName()):
+                    continue
+                if cell.getName() in after:
+                    continue
+                after.add(cell.getName())
+                following += [pin.getNet() for pin in cell.getITerms() if pin.isOutputSignal() and pin.getNet() is not None]
+        front = following
+    loop, seen, front = set(), set(), [flop.findITerm("D").getNet()]
+    for _ in range(depth):
+        following = []
+        for net in front:
+            cell = driver_of(net)
+            if cell is None or cell.getName() in seen or cell.getName() not in after:
+                continue
+            seen.add(cell.getName())
+            loop.add(cell.getName())
+            following += [pin.getNet() for pin in cell.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+        front = following
+    return loop
+
+
+def combinational(cell):
+    return not cell.getMaster().isBlock() and not re.match(r"sg13g2_s?df", cell.getMaster().getName())
+
+
+def cells_after(nets, depth=12):
+    found, front = set(), list(nets)
+    for _ in range(depth):
+        following = []
+        for net in front:
+            for iterm in net.getITerms():
+                cell = iterm.getInst()
+                if iterm.isInputSignal() and combinational(cell) and cell.getName() not in found:
+                    found.add(cell.getName())
+                    following += [pin.getNet() for pin in cell.getITerms() if pin.isOutputSignal() and pin.getNet() is not None]
+        front = following
+    return found
+
+
+def cells_before(net, depth=12):
+    found, front = set(), [net]
+    for _ in range(depth):
+        following = []
+        for each in front:
+            cell = driver_of(each)
+            if cell is not None and combinational(cell) and cell.getName() not in found:
+                found.add(cell.getName())
+                following += [pin.getNet() for pin in cell.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+        front = following
+    return found
+
+
+# The record port's cells as the flow takes them (flow/legalize.tcl, record_port_cells): each
+# register with its port buffers, its hold loop and the cells on rec_ready's paths to its D,
+# and the cells that take rec_ready.
+RECORD_OUTPUTS = ["rec_valid"] + [f"rec_data[{bit}]" for bit in range(32)]
+ready = block.findBTerm("rec_ready").getNet()
+after_ready = cells_after([ready])
+record_cells = set()
+for name in RECORD_OUTPUTS:
+    register, buffers = port_register(name)
+    if register is not None:
+        record_cells |= {register.getName()} | hold_loop(register) | {buffer.getName() for buffer in buffers}
+        record_cells |= cells_before(register.findITerm("D").getNet()) & after_ready
+front = [ready]
+while front:
+    net = front.pop()
+    for iterm in net.getITerms():
+        if iterm.isInputSignal():
+            record_cells.add(iterm.getInst().getName())
+            if re.match(r"sg13g2_buf", iterm.getInst().getMaster().getName()):
+                front.append(iterm.getInst().findITerm("X").getNet())
+
 for number, (upper, lower) in enumerate(PAIRS, 1):
     high, low = found[upper].getBBox(), found[lower].getBBox()
     x0, y0, x1, y1 = high.xMin(), low.yMax(), core_right, high.yMin()
@@ -241,9 +341,30 @@ for number, (upper, lower) in enumerate(PAIRS, 1):
         else:
             grouped = members.get(inst.getName()) == fence[0].getName() if fence else False
             grouped = grouped or (not FLOP.match(master) and inst.getName() not in members)
+        if number == 3 and inst.getName() in record_cells:
+            continue
         if not grouped or not ALLOWED.match(master) or (FLOP.match(master) and not touches):
             strangers.append(inst.getName())
     check(f"channel {number} keep-out", not strangers, f"{inside} cells inside" + (f", strangers: {' '.join(strangers[:4])}" if strangers else ", all of the pair's own"))
+
+# The record port at its pins
+# Every register that drives a record output stands at the record channel's east end, within
+# RECORD_REACH_UM of the core edge, where the record pins are.
+RECORD_REACH_UM = 60.0
+far = []
+reach = 0.0
+for name in RECORD_OUTPUTS:
+    register, _ = port_register(name)
+    if register is None or register.getPlacementStatus() in ("NONE", "UNPLACED"):
+        far.append(name)
+        continue
+    distance = um(core_right - register.getBBox().xMin())
+    reach = max(reach, distance)
+    low, high = found[PAIRS[2][1]].getBBox().yMax(), found[PAIRS[2][0]].getBBox().yMin()
+    if distance > RECORD_REACH_UM or not low <= register.getBBox().yMin() <= high:
+        far.append(name)
+check("record port registers", not far, f"{len(RECORD_OUTPUTS) - len(far)} of {len(RECORD_OUTPUTS)} registers at the record channel's east end,"
+      f" at most {reach:.1f} um from the core edge (bar {RECORD_REACH_UM:.0f} um)" + (f"; not {' '.join(far[:6])}" if far else ""))
 
 # Nothing placed in the gaps between pairs
 for number in (1, 2):

@@ -10,16 +10,16 @@ import sys
 import time
 
 # A Liberty arc may differ from flat timing by 10 ps or 1% of the arc, whichever is more, and
-# LEF geometry from the database by 0.005 um. Arcs are judged with no load and with the
-# specification's port load of 15 fF. At 50 fF the difference is only reported: the model
-# lumps an output's own wire at its driver, so where that wire is long (rec_data, 0.2 to
-# 0.41 pF on run full7) an outside load sees none of its resistance, and the model's
-# clock-to-output falls 30 to 46 ps short. A model written with the repository's
-# reference-pin SDC is 20 to 44 ps off and fails at 1%.
+# LEF geometry from the database by 0.005 um. Arcs are judged with no load, with the
+# specification's port load of 15 fF and with 50 fF, a load that a chip's wire to the next
+# block reaches. The model lumps an output's own wire at its driver, so an output whose
+# register sits far from its pin comes out short at 50 fF: release 1.0's rec_data outputs
+# carried 0.2 to 0.4 pF of their own wire and were 28 to 46 ps faster in the model. A model
+# written with the repository's reference-pin SDC is 20 to 44 ps off and fails at 1%.
 ARC_TOLERANCE_NS = 0.010
 ARC_TOLERANCE_SHARE = 0.01
 GEOMETRY_TOLERANCE_UM = 0.005
-JUDGED_LOADS_PF = ["0.0", "0.015"]
+JUDGED_LOADS_PF = ["0.0", "0.015", "0.05"]
 LOADS_PF = "0.0 0.015 0.05"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]

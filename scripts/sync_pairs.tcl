@@ -14,15 +14,19 @@ foreach corner {slow fast} {
 }
 
 # Find the first stage of every synchronizer
-# The wrappers name it meta (sync_2ff, one flop a bit) or stage1 (reset_sync).
+# The wrappers name it meta (sync_2ff, one flop a bit, without an index when one bit wide) or
+# stage1 (reset_sync).
 set firsts {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {\.(meta\\?\[\d+\\?\]|stage1)\$_DFF} [$inst getName]]} {
+  if {[regexp {\.(meta(\\?\[\d+\\?\])?|stage1)\$_DFF} [$inst getName]] &&
+      [string match sg13g2_*df* [[$inst getMaster] getName]]} {
     lappend firsts $inst
   }
 }
-if {![llength $firsts]} {
-  error "sync_pairs: no synchronizer found in $stage.odb"
+# The RTL has 22: 19 bits of sync_2ff and the three reset synchronizers.
+set expected_pairs 22
+if {[llength $firsts] != $expected_pairs} {
+  error "sync_pairs: [llength $firsts] synchronizers found in $stage.odb, not $expected_pairs"
 }
 
 # Leaf clock net and mean arrival of a flop
@@ -33,14 +37,28 @@ proc flop_clock {inst corner} {
   return [list [[$iterm getNet] getName] [get_name $clock] $arrival]
 }
 
+# Centre-to-centre distance of two cells, in um
+proc centre_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  set dx [expr {([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0}]
+  set dy [expr {([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0}]
+  return [ord::dbu_to_microns [expr {round(sqrt($dx * $dx + $dy * $dy))}]]
+}
+
 # Judge each pair
 # The second flop must take the first one's Q straight on its D pin: a buffer between them,
-# such as a hold repair would add, eats the settling time. A split over two leaf nets is
-# reported with the arrival difference that it costs.
+# such as a hold repair would add, eats the settling time. The two flops must stand next to
+# each other, stacked in neighbouring rows (centres one row, 3.78 um, apart; the bar is
+# 4 um), and hang on one leaf clock net, so that the capturing flop's clock is the
+# launching flop's.
+set pair_distance_um 4.0
 set failed 0
 set split 0
 set rows {}
 set worst_settle ""
+set worst_hold ""
+set farthest 0.0
 foreach first $firsts {
   set net [[$first findITerm Q] getNet]
   set second ""
@@ -70,29 +88,50 @@ foreach first $firsts {
     incr failed
     continue
   }
+  set hold_path [find_timing_paths -from [get_pins $name/CLK] -to [get_pins [$second getName]/D] -path_delay min -corner fast]
+  set hold [expr {[llength $hold_path] ? [get_property [lindex $hold_path 0] slack] : "none"}]
+  if {$hold eq "none"} {
+    puts "FAIL  $name to [$second getName] has no timed hold path"
+    incr failed
+    continue
+  }
+  set distance [centre_distance $first $second]
+  set farthest [expr {max($farthest, $distance)}]
+  set fault {}
   if {$first_net ne $second_net} {
     incr split
+    lappend fault "on two leaf clock nets ($first_net, $second_net)"
+  }
+  if {$distance > $pair_distance_um} {
+    lappend fault [format "%.2f um apart" $distance]
+  }
+  if {[llength $fault]} {
+    puts "FAIL  $name and [$second getName]: [join $fault {, }]"
+    incr failed
   }
   if {$worst_settle eq "" || $slack < [lindex $worst_settle 0]} {
     set worst_settle [list $slack $name]
   }
-  lappend rows [format "%-50s %-9s %-5s %8.3f %8.3f %8.3f" $name $clock \
-    [expr {$first_net eq $second_net ? "one" : "two"}] \
-    [expr {$second_slow - $first_slow}] [expr {$second_fast - $first_fast}] $slack]
+  if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+    set worst_hold [list $hold $name]
+  }
+  lappend rows [format "%-50s %-9s %-5s %8.2f %8.3f %8.3f %8.3f %8.3f" $name $clock \
+    [expr {$first_net eq $second_net ? "one" : "two"}] $distance \
+    [expr {$second_slow - $first_slow}] [expr {$second_fast - $first_fast}] $slack $hold]
 }
 
 # Write the table
 set report $build/reports/sync_pairs.txt
 set stream [open $report w]
 puts $stream "Synchronizer pairs of $stage.odb, func mode"
-puts $stream [format "%-50s %-9s %-5s %8s %8s %8s" "First stage" Clock Nets "Skew sl" "Skew fa" "Setup sl"]
+puts $stream [format "%-50s %-9s %-5s %8s %8s %8s %8s %8s" "First stage" Clock Nets "Dist um" "Skew sl" "Skew fa" "Setup sl" "Hold fa"]
 foreach row $rows {
   puts $stream $row
 }
 close $stream
 puts "sync_pairs: wrote $report"
-puts [format "sync_pairs: %d pairs, %d on two leaf clock nets, least setup slack %.3f ns at slow (%s)" \
-  [llength $firsts] $split [lindex $worst_settle 0] [lindex $worst_settle 1]]
+puts [format "sync_pairs: %d pairs, %d on two leaf clock nets, at most %.2f um apart (bar %.1f um), least setup slack %.3f ns at slow (%s), least hold slack %.3f ns at fast (%s)" \
+  [llength $firsts] $split $farthest $pair_distance_um [lindex $worst_settle 0] [lindex $worst_settle 1] [lindex $worst_hold 0] [lindex $worst_hold 1]]
 if {$failed} {
   puts "sync_pairs: FAILED, $failed pairs"
   exit 1

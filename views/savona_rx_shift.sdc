@@ -30,52 +30,52 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan chains, north edge
 # Chains 0 to 5 hold core flops, chain 6 the ADC side and chain 7 the ring node
-# Budgets count from the mean core_clk arrival at the registers, 1.898 ns at slow and 0.853 ns at fast.
-# The register nearest that mean (u_disc.s6_idle_next[6]$_DFF_P_/CLK) is clocked 1.993 ns late at slow (-max)
-# and 0.811 ns early at fast (-min) with the derates above, and the delays below count from these.
+# Budgets count from the mean core_clk arrival at the registers, 1.787 ns at slow and 0.806 ns at fast.
+# The register nearest that mean (u_cfg.g_sync[1].lo_word[26]$_DFF_PN0_/CLK) is clocked 1.876 ns late at slow (-max)
+# and 0.766 ns early at fast (-min) with the derates above, and the delays below count from these.
 # Measured on build/flow/6_final.odb by make views (report build/flow/reports/views_arrivals_shift.txt).
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock core_clk -max 11.993 $core_scan_in
-set_input_delay -clock core_clk -min 0.811 $core_scan_in
-set_output_delay -clock core_clk -max 8.007 $core_scan_out
-set_output_delay -clock core_clk -min -0.811 $core_scan_out
+set_input_delay -clock core_clk -max 11.876 $core_scan_in
+set_input_delay -clock core_clk -min 0.766 $core_scan_in
+set_output_delay -clock core_clk -max 8.124 $core_scan_out
+set_output_delay -clock core_clk -min -0.766 $core_scan_out
 
-# Budgets count from the mean adc_clk arrival at the registers, 0.966 ns at slow and 0.422 ns at fast.
-# The register nearest that mean (u_adc.g_storage[4].held[31]$_DFF_P_/CLK) is clocked 1.014 ns late at slow (-max)
-# and 0.401 ns early at fast (-min) with the derates above, and the delays below count from these.
+# Budgets count from the mean adc_clk arrival at the registers, 0.953 ns at slow and 0.418 ns at fast.
+# The register nearest that mean (u_adc.g_storage[2].held[22]$_DFF_P_/CLK) is clocked 1.000 ns late at slow (-max)
+# and 0.397 ns early at fast (-min) with the derates above, and the delays below count from these.
 # Measured on build/flow/6_final.odb by make views (report build/flow/reports/views_arrivals_shift.txt).
-set_input_delay -clock adc_clk -max 11.014 [get_ports {scan_in[6]}]
-set_input_delay -clock adc_clk -min 0.401 [get_ports {scan_in[6]}]
-set_output_delay -clock adc_clk -max 8.986 [get_ports {scan_out[6]}]
-set_output_delay -clock adc_clk -min -0.401 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 11.000 [get_ports {scan_in[6]}]
+set_input_delay -clock adc_clk -min 0.397 [get_ports {scan_in[6]}]
+set_output_delay -clock adc_clk -max 9.000 [get_ports {scan_out[6]}]
+set_output_delay -clock adc_clk -min -0.397 [get_ports {scan_out[6]}]
 
-# Budgets count from the mean ring_clk arrival at the registers, 0.582 ns at slow and 0.252 ns at fast.
-# The register nearest that mean (u_ring.data_hold[27]$_DFFE_PP_/CLK) is clocked 0.611 ns late at slow (-max)
-# and 0.239 ns early at fast (-min) with the derates above, and the delays below count from these.
+# Budgets count from the mean ring_clk arrival at the registers, 0.609 ns at slow and 0.265 ns at fast.
+# The register nearest that mean (u_ring.mark[0]$_DFF_PN0_/CLK) is clocked 0.638 ns late at slow (-max)
+# and 0.253 ns early at fast (-min) with the derates above, and the delays below count from these.
 # Measured on build/flow/6_final.odb by make views (report build/flow/reports/views_arrivals_shift.txt).
-set_input_delay -clock ring_clk -max 10.611 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -min 0.239 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -max 9.389 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -min -0.239 [get_ports {scan_out[7]}]
+set_input_delay -clock ring_clk -max 10.638 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -min 0.253 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -max 9.362 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -min -0.253 [get_ports {scan_out[7]}]
 
 # Pin resets, held inactive by the tester during shift
-set_input_delay -clock core_clk -max 11.993 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 0.811 [get_ports core_rst_n]
-set_input_delay -clock adc_clk -max 11.014 [get_ports adc_rst_n]
-set_input_delay -clock adc_clk -min 0.401 [get_ports adc_rst_n]
-set_input_delay -clock ring_clk -max 10.611 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 0.239 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 11.876 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0.766 [get_ports core_rst_n]
+set_input_delay -clock adc_clk -max 11.000 [get_ports adc_rst_n]
+set_input_delay -clock adc_clk -min 0.397 [get_ports adc_rst_n]
+set_input_delay -clock ring_clk -max 10.638 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0.253 [get_ports ring_rst_n]
 
 # Functional ports, static during shift
 # Shift budgets count from the mean clock arrival, like every other port of this mode.
-set_input_delay -clock adc_clk -max 11.014 [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -min 0.401 [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock core_clk -max 11.993 [get_ports rec_ready]
-set_input_delay -clock core_clk -min 0.811 [get_ports rec_ready]
-set_output_delay -clock core_clk -max 8.007 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock core_clk -min -0.811 [get_ports {rec_data[*] rec_valid}]
-set_input_delay -clock ring_clk -max 10.611 [get_ports ring_in]
-set_input_delay -clock ring_clk -min 0.239 [get_ports ring_in]
-set_output_delay -clock ring_clk -max 9.389 [get_ports ring_out]
-set_output_delay -clock ring_clk -min -0.239 [get_ports ring_out]
+set_input_delay -clock adc_clk -max 11.000 [get_ports {adc_data[*] adc_valid}]
+set_input_delay -clock adc_clk -min 0.397 [get_ports {adc_data[*] adc_valid}]
+set_input_delay -clock core_clk -max 11.876 [get_ports rec_ready]
+set_input_delay -clock core_clk -min 0.766 [get_ports rec_ready]
+set_output_delay -clock core_clk -max 8.124 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock core_clk -min -0.766 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock ring_clk -max 10.638 [get_ports ring_in]
+set_input_delay -clock ring_clk -min 0.253 [get_ports ring_in]
+set_output_delay -clock ring_clk -max 9.362 [get_ports ring_out]
+set_output_delay -clock ring_clk -min -0.253 [get_ports ring_out]

@@ -40,8 +40,8 @@ set_input_delay -clock adc_clk -max 6.0 $adc_inputs
 set_input_delay -clock adc_clk -min 0.0 $adc_inputs
 
 # Record port, east edge
-# Budgets count from the mean core_clk arrival at the registers, 1.787 ns at slow and 0.806 ns at fast.
-# The register nearest that mean (u_cfg.g_sync[1].lo_word[26]$_DFF_PN0_/CLK) is clocked 1.876 ns late at slow (-max)
+# Budgets count from the mean core_clk arrival at the registers, 1.786 ns at slow and 0.806 ns at fast.
+# The register nearest that mean (u_cfg.g_sync[1].lo_word[28]$_DFF_PN0_/CLK) is clocked 1.876 ns late at slow (-max)
 # and 0.766 ns early at fast (-min) with the derates above, and the delays below count from these.
 # Measured on build/flow/6_final.odb by make views (report build/flow/reports/views_arrivals_func.txt).
 set_input_delay -clock core_clk -max 5.376 [get_ports rec_ready]

@@ -30,8 +30,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan chains, north edge
 # Chains 0 to 5 hold core flops, chain 6 the ADC side and chain 7 the ring node
-# Budgets count from the mean core_clk arrival at the registers, 1.787 ns at slow and 0.806 ns at fast.
-# The register nearest that mean (u_cfg.g_sync[1].lo_word[26]$_DFF_PN0_/CLK) is clocked 1.876 ns late at slow (-max)
+# Budgets count from the mean core_clk arrival at the registers, 1.786 ns at slow and 0.806 ns at fast.
+# The register nearest that mean (u_cfg.g_sync[1].lo_word[28]$_DFF_PN0_/CLK) is clocked 1.876 ns late at slow (-max)
 # and 0.766 ns early at fast (-min) with the derates above, and the delays below count from these.
 # Measured on build/flow/6_final.odb by make views (report build/flow/reports/views_arrivals_shift.txt).
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]

@@ -444,8 +444,8 @@ synchronizer paragraph of Clocks and crossings, and Hand-off views) were reviewe
 requirements and the changed specification alone, by working concrete cases through them. The
 review found two errors, six gaps and three wording faults, and passed fourteen cases,
 among them the count of port registers and select buffers, the room in the record channel, the
-record output budget and the fanout limit of the join. Run full17 is the first run with every
-fix below.
+record output budget and the fanout limit of the join. Run full18 is the first run with every
+fix below, and run full19 the release run.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ fix below.
      - The row now names the record port's cells as the record channel's exception, since
        their loops close at the pins and cross no macro. The floorplan check exempts exactly
        the cells that the flow puts there.
-     - ``make check`` and the floorplan check of run full17
+     - ``make check`` and the floorplan check of run full19
    * - P2
      - With both leaf nets full, the trade picks the first net's flop nearest the second
        net's driver, which is usually the pair's own first flop, so the pair stays split; with
@@ -472,13 +472,13 @@ fix below.
      - serious
      - The trade takes only a flop that belongs to no synchronizer, and the flow stops when
        there is none. The text says so.
-     - run full17 (``make sync-pairs``)
+     - run full19 (``make sync-pairs``)
    * - P3
      - A join can put a fifth flop on a leaf buffer weaker than 8x, which the balancing rule
        forbids because such a net reached 0.30 ns of clock slew.
      - moderate
      - The join now makes such a buffer an 8x buffer, as the balancing does.
-     - run full17 (sign-off's clock pin slew)
+     - run full19 (sign-off's clock pin slew)
    * - P4
      - A pair still on two leaf nets when hold repair runs can get a delay cell between its
        flops, which a later join leaves in place.
@@ -487,7 +487,7 @@ fix below.
        and again after the routing stage's balancing; the text says where. ``make
        sync-pairs`` fails a pair with a cell between its flops and now reports each pair's hold
        slack at the fast corner.
-     - run full17 (``make sync-pairs``)
+     - run full19 (``make sync-pairs``)
    * - P5
      - The count of 20 pairs is not derived, and the crossings that the specification
        describes need 21 with the reset synchronizers.
@@ -496,14 +496,14 @@ fix below.
        node's request and acknowledge toggles name their first flop without an index, and the
        pair check of release 1.0 and the first trial of this release did not find them. The
        flow and the check now find 22 pairs, and the specification lists them.
-     - run full17 (22 pairs)
+     - run full19 (22 pairs)
    * - P6
      - The 50 fF tolerance applies to ring_out and the scan outputs, which the placement rule
        does not cover.
      - moderate
      - The specification states that the view check holds every output at 50 fF, so a
        register that drifts from those pins fails it, and why the rule covers the record port.
-     - run full17 (``make check-views``)
+     - run full19 (``make check-views``)
    * - P7
      - The 15 fF and 50 fF loads and the 50 um limit have no source, and no check is named
        for the placement rule.
@@ -512,12 +512,12 @@ fix below.
        the 50 um limit leaves about 2 ps of the release 1.0 error. The floorplan check fails
        a record register more than 60 um from the core edge, and ``make record-port`` reports
        each pin's wire.
-     - run full17 (floorplan check, record port report)
+     - run full19 (floorplan check, record port report)
    * - P8
      - Sizes and results still give release 1.0's figures.
      - minor
-     - The table gives run full17's.
-     - run full17
+     - The table gives run full19's.
+     - run full19
    * - P9
      - Release 1.0's model error at 50 fF appears as two different figures.
      - minor
@@ -528,7 +528,7 @@ fix below.
        read-ahead queue in the record channel.
      - minor
      - The row names the farthest register.
-     - run full17 (setup)
+     - run full19 (setup)
    * - P11
      - The tolerance row gives output loads for setup and hold arcs.
      - minor

@@ -8,9 +8,54 @@ words enter on the west edge, records leave for the capture-memory controller on
 and the register ring runs along the south edge. What the ports and registers do is in
 *savona_rx interface*, and the design itself is in *savona_rx specification*.
 
-This is release 1.0 of the block, commit 92d47bd. Every measured figure here comes from run
-full16, the ``make signoff`` of that commit from a clean checkout, which is the release run.
-Sign-off status gives its verdict and the items that remain open.
+This is release 1.1 of the block, commit 9f2a2ec. Every measured figure here comes from run
+full19, the ``make signoff`` of that commit from a clean checkout, which is the release run,
+or from run full18, the build whose views the commit holds and whose databases and views full19
+rebuilt byte for byte. A figure of release 1.0 names run full16 (commit 92d47bd). Sign-off
+status gives the verdict and the items that remain open.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the layout of the block. The RTL is that of release 1.0, frozen at commit
+e4040fa, and the die and the pins have not moved.
+
+The 33 registers that drive rec_data[31:0] and rec_valid now stand at the east end of the
+lowest channel of the macro stack, within 34 um of their pins, instead of about 1 mm away in the
+strip below the macro stack. The clock-to-output arcs of these pins are therefore set by the
+register and a port buffer at the pin, and the Liberty views agree with flat timing of the block
+within a few ps at 0, 15 and 50 fF. With no load the difference is at most 0.2 ps in run full18,
+and the table gives the loaded cases. The view check now holds the arcs at 50 fF to the same
+tolerance as at 0 and 15 fF (see Views).
+
+.. list-table:: Record port arcs, largest amount by which the Liberty model is faster than the block (ps)
+   :header-rows: 1
+
+   * - Load
+     - Run full16, slow
+     - Run full16, fast
+     - Run full18, slow
+     - Run full18, fast
+   * - 15 fF
+     - 11.2
+     - 13.2
+     - 0.8
+     - 0.7
+   * - 50 fF
+     - 32.6
+     - 43.4
+     - 2.0
+     - 1.9
+
+The LEF abstract keeps its size, pin shapes and obstructions. Only the antenna figures
+(ANTENNADIFFAREA and ANTENNAGATEAREA) of 26 pins have changed, together with the cells
+connected to them.
+
+With the new placement the clock arrivals and the skew schedule have new values, which are
+given in Clocks and latency and Skew schedule. The mean core_clk arrival is earlier than in
+release 1.0 at every corner, so balance the registers that face the record port to the new
+figures. The two flops of each of the 22 synchronizers now stand in neighbouring rows and are
+clocked from one leaf clock net, so the two flops of a pair see no clock skew between them.
 
 Outline and pins
 ----------------
@@ -25,7 +70,7 @@ Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along
 south edges and on Metal3 along the east and west edges. The floorplan script spreads each
 interface evenly over its span in the order given, and the spans follow from the outline and
 the macro sizes, so the pins stay where they are as long as those do. The positions are pin
-centres in run full16.
+centres in run full18.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +104,9 @@ centres in run full16.
      - about 50 um
 
 The record pins lie at the east end of the lowest channel of the macro stack, which holds the
-registers of the record buffer and the packet state macro. The supply pins are on TopMetal1
-(see Power grid).
+registers of the record buffer and the packet state macro. The registers that drive rec_data
+and rec_valid stand at the east end of that channel next to their pins, and each one drives its
+pin through a port buffer. The supply pins are on TopMetal1 (see Power grid).
 
 Layers
 ------
@@ -75,22 +121,22 @@ to Metal4 over their own area.
 
    * - Layer
      - Use in the block
-     - Routed signal wire, run full16
+     - Routed signal wire, run full18
    * - Metal1
      - Cell rails and pin access
      - none
    * - Metal2
      - Signals and clocks, north and south pins
-     - 720 mm
+     - 726 mm
    * - Metal3
      - Signals and clocks, east and west pins
-     - 1,237 mm
+     - 1,274 mm
    * - Metal4
      - Signals and clocks, SRAM supply pins
-     - 525 mm
+     - 517 mm
    * - Metal5
      - Signals and clocks, supply stripes over the SRAMs
-     - 522 mm
+     - 549 mm
    * - TopMetal1
      - Supply stripes, which are the block's VDD and VSS pins
      - none
@@ -147,7 +193,7 @@ balance among themselves.
 
 The latency below is the clock arrival from the port to the register clock pins, taken at each
 register midway between its early and late arrival and averaged over the registers of the
-clock, with the macros left out. It is sign-off's clock arrival figure of run full16, and
+clock, with the macros left out. It is sign-off's clock arrival figure of run full18, and
 ``make skew`` gives the same means at the slow and fast corners. The macros' own arrivals are
 in the skew schedule table.
 
@@ -165,23 +211,23 @@ in the skew schedule table.
      - north
      - 6.944 ns
      - 5,703
-     - 1.898 ns
-     - 1.231 ns
-     - 0.853 ns
+     - 1.786 ns
+     - 1.162 ns
+     - 0.806 ns
    * - adc_clk
      - west
      - 15.625 ns
      - 314
-     - 0.966 ns
-     - 0.621 ns
-     - 0.422 ns
+     - 0.953 ns
+     - 0.613 ns
+     - 0.418 ns
    * - ring_clk
      - south
      - 50 ns
      - 99
-     - 0.582 ns
-     - 0.370 ns
-     - 0.252 ns
+     - 0.609 ns
+     - 0.389 ns
+     - 0.265 ns
 
 Balance the chip's core_clk tree so that the registers of the capture-memory controller that
 face the record port receive the clock at the block's core_clk pin arrival plus the core_clk
@@ -197,7 +243,7 @@ create three clocks of the same waveform with no exception between them, so sign
 paths between the domains as if the edges reached the three pins together. Deliver the scan
 clock to core_clk, adc_clk and ring_clk with equal delay. A path between two domains loses
 as much hold margin as the scan clock reaches its launching port ahead of its capturing port.
-Shift-mode hold is met in run full16, and its worst slack is +0.062 ns at the fast corner.
+Shift-mode hold is met in run full18, and its worst slack is +0.059 ns at the fast corner.
 
 Port budgets
 ------------
@@ -361,7 +407,7 @@ reports/scan_chains.txt in its build folder (``make scan``).
 
    * - Chains
      - Clock
-     - Flops per chain, run full16
+     - Flops per chain, run full18
    * - 0 to 5
      - core_clk
      - 950 or 951 (5,703 in all)
@@ -434,12 +480,10 @@ a number, with a comment that names the database and the report it came from.
 
 ``make check-views``, which ``make signoff`` runs, compares the views with the routed block at
 both corners. Every port arc of the Liberty views must agree with flat timing of the block with
-its parasitics within 10 ps or 1% of the arc, whichever is larger, with no load and with the
-15 fF port load, and the clock latencies within 10 ps. The LEF must match the database's size and
-pin shapes within 0.005 um, and the SDC views must give the port slack of the repository's
-constraints within 10 ps. At a 50 fF load the arcs of the long rec_data outputs come out 28 to 46 ps short
-in the model, because the model lumps the output's internal wire at its driver; that figure is
-reported and not held to the tolerance.
+its parasitics within 10 ps or 1% of the arc, whichever is larger, with no load, with the
+15 fF port load and with a 50 fF load, and the clock latencies within 10 ps. The LEF must match
+the database's size and pin shapes within 0.005 um, and the SDC views must give the port slack
+of the repository's constraints within 10 ps.
 
 Sign-off also times the typical corner (1.20 V, 25 C), for which no view is built, and no view
 is built for shift mode timing. LVS of the block ran with the SRAM macros as black boxes, so your
@@ -465,7 +509,7 @@ read register at the slow corner and the worst hold path into the macro's inputs
 corner. Where the A_CLK and B_CLK figures of a macro differ, by 1 ps at most, the table gives
 A_CLK. The offsets are internal to the block, and you balance nothing for them.
 
-.. list-table:: Skew schedule, run full16 (ns)
+.. list-table:: Skew schedule, run full18 (ns)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -477,54 +521,54 @@ A_CLK. The offsets are internal to the block, and you balance nothing for them.
      - Read setup slack, slow
      - Input hold slack, fast
    * - u_fft.u_fft_dly.u_mem
-     - 0.611
-     - 0.289
-     - 1.288
-     - 0.565
-     - 1.411
-     - 0.056
+     - 0.586
+     - 0.256
+     - 1.200
+     - 0.551
+     - 1.357
+     - 0.112
    * - u_disc.u_prev_bin.u_mem
-     - 0.469
-     - 0.217
-     - 1.429
-     - 0.636
-     - 1.127
-     - 0.054
+     - 0.443
+     - 0.195
+     - 1.344
+     - 0.611
+     - 1.133
+     - 0.040
    * - u_disc.u_soft_hist.u_mem
-     - 0.516
-     - 0.222
-     - 1.383
-     - 0.631
-     - 1.193
-     - 0.050
+     - 0.457
+     - 0.203
+     - 1.329
+     - 0.603
+     - 1.177
+     - 0.075
    * - u_corr.u_win_hi.u_mem
      - 0.504
-     - 0.222
-     - 1.395
-     - 0.632
-     - 1.169
-     - 0.057
+     - 0.212
+     - 1.282
+     - 0.594
+     - 1.174
+     - 0.011
    * - u_corr.u_win_lo.u_mem
-     - 0.493
-     - 0.271
-     - 1.405
-     - 0.583
-     - 1.119
-     - 0.085
+     - 0.534
+     - 0.266
+     - 1.253
+     - 0.540
+     - 1.208
+     - 0.056
    * - u_tracker.u_pkt_state.u_mem
-     - 0.506
-     - 0.221
-     - 1.393
-     - 0.632
-     - 1.277
-     - 0.057
+     - 0.472
+     - 0.213
+     - 1.314
+     - 0.593
+     - 1.119
+     - 0.084
    * - u_packer.u_rec_buf.u_mem
-     - 0.434
+     - 0.479
      - 0.222
-     - 1.465
-     - 0.631
-     - 1.177
-     - 0.133
+     - 1.308
+     - 0.584
+     - 1.176
+     - 0.099
 
 The FFT stage 1 loop and the per-channel read-modify-write loops run through the macros, so an
 offset moves slack between the read and write halves of a loop and never adds to it.
@@ -532,15 +576,15 @@ offset moves slack between the read and write halves of a loop and never adds to
 Sign-off status
 ---------------
 
-Run full16 ended in ``SIGNOFF PASS``: 31 checks pass, and frozen, levels and record do not
+Run full19 ended in ``SIGNOFF PASS``: 31 checks pass, and frozen, levels and record do not
 apply. ``signoff run --release`` on the same build also ended in ``SIGNOFF PASS``, with 32
-checks passing. Its DRC leaves out the kit's extra rules at this size, which full16's own DRC
+checks passing. Its DRC leaves out the kit's extra rules at this size, which full19's own DRC
 ran with no marker, and neither run checks metal density. The project's own scripts that
 ``make signoff`` runs with the command passed: the scan shift, the four-state simulation,
-scripts/check_floorplan.py and scripts/check_views.py.
+scripts/check_floorplan.py, scripts/check_views.py and the synchronizer pair check.
 Unless a row says otherwise, the figures are at the slow corner in the functional mode.
 
-.. list-table:: Sign-off figures, run full16
+.. list-table:: Sign-off figures, run full19
    :header-rows: 1
    :widths: 30 36 18 16
 
@@ -549,53 +593,53 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - Limit
      - Status
    * - Setup, func
-     - +0.038 ns slow (u_corr.u_win_lo.rd_data[31] to u_corr.s11_partial[11]), +1.480 ns
-       typical, +2.142 ns fast
+     - +0.010 ns slow (u_disc.u_prev_bin.rd_data[17] to u_disc.s4_product1_sum[28]), +1.465 ns
+       typical, +2.117 ns fast
      - 0
      - pass
    * - Hold, func
-     - +0.070 ns slow (u_disc.hist_write[29] to u_disc.u_soft_hist.u_mem), +0.068 ns
-       typical, +0.050 ns fast
+     - +0.046 ns slow (u_corr.write_window[63] to u_corr.u_win_hi.u_mem), +0.088 ns
+       typical, +0.011 ns fast
      - 0
      - pass
    * - Setup and hold, shift
-     - setup +23.733 ns slow, hold +0.200 ns slow, +0.123 ns typical and +0.062 ns fast
+     - setup +24.414 ns slow, hold +0.240 ns slow, +0.136 ns typical and +0.059 ns fast
      - 0
      - pass
    * - Signal slew
-     - 0 pins over at every corner, worst 0.569 ns (u_corr.u_win_hi.u_mem B_DIN[27])
+     - 0 pins over at every corner, worst 0.557 ns (u_disc.u_soft_hist.u_mem B_DIN[9])
      - 0.595 ns
      - pass
    * - Clock pin slew, typical
-     - 0 of 6,116 pins over, worst 135 ps (u_corr.s11_valid)
+     - 0 of 6,116 pins over, worst 70 ps (u_fft.u_fft_dly.rdata[38])
      - 150 ps
      - pass
    * - Core insertion delay, latest late arrival
-     - 2.141 ns slow, 0.985 ns fast
+     - 2.001 ns slow, 0.923 ns fast
      - 2.7 ns
      - pass
    * - Skew among core flops without an offset
-     - 0.279 ns slow, 0.149 ns fast
+     - 0.238 ns slow, 0.119 ns fast
      - 0.6 ns
      - pass
    * - Macro clock offsets
-     - 0.434 to 0.611 ns slow, 0.217 to 0.289 ns fast (see the skew schedule table)
+     - 0.443 to 0.586 ns slow, 0.195 to 0.266 ns fast (see the skew schedule table)
      - within 0.7 ns
      - pass
    * - Hold buffers
-     - 1.16% of the standard-cell area (662 buffers, 228 of them at macro inputs)
+     - 1.21% of the standard-cell area (689 buffers, 251 of them at macro inputs)
      - under 8%
      - pass
    * - Static IR drop, typical corner, workload
-     - 0.0525% (0.63 mV) on VDD, 0.0465% (0.56 mV) on VSS
+     - 0.0603% (0.72 mV) on VDD, 0.0843% (1.01 mV) on VSS
      - 2% per rail
      - pass
    * - Power, typical corner, workload
-     - 95.96 mW, of which 35.65 mW in the clock network
+     - 94.02 mW, of which 33.69 mW in the clock network
      -
      - reported
    * - DRC
-     - no marker (kit deck)
+     - no marker (kit deck with its extra rules)
      - none
      - pass
    * - LVS
@@ -611,28 +655,22 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - every chain
      - pass
    * - Hand-off views against the routed block (``make check-views``)
-     - Every arc within tolerance, the largest difference with the 15 fF load being 11.2 ps
-       slow and 13.2 ps fast (rec_data). Port slack of the SDC views within 0.4 ps, clock
-       latencies within 1 ps, LEF within tolerance. At 50 fF (reported only) rec_data comes
-       out up to 32.6 ps slow and 43.4 ps fast short.
+     - Every arc within tolerance at 0, 15 and 50 fF. The largest differences at those loads
+       are 0.2, 1.4 and 3.0 ps slow and 0.1, 0.7 and 2.8 ps fast, both 50 fF figures on
+       ring_out. Port slack of the SDC views within 1.8 ps, clock latencies within 1 ps, LEF
+       within tolerance.
      - 10 ps or 1%, 0.005 um
      - pass
    * - Committed views against a rebuild (sign-off's rebuilt check)
      - LEF, both Liberty files, both SDC files and the skew schedule equal the views built
-       in the run
+       in run full19
      - equal
      - pass
    * - Placed cells
-     - 55,291 placed, 59,633 in the routed database
+     - 55,071 placed, 59,388 in the routed database
      - about 32,000 planned
      - open
 
 The one row in signoff/pending is placed_cells_plan. The cell count is far above the
 requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
 planned size is corrected, and the locked limit states 64,000 cells.
-
-The rec_data arcs carry 0.2 to 0.4 pF of each output's own wire, from the record registers in
-the strip below the macro stack to the pins at the third channel's mouth. The Liberty model
-lumps that wire at the driver, so at loads well above the 15 fF budget it comes out faster
-than the block (43 ps at 50 fF, fast corner). Keep the load on rec_data at the budget, or add
-that margin at the top.

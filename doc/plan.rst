@@ -731,12 +731,14 @@ The tree is built in these steps (``flow/clock.tcl`` and the tree pass of ``flow
     session of its own. On them it delays each clock net whose flops arrive more than 0.55 ns
     ahead of the latest net's (when at most 40 nets are that early; more point at a late net,
     which a delay cannot mend), buffers macro inputs whose driver lies beyond the macro's far
-    side at the macro's open end, repairs the electrical limits, setup and hold of ``func``
-    with 50 ps of margin, and unroutes and routes again every net whose pins moved or
-    changed. It then extracts the result and repairs the hold of ``shift`` in a pass of its
-    own, extracts again and repairs the hold of ``func`` once more (the nets that the first
-    pass changed were timed by their placement), routes each pass's changes, and repairs the
-    antennas.
+    side at the macro's open end, repairs the electrical limits (with scan_en's case
+    analysis lifted, since both modes hold it constant and the resizer would skip its nets),
+    setup and hold of ``func`` with 50 ps of margin, and unroutes and routes again every net
+    whose pins moved or changed. It then extracts the result and repairs the hold of
+    ``shift`` in a pass of its own, extracts again and repairs the electrical limits and the
+    hold of ``func`` once more (the nets that the first pass changed were timed by their
+    placement, and two of them were routed around the record buffer's macro to 0.36 pF, run
+    full17), routes each pass's changes, and repairs the antennas.
 
 The clock gates were copied rather than the enables moved a cycle earlier, so the RTL is
 unchanged: the copies hold the same function, and sign-off's equivalence, gate-level
@@ -1183,19 +1185,24 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - Routed and signed off from a clean checkout (run full16, release 1.0, 92d47bd): setup
-       +0.038 ns at the slow corner; hold +0.070 ns at the slow corner and +0.050 ns at the
-       fast in ``func``, +0.062 ns at the fast corner in ``shift``. Placed with ideal clocks:
-       +0.143 ns setup on core_clk (run full7).
+     - Routed, release 1.1 (run full18, 9f2a2ec): setup +0.010 ns at the slow corner; hold
+       +0.046 ns at the slow corner and +0.011 ns at the fast in ``func``, +0.059 ns at the
+       fast corner in ``shift``. Release 1.0 (run full16): setup +0.038 ns, hold +0.070 and
+       +0.050 ns in ``func``, +0.062 ns in ``shift``. Placed with ideal clocks: +0.143 ns
+       setup on core_clk (run full7).
    * - Skew schedule and hold-buffer share
-     - run full16 after routing (``make skew``): latest core flop 2.141 ns (late arrival),
-       skew 0.279 ns among flops without an offset (0.149 ns at the fast corner), macro offsets
-       0.434 to 0.611 ns early at the slow corner and 0.217 to 0.289 ns at the fast, hold
-       buffers 1.16% of the standard-cell area
+     - run full18 after routing (``make skew``): latest core flop 2.001 ns (late arrival),
+       skew 0.238 ns among flops without an offset (0.119 ns at the fast corner), macro offsets
+       0.443 to 0.586 ns early at the slow corner and 0.195 to 0.266 ns at the fast, hold
+       buffers 1.21% of the standard-cell area
    * - Static IR drop and power
-     - 0.053% on VDD and 0.047% on VSS at 95.96 mW on the workload (run full16)
+     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run full18)
    * - Routed cells and utilization
-     - 59,633 cells and 61.8% of the core after the tree, repair and the ECO (run full16)
+     - 59,388 cells and 61.6% of the core after the tree, repair and the ECO (run full18)
+   * - Record port and synchronizers
+     - record registers 13.0 to 34.0 um from their pins, Liberty arcs within 3.0 ps of
+       flat timing at 50 fF; 22 synchronizer pairs, each 3.78 um apart on one leaf net (run
+       full18)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

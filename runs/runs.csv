@@ -40,3 +40,10 @@ full14,RTL at e4040fa (27053ce) with the ECO's hold pass and fence members by na
 full15,RTL at e4040fa (27053ce),flow and views from a clean checkout beside full14: byte-identical databases and views; signoff run stopped,,,,0,not checked,724384,57.5,13_release.rst
 full16,RTL at e4040fa (92d47bd) with full14's views,make signoff from a clean checkout: SIGNOFF PASS with 31 checks passing; signoff run --release on its build: SIGNOFF PASS with 32 checks passing (release 1.0),0.038,,0.050,0,0 markers; 0 antenna nets,724384,57.5,13_release.rst
 sync-1,full16 database (92d47bd) with scripts/sync_pairs.tcl,the synchronizer pair check on the final database (make sync-pairs on full14's identical database gives the same table): 20 pairs with no cell between; 8 on two leaf clock nets (at most 29 ps); least setup slack 5.922 ns at slow,,,,,,,,13_release.rst
+rel10,RTL at e4040fa (2f31030),release 1.0 rebuilt from a clean checkout through the views for the before figures: view check with the 50 fF bar FAIL (82 rec_data arcs); pair check with 22 pairs FAIL (10 on two leaf nets),,,,,not checked,724384,57.5,14_release_1_1.rst
+port-1,RTL at e4040fa (working tree),record port in a fence of its own at the pins: global placement stopped (RSZ-2008) then diverged (GPL-0307),,,,,not routed,724384,,14_release_1_1.rst
+port-2,RTL at e4040fa (working tree),record registers and hold loops in the record channel's fence and locked at their pins: -0.757 ns at global routing after repair; stopped,-0.757,,,,not routed,724384,57.4,14_release_1_1.rst
+port-3,RTL at e4040fa (working tree),with rec_ready's gates at the port: make signoff SIGNOFF FAIL with 29 checks passing (electrical on 13 scan_en pins; rebuilt and record for the changed layout); view check PASS (3.0 ps at 50 fF),0.042,,0.050,0,0 markers; 0 antenna nets,724384,57.4,14_release_1_1.rst
+full17,RTL at e4040fa (d0e2a0f),22 stacked pairs and the lifted scan_en repair: sign-off stopped after electrical failed on two ECO-routed nets (0.367 pF against 0.30 pF),,,,0,not checked,724384,57.4,14_release_1_1.rst
+full18,RTL at e4040fa (aadde77),full17's build again from the ECO with the electrical repair in the hold pass: 14 sign-off checks PASS; views committed in 9f2a2ec,0.010,,0.011,0,not checked,724384,57.4,14_release_1_1.rst
+full19,RTL at e4040fa (9f2a2ec) with full18's views,make signoff from a clean checkout: SIGNOFF PASS with 31 checks passing and every own script passing; signoff run --release from a clean clone of faab928 on its build: SIGNOFF PASS with 32 checks passing (release 1.1),0.010,,0.011,0,0 markers; 0 antenna nets,724384,57.4,14_release_1_1.rst

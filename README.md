@@ -8,7 +8,7 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Routed layout of savona_rx, run full16 (release 1.0)](runs/layout.png)
+![Routed layout of savona_rx, run full18 (release 1.1)](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
@@ -18,59 +18,75 @@ The integration notes for the chip are in [doc/integration.rst](doc/integration.
 
 ## Status
 
-Release 1.0 is commit 92d47bd. Run full16, `make signoff RECORD=1` from a clean checkout of
-that commit at the Makefile's 8 threads, ends in `SIGNOFF PASS`: 31 checks pass in both modes
-at the slow, typical and fast corners, and frozen, levels and record do not apply. The
-project's own scripts that it runs pass too (scan shift through all 8 chains, four-state,
-floorplan check, view check). `signoff run signoff/savona_rx.toml --release`, from a second
-clean clone of the commit on that build, also ends in `SIGNOFF PASS` with 32 checks passing.
-Its DRC leaves out the kit's extra rules at this size, which full16's own DRC ran with no
-marker, and neither run checks metal density.
-The run is recorded in [runs/13_release.rst](runs/13_release.rst), and the closure that led
-to it in [runs/12_closure.rst](runs/12_closure.rst).
+Release 1.1 is commit 9f2a2ec. It changes the layout only: the registers of the record port
+stand at their pins, the two flops of each of the 22 synchronizers are stacked and hang on one
+leaf clock net, and the view check holds the Liberty arcs at 50 fF to the same tolerance as at
+0 and 15 fF. Run full19, `make signoff RECORD=1` from a clean checkout of that commit at the
+Makefile's 8 threads, ends in `SIGNOFF PASS`: 31 checks pass in
+both modes at the slow, typical and fast corners (rebuilt among them: the committed views equal
+the ones it built), and frozen, levels and record do not apply. The project's own scripts that
+it runs pass too (scan shift through all 8 chains, four-state, floorplan check, view check
+with the 50 fF bar, the 22 synchronizer pairs). `signoff run signoff/savona_rx.toml
+--release`, from a second clean clone on that build at faab928 (which adds the recorded
+figures), also ends in `SIGNOFF PASS` with 32 checks passing. Its DRC leaves out the kit's
+extra rules at this size, which full19's own DRC ran with no marker, and neither run checks
+metal density. The record of the release is
+[runs/14_release_1_1.rst](runs/14_release_1_1.rst), with each figure against release 1.0.
+
+Release 1.0 is commit 92d47bd, signed off by run full16 (`SIGNOFF PASS`, 31 checks, and 32
+with `--release`), recorded in [runs/13_release.rst](runs/13_release.rst).
 
 The RTL is frozen at e4040fa (NUM_HYP 4). The flow repeats byte for byte from a clean
-checkout: runs full14 and full15, two clean builds of 27053ce side by side, wrote identical
-netlists and databases from synthesis to `6_final.odb` (one intermediate database aside, see
-the weaknesses) and identical views, and full16 rebuilt the views committed from them. The
-outline is frozen in the floorplan script. The one row in [signoff/pending](signoff/pending)
+checkout at a fixed thread count (runs full14 and full15 of release 1.0; full18 and full19
+here, see the record). The outline is frozen in the floorplan script, and the LEF's pins, size
+and obstructions are those of release 1.0. The one row in [signoff/pending](signoff/pending)
 is the project's own: the placed cell count against the requirement's estimate of about
 32,000, which the locked limits state as 64,000.
 
-| Target (specification) | Limit | Measured | Run, commit |
+The figures below are run full18's, the build whose views 9f2a2ec commits; full19 rebuilt
+them from a clean checkout (see the record).
+
+| Target (specification) | Limit | Measured, release 1.1 | Release 1.0 (full16) |
 |---|---|---|---|
-| Throughput, core cycles per frame | at most 144 | 144 | full16 bench, 92d47bd |
-| Channel decisions per frame | at least 79 | 79 | full16 bench, 92d47bd |
-| Sync-match latency from the FFT | 12 cycles, fixed | 12 | unit test disc_corr, 5e755cd |
-| Setup, slow corner, routed | slack at least 0 | +0.038 ns slow, +1.480 ns typical, +2.142 ns fast | full16, 92d47bd |
-| Hold, every corner, both modes, routed | slack at least 0 | func +0.070 ns slow, +0.068 ns typical, +0.050 ns fast; shift +0.200, +0.123 and +0.062 ns | full16, 92d47bd |
-| Electrical limits (slew, capacitance, fanout) | none over | none over at any corner in either mode (worst slew 0.569 ns against 0.595 ns) | full16, 92d47bd |
-| Clock pin slew | at most 150 ps | none over; worst 135 ps at the typical corner | full16, 92d47bd |
-| Die area (frozen outline) | at most 2,598,192 um2 | 1837.84 x 1413.72 um (2,598,192 um2), core 1817.28 x 1391.04 um | full16, 92d47bd |
-| Starting utilization | 56% | 55.6% at floorplan, 57.5% placed, 61.8% routed | full16, 92d47bd |
-| Placed cells | about 32,000 planned | 55,291 placed (52,460 synthesized), 59,633 in the routed database | full16, 92d47bd |
-| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.141 ns slow, 0.985 ns fast | full16 `make skew`, 92d47bd |
-| Skew among core flops without an offset | at most 0.6 ns | 0.279 ns slow, 0.149 ns fast | full16 `make skew`, 92d47bd |
-| Scheduled macro clock offsets | within 0.7 ns | 0.434 to 0.611 ns slow, 0.217 to 0.289 ns fast | full16 `make skew`, 92d47bd |
-| Hold buffers | under 8% of cell area | 1.16% (662 cells) | full16 `make skew`, 92d47bd |
-| Static IR drop | within 2% per rail | 0.053% on VDD, 0.047% on VSS | full16, 92d47bd |
-| Power on the workload | reported | 95.96 mW | full16, 92d47bd |
-| DRC and LVS | no marker | pass (kit deck, no marker; LVS with the macros as black boxes) | full16, 92d47bd |
-| Antenna | no net over the ratio | pass, 0 nets | full16, 92d47bd |
-| Hand-off views against the routed block (own script) | within the specification's tolerances | pass: arcs within 11.2 ps slow and 13.2 ps fast at 15 fF, SDC slack within 0.4 ps, LEF exact | full16, 92d47bd |
-| Committed views against a rebuild (sign-off's rebuilt) | equal | pass: LEF, both Liberty, both SDC and the skew schedule | full16, 92d47bd |
-| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist | full16, 92d47bd |
-| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL | full16, 92d47bd |
-| Floorplan, outline and scan targets (own script) | every item | pass | full16, 92d47bd |
-| Synchronizer pairs, no cell between the two flops (own script) | every pair | 20 of 20; 8 on two leaf clock nets, least setup slack 5.922 ns | sync-1, full16's database |
-| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.2% of branches, no exclusion | full16, 92d47bd |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 30 of 30 and 20 of 20 | full16, 92d47bd |
+| Throughput, core cycles per frame | at most 144 | 144 | 144 |
+| Channel decisions per frame | at least 79 | 79 | 79 |
+| Sync-match latency from the FFT | 12 cycles, fixed | 12 (unit test disc_corr, 5e755cd) | 12 |
+| Setup, routed | slack at least 0 | +0.010 ns slow, +1.465 ns typical, +2.117 ns fast | +0.038, +1.480, +2.142 ns |
+| Hold, every corner, both modes, routed | slack at least 0 | func +0.046 ns slow, +0.088 ns typical, +0.011 ns fast; shift +0.240, +0.136 and +0.059 ns | func +0.070, +0.068, +0.050; shift +0.200, +0.123, +0.062 ns |
+| Electrical limits (slew, capacitance, fanout) | none over | none over at any corner in either mode (worst slew 0.557 ns against 0.595 ns) | none over (0.569 ns) |
+| Clock pin slew | at most 150 ps | none over; worst 70 ps at the typical corner | 135 ps |
+| Die area (frozen outline) | at most 2,598,192 um2 | 1837.84 x 1413.72 um (2,598,192 um2), core 1817.28 x 1391.04 um | same |
+| Starting utilization | 56% | 55.6% at floorplan, 57.4% placed, 61.6% routed | 55.6%, 57.5%, 61.8% |
+| Placed cells | about 32,000 planned | 55,071 placed (52,460 synthesized), 59,388 in the routed database | 55,291, 59,633 |
+| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.001 ns slow, 0.923 ns fast | 2.141, 0.985 ns |
+| Skew among core flops without an offset | at most 0.6 ns | 0.238 ns slow, 0.119 ns fast | 0.279, 0.149 ns |
+| Scheduled macro clock offsets | within 0.7 ns | 0.443 to 0.586 ns slow, 0.195 to 0.266 ns fast | 0.434 to 0.611, 0.217 to 0.289 ns |
+| Hold buffers | under 8% of cell area | 1.21% (689 cells, 251 at macro inputs) | 1.16% (662) |
+| Static IR drop | within 2% per rail | 0.060% on VDD, 0.084% on VSS | 0.053%, 0.047% |
+| Power on the workload | reported | 94.02 mW | 95.96 mW |
+| DRC and LVS | no marker | pass (kit deck with its extra rules, no marker; LVS with the macros as black boxes) | pass |
+| Antenna | no net over the ratio | pass, 0 nets | pass |
+| Hand-off views against the routed block (own script) | 10 ps or 1% at 0, 15 and 50 fF | pass: arcs within 1.4 ps slow and 0.7 ps fast at 15 fF, 3.0 and 2.8 ps at 50 fF; SDC slack within 1.8 ps; LEF exact | 11.2 and 13.2 ps at 15 fF; 32.6 and 43.4 ps at 50 fF (then not judged) |
+| Record registers at their pins (own report) | wire under 50 um aimed | registers 13.0 to 34.0 um from their pins; port nets 11.0 to 70.7 um, over 50 um on 2 pins | 219 to 408 um; port nets up to 2,018 um |
+| Committed views against a rebuild (sign-off's rebuilt) | equal | pass in full19 and in the release run: LEF, both Liberty, both SDC and the skew schedule | pass |
+| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist (full19) | 8 of 8 |
+| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL (full19) | pass |
+| Floorplan, outline and scan targets (own script) | every item | pass (full19), record registers within 38.4 um of the core edge | pass |
+| Synchronizer pairs (own script) | no cell between, at most 4 um apart, one leaf net | 22 of 22: 3.78 um apart, one leaf net each; least setup slack 6.021 ns, least hold slack 0.176 ns | 20 found, 8 split (22 with both ring toggles: 10 split, 9.4 to 17.2 um apart) |
+| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.2% of branches, no exclusion | 97.3%, 96.2% |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 30 of 30 and 20 of 20 | 30 of 30, 20 of 20 |
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
 bottom of its range, so the specification's planned size is corrected (section "Sizes and
 results" of the specification) and no logic was added or cut to reach a size.
 
 Known weaknesses, none of which a check fails on:
+
+- The timing margins are thin: +0.010 ns of setup at the slow corner (a read of
+  u_disc.u_prev_bin into the stage 4 adder) and +0.011 ns of hold at the fast corner (a window
+  word into u_corr.u_win_hi's data input). Sign-off's extraction is the flow's own, so the
+  figures agree, but a chip that adds on-chip variation beyond the specification's derates has
+  no room left on these paths.
 
 - The bench catches mutants 8, 93 and 103 (the ring link's run held on its first hold cycle,
   and the lost resets of `u_disc.s8_last` and `u_packer.dec_drop`) only through timed events
@@ -79,18 +95,19 @@ Known weaknesses, none of which a check fails on:
   taken from the frozen RTL's simulation, so a change of the pipeline's latency would leave
   both runs passing on good RTL while they no longer catch these mutants. With scan_mode at 0
   the two lost resets cannot be seen at the ports at all.
-- The Liberty views lump each output's own wire at its driver. The rec_data registers sit in
-  the strip below the macro stack and their pins at the third channel's mouth, so at a 50 fF
-  load the model is up to 43 ps faster than the block (reported by the view check, not held to
-  its tolerance), and at the 15 fF port load the largest difference, 13.2 ps at the fast
-  corner, lies close to the tolerance of 1% of an arc of about 1.3 ns. Run full11's view check
-  failed there by 0.4 ps. Placing the record registers at the pins (or the pins at the strip)
-  would remove the wire; the floorplan is not changed.
-- Nothing in the flow keeps the two flops of a synchronizer on one clock net. On full16's
-  database 8 of the 20 pairs hang on two leaf nets, with the capturing flop at most 29 ps
-  early and at least 5.922 ns of setup slack left to settle (run sync-1). The check, `make
-  sync-pairs`, fails only when a cell sits between the two flops. It joined `make signoff`
-  after release 1.0, so the release run did not include it.
+- Two record outputs' port nets route longer than the 50 um aimed at, although every record
+  register stands within 34 um of its pin: rec_data[27] (70.7 um) and rec_data[31] (50.8 um).
+  The rule that the floorplan check holds is the register's distance from the core edge.
+- The placement rule covers the record port only. ring_out and the scan outputs are placed by
+  the timing-driven placer, and only the view check, which holds every output at 50 fF, would
+  show one of their registers drifting from its pin.
+- The record port's cells are found by tracing the netlist (the registers that drive the
+  record outputs, their hold loops and the gates between rec_ready and them), so a change of
+  the RTL that adds a stage between rec_ready and a register, or more than 12 levels of logic,
+  would leave cells out of the fence without an error.
+- Release 1.0's synchronizer check did not find the two one-bit synchronizers of the ring
+  node's toggles, and on its database the request toggle's capturing flop was clocked 76 ps
+  ahead of the first; release 1.1 finds and stacks all 22 pairs.
 - The global-route database (`5_1_grt.odb`) differs in its bytes between clean builds of one
   commit while its DEF and route guides are identical, and everything after it is identical;
   the cause was not traced.
@@ -119,11 +136,12 @@ Other targets:
 | `make scan`, `make cts`, `make route`, `make eco`, `make final` | scan chains, clock trees, routing (a tree pass that balances the clocks on the global routes, then a signal pass), the timing ECO on the extracted routed database (a `func` pass, then a `shift` hold pass on the result extracted again), and the final database, netlist, DEF and GDS |
 | `make skew` | the skew schedule table from the routed database |
 | `make views` | the hand-off views from the final database in `build/flow/views`: LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, standalone SDC of each mode, the skew schedule table, and copies of the GDS, netlist and SPEF |
-| `make check-views` | compares the views with flat timing of the routed block and with the database, within the specification's tolerances |
+| `make check-views` | compares the views with flat timing of the routed block (arcs at 0, 15 and 50 fF) and with the database, within the specification's tolerances |
 | `make update-views` | copies the LEF, Liberty, SDC and skew schedule views into `views/`, where they are committed |
-| `make signoff` | every stage, the views and their check, `signoff run` with every check, the scan shift and four-state simulations and the floorplan check; `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | every stage, the views and their check, `signoff run` with every check, the scan shift and four-state simulations, the floorplan check, the synchronizer pairs and the record port report; `RECORD=1` renews `runs/signoff.csv` |
 | `signoff run signoff/savona_rx.toml --release --out build/signoff/release` | the release bars on a finished build: every check in one run, with the committed views equal to the rebuilt ones |
-| `make sync-pairs` | the synchronizer pairs of the final database: a cell between the two flops fails it, and each pair's leaf clock nets, arrival difference and setup slack are written to `build/flow/reports/sync_pairs.txt` |
+| `make sync-pairs` | the 22 synchronizer pairs of the final database: a cell between the two flops, flops more than 4 um apart or on two leaf clock nets fail it, and each pair's distance, arrival difference, setup and hold slack are written to `build/flow/reports/sync_pairs.txt` |
+| `make record-port` | the record port of the final database at both corners: each pin's register, its distance and wire to the pin, the transition at 15 and 50 fF, and the Liberty arcs against flat timing, in `build/flow/reports/record_port_*.txt` |
 | `make check` | floorplan and scan targets of the placed database |
 | `make images` | placement and congestion pictures |
 | `scripts/run_bench.sh [RUN ...]` | the testbench runs on Verilator, with their CPU times |

@@ -41,7 +41,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 SETUP_INPUTS := flow/setup.tcl $(PLATFORM)/setRC.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/legalize.tcl flow/pdn.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs record-port signoff \

@@ -364,6 +364,15 @@ proc cells_after {nets depth} {
     }
     set front $next
   }
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$cell getMaster] isBlock] || [string match sg13g2_*df* [[$cell getMaster] getName]]} continue
+      if {![dict exists $found [$cell getName]]} {
+        error "cells_after: the trace stopped at its limit of $depth levels before [$cell getName]"
+      }
+    }
+  }
   return $found
 }
 
@@ -388,6 +397,13 @@ proc cells_before {net depth} {
       }
     }
     set front $next
+  }
+  foreach each $front {
+    set driver [$each getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock] || [string match sg13g2_*df* [[$cell getMaster] getName]] || [dict exists $seen [$cell getName]]} continue
+    error "cells_before: the trace stopped at its limit of $depth levels before [$cell getName]"
   }
   return $found
 }
@@ -422,7 +438,7 @@ proc record_port_cells {} {
       lappend first_cells $cell
     }
   }
-  set after_ready [cells_after $ready_nets 12]
+  set after_ready [cells_after $ready_nets 24]
   set claimed [dict create]
   foreach cell $first_cells {
     dict set claimed [$cell getName] 1
@@ -449,7 +465,7 @@ proc record_port_cells {} {
     lassign $entry flop buffers
     set cells {}
     set loop [hold_loop $flop]
-    foreach cell [concat $loop [cells_before [[$flop findITerm D] getNet] 12]] {
+    foreach cell [concat $loop [cells_before [[$flop findITerm D] getNet] 24]] {
       set name [$cell getName]
       if {[dict exists $claimed $name]} continue
       if {[lsearch -exact $loop $cell] < 0 && ![dict exists $after_ready $name]} continue

@@ -310,6 +310,9 @@ if {$removed != $spare_ties} {
 puts "place: $pin_count tied pins share [llength $groups] tie cells in place of $ties_placed"
 check_ties $tied
 
+# Add the spare cells before detailed placement
+source $::env(FLOW_DIR)/spares.tcl
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

@@ -20,6 +20,7 @@ set chain_ports [dict create core_clk {0 1 2 3 4 5} adc_clk {6} ring_clk {7}]
 set flops [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^sg13g2_df} $master]} {
     error "[$inst getName] ($master) has no scan twin"
   }

@@ -188,7 +188,9 @@ unconnected = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in bloc
                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
 check("supply connections", not unconnected, f"{len(unconnected)} supply pins without a net" + (f": {' '.join(unconnected[:4])}" if unconnected else ""))
 
-# Channels hold only their macros' registers, gates, ties and repair cells
+# Channels hold only their macros' registers, gates, ties and repair cells, and spare clusters
+# in their fences
+SPARE = re.compile(r"spare_c\d+_")
 FLOP = re.compile(r"sg13g2_s?dfr")
 ALLOWED = re.compile(r"sg13g2_(s?dfr|tie|buf|inv|dlygate|and|nand|nor|or|antennanp|fill|decap)")
 # The antenna stage lifts the fences once every cell is placed and routed, so a routed
@@ -343,6 +345,11 @@ for number, (upper, lower) in enumerate(PAIRS, 1):
             grouped = grouped or (not FLOP.match(master) and inst.getName() not in members)
         if number == 3 and inst.getName() in record_cells:
             continue
+        if SPARE.match(inst.getName()):
+            grouped = grouped or fenced is not block
+            if not grouped:
+                strangers.append(inst.getName())
+            continue
         if not grouped or not ALLOWED.match(master) or (FLOP.match(master) and not touches):
             strangers.append(inst.getName())
     check(f"channel {number} keep-out", not strangers, f"{inside} cells inside" + (f", strangers: {' '.join(strangers[:4])}" if strangers else ", all of the pair's own"))
@@ -374,7 +381,8 @@ for number in (1, 2):
     check(f"gap {number} empty", not crowd, f"{len(crowd)} cells between pairs {number} and {number + 1}")
 
 # Scan: every flop a scan flop, and the chains once stitched
-flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+# Spare flops stay out of the chains until an ECO uses them.
+flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName()) and not SPARE.match(inst.getName())]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
 check("scan flops", flops and not plain, f"{len(flops) - len(plain)} of {len(flops)} flops have scan inputs")
 scan_ports = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(("scan_in", "scan_out")))

@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/legalize.tcl flow
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs record-port signoff \
+.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs record-port signoff record-trace-test \
   congestion images check early ci-flow ci clean FORCE
 
 all: place
@@ -158,29 +158,117 @@ COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow_1p08V_125C.lib $(DESIGN)_fast_1p
 VIEW_INPUTS := $(BUILD)/6_final.odb $(BUILD)/reports/skew_schedule.txt flow/views.tcl scripts/skew_schedule.tcl \
   $(SETUP_INPUTS) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
-.PHONY: views check-views update-views
+.PHONY: views check-views
 views: $(VIEWS)/views.done
 
+# Build the views of the final database in a build folder
+define build_views
+	mkdir -p $(1)/views
+	BUILD=$(1) VIEW=constraints MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/7_views_func.log
+	BUILD=$(1) VIEW=constraints MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/7_views_shift.log
+	BUILD=$(1) VIEW=liberty CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/7_views_slow.log
+	BUILD=$(1) VIEW=liberty CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/7_views_fast.log
+	BUILD=$(1) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/7_views_abstract.log
+	BUILD=$(1) VIEW=schedule $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/7_views_schedule.log
+	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
+	cp $(1)/6_final.v $(1)/views/$(DESIGN).v
+	cp $(1)/reports/skew_schedule_slow.spef $(1)/views/$(DESIGN)_slow_1p08V_125C.spef
+	cp $(1)/reports/skew_schedule_fast.spef $(1)/views/$(DESIGN)_fast_1p32V_m40C.spef
+	touch $(1)/views/views.done
+endef
+
 $(VIEWS)/views.done: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS)
-	VIEW=constraints MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_func.log
-	VIEW=constraints MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_shift.log
-	VIEW=liberty CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
-	VIEW=liberty CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
-	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_abstract.log
-	VIEW=schedule $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_schedule.log
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/reports/skew_schedule_slow.spef $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef
-	cp $(BUILD)/reports/skew_schedule_fast.spef $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.spef
-	touch $@
+	$(call build_views,$(BUILD))
 
 check-views: views
 	$(PYTHON) scripts/check_views.py $(BUILD)
 
-update-views: views
+# Functional ECO on the base's spare cells
+# The RTL patches in eco/ are applied to a copy under build/eco, which is synthesized for the
+# equivalence check, and the ECO script rewires spare cells of the base's final database.
+ECO := loss_flag
+ECO_DIR := build/eco
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_FILE := eco/$(ECO).eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_FILES = $(addprefix $(ECO_DIR)/,$(DESIGN_FILES))
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(filter rtl/%,$(RTL_FILES))) $(filter-out rtl/%,$(RTL_FILES))
+ECO_VIEWS := $(ECO_BUILD)/views
+
+.PHONY: eco-rtl eco-synth eco-final eco-skew eco-views eco-scan-shift eco-fourstate eco-sync-pairs eco-record-port \
+  spares update-views
+
+eco-rtl: $(ECO_DIR)/design.json
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco-final: $(ECO_BUILD)/6_final.odb
+eco-skew: $(ECO_BUILD)/reports/skew_schedule.txt
+eco-views: $(ECO_VIEWS)/views.done
+
+$(ECO_BUILD)/logs $(ECO_BUILD)/reports:
+	mkdir -p $@
+
+$(ECO_DIR)/rtl.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ design.json $(DESIGN_FILES) $(ECO_PATCHES) scripts/eco_design.py
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/rtl.stamp
+	rm -rf $(ECO_DIR)/rtl
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_DIR) --run +test=loss_flag > $@
+
+$(ECO_BUILD)/1_synth.stamp: $(ECO_DIR)/design.json FORCE | $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@$(STAMP) $@ $(ECO_RTL_FILES) flow/synth.tcl scripts/synth_units.py $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS) \
+	  --value "$(THREADS) $(PERIOD_PS)" --value "$(YOSYS_VERSION)"
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
+	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 || \
+	  (tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1)
+
+$(ECO_BUILD)/5_eco.stamp: $(BUILD)/6_final.odb FORCE | $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@$(STAMP) $@ $(BUILD)/6_final.odb flow/spare_eco.tcl $(ECO_FILE) $(SETUP_INPUTS) \
+	  --value "$(THREADS)" --value "$(OPENROAD_VERSION)"
+
+$(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/5_eco.stamp
+	BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) ECO_FILE=$(ECO_FILE) $(OPENROAD) flow/spare_eco.tcl 2>&1 | \
+	  tee $(ECO_BUILD)/logs/5_spare_eco.log
+
+$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_eco.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/5_eco.odb flow/final.tcl $(SETUP_INPUTS) --value "$(OPENROAD_VERSION)"
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+
+$(ECO_BUILD)/reports/skew_schedule.txt: $(ECO_BUILD)/6_final.odb scripts/skew_schedule.tcl
+	BUILD=$(ECO_BUILD) $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_skew.log
+
+$(ECO_VIEWS)/views.done: $(subst $(BUILD)/,$(ECO_BUILD)/,$(VIEW_INPUTS))
+	$(call build_views,$(ECO_BUILD))
+
+# The views delivered are the ECO's
+update-views: eco-views
 	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+eco-scan-shift: $(ECO_BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift $(ECO_BUILD)/6_final.v --build $(ECO_DIR)/scan_shift
+
+eco-fourstate: $(ECO_DIR)/design.json
+	$(PYTHON) scripts/fourstate --rtl $(ECO_DESIGN_FILES) --build $(ECO_DIR)/fourstate
+
+eco-sync-pairs: $(ECO_BUILD)/reports/skew_schedule.txt
+	BUILD=$(ECO_BUILD) $(OPENROAD) scripts/sync_pairs.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_sync_pairs.log
+
+eco-record-port: $(ECO_BUILD)/reports/skew_schedule.txt
+	BUILD=$(ECO_BUILD) CORNER=slow $(OPENROAD) scripts/record_port.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_record_port_slow.log
+	BUILD=$(ECO_BUILD) CORNER=fast $(OPENROAD) scripts/record_port.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_record_port_fast.log
+	$(PYTHON) scripts/port_arcs.py $(ECO_BUILD) | tee $(ECO_BUILD)/reports/record_port_arcs.txt
+
+# Report the spare cells of the base and those that the ECO used
+spares: $(BUILD)/6_final.odb
+	BUILD=$(BUILD) $(OPENROAD) scripts/spares.tcl 2>&1 | tee $(BUILD)/logs/6_spares.log
+	if [ -f $(ECO_BUILD)/6_final.odb ]; then \
+	  BUILD=$(ECO_BUILD) $(OPENROAD) scripts/spares.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_spares.log; fi
 
 # Own checks that sign-off does not make
 scan-shift: $(BUILD)/6_final.odb
@@ -201,13 +289,20 @@ record-port: $(BUILD)/reports/skew_schedule.txt
 
 # Whole sign-off from the RTL: every stage, the command and the own checks
 # RECORD=1 renews runs/signoff.csv with the run's main figures.
-signoff: skew scan-shift fourstate views
+# Both the base and its ECO are signed off, each with its own checks.
+signoff: skew scan-shift fourstate views eco-synth eco-skew eco-views eco-scan-shift eco-fourstate
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) || status=$$?; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched || status=1; \
 	$(PYTHON) scripts/check_views.py $(BUILD) || status=1; \
 	$(MAKE) sync-pairs || status=1; \
 	$(MAKE) record-port || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(ECO_BUILD)/6_final.odb --stitched || status=1; \
+	$(PYTHON) scripts/check_views.py $(ECO_BUILD) || status=1; \
+	$(MAKE) eco-sync-pairs || status=1; \
+	$(MAKE) eco-record-port || status=1; \
+	$(MAKE) spares || status=1; \
 	exit $$status
 
 # Global routing estimate of congestion, with the GUI's heat map
@@ -225,6 +320,10 @@ images: $(BUILD)/reports/3_congestion.csv
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/reports/3_congestion.png \
 	  --heatmap $(BUILD)/reports/3_congestion.csv
 
+# The record-port trace must stop with an error on a cone deeper than its limit
+record-trace-test: $(BUILD)/2_floorplan.odb
+	$(OPENROAD) scripts/record_trace_test.tcl 2>&1 | tee $(BUILD)/logs/record_trace_test.log
+
 # Floorplan and scan targets
 check: $(BUILD)/3_place.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb \
@@ -235,11 +334,12 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
 # Flow part of continuous integration
-ci-flow: place check early
+ci-flow: place check record-trace-test early
 
 # Continuous integration
-ci:
+ci: eco-rtl
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 	$(MAKE) ci-flow
 
 clean:

@@ -360,10 +360,14 @@ follows the record.
 A refused event or DECISION record leaves the loss flag pending, and the first record queued in
 a later cycle carries it in bit [28] and clears it. Within one cycle the DECISION record comes
 first, so a DECISION record taken in the cycle of a packet event carries a pending flag and the
-event's word carries 0. A record queued in the very cycle of a refusal does not carry that
-refusal's flag, which goes to the next record. This happens only when a DECISION record is
-refused in the cycle in which a packet event is queued, and there the reference model, which
-has no cycles, gives the flag to that event. The refusals have these outcomes.
+event's word carries 0. A DECISION record refused in the cycle in which a packet event is queued
+gives its flag to that event, and leaves no flag pending. Release 1.2 brings this rule. Up to
+release 1.1 that event carried only a flag that was already pending, and the refusal's flag went
+to the next record queued in a later cycle. The reference model, which has no cycles, puts the
+flag on the same record when the event follows the refused DECISION record in its own order,
+which is the case in the same cycle. Within the window in which frame f + 1's packet records
+and frame f's DECISION record interleave freely, the model's order can differ from the port's,
+so the flag is checked against the port's order. The refusals have these outcomes.
 
 .. list-table::
    :header-rows: 1

@@ -613,7 +613,8 @@ for the clock, reset and scan pins.
        address counters in the channel (run full3) each carry chain ran between the channel
        and its logic across the macro and missed setup by 2.3 ns. The record channel also
        holds the record port's cells at its east end (see Port registers): their loops close
-       at the pins and cross no macro.
+       at the pins and cross no macro. Spare clusters in a channel join its fence (see Spare
+       cells).
    * - Pair 1 (north)
      - ``u_prev_bin`` over ``u_soft_hist``, with ``disc`` west of it
    * - Pair 2 (middle)
@@ -671,6 +672,89 @@ to every cell and macro, and no part of it is shared out to a lower level.
 Each channel of the stack carries the signals of two macros (about 150 to 180), and the macros
 block Metal1 to Metal4, so only Metal3 and Metal5 run along a channel. Global-route overflow at
 the channel mouths is the first thing to check in the placement run.
+
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are made, a logic change can only be made in metal, so the layout holds
+clusters of spare gates that an ECO can wire up. They serve no function until an ECO uses them.
+A cluster holds the gates that small fixes of this design take: an inverted or buffered copy of
+a signal, an added AND or OR term, a select or a compare bit, and, in every second cluster, a
+one-bit register. Release 1.2 is the first base with spares, so its base layers differ from
+release 1.1's, and a chip built from release 1.1 cannot take release 1.2's change in metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Name
+     - Cell
+     - Count in a cluster
+   * - inv0, inv1
+     - sg13g2_inv_1
+     - 2
+   * - nand0, nand1
+     - sg13g2_nand2_1
+     - 2
+   * - nor0, nor1
+     - sg13g2_nor2_1
+     - 2
+   * - aoi0
+     - sg13g2_a21oi_1
+     - 1
+   * - oai0
+     - sg13g2_o21ai_1
+     - 1
+   * - xor0
+     - sg13g2_xor2_1
+     - 1
+   * - mux0
+     - sg13g2_mux2_1
+     - 1
+   * - buf0
+     - sg13g2_buf_2
+     - 1
+   * - flop0
+     - sg13g2_dfrbp_1
+     - 1, in clusters with an even number
+   * - tie0 to tie3
+     - sg13g2_tielo
+     - 3 or 4, each holding at most 8 inputs low
+
+A spare is named spare_cNNN_KIND after its cluster NNN and the kind in the first column, and
+its tie nets spare_cNNN_lowK. Clusters are numbered row by row from the south-west corner.
+Scripts find spares by the prefix spare_c and nothing else.
+
+Every input of a spare is held low by a tie of its own cluster, every output is open, and
+every spare is set dont_touch, so that repair neither sizes, buffers nor removes it. A spare
+inverter with its input left on the tie gives an ECO a constant 1. A spare flop has its clock,
+data and reset tied low. It is in no scan chain and on no clock tree. An ECO that uses one
+joins its clock pin to a leaf clock net, which changes the clock tree and must be listed in its
+sign-off configuration, and leaves that bit out of scan. A register stage of more than one or
+two bits is beyond the spares within reach of one place, and needs a base change.
+
+Clusters are placed after global placement, so that they stand among the gates that they
+serve, and before legalization, which moves the cells around them. A site lies on a
+triangular lattice whose spacing (164.5 um in a row, rows 142.5 um apart) gives every point of
+the core a site within 95 um. Of the lattice's sites, 73 fall on free rows. The rest lie on
+macros, on the blockages between the pairs, within 15 um of a blockage or in the last 50 um of
+the record channel, where the record registers stand at their pins. Further sites are then
+added where most cells are still more than 95 um from a site, until none is. These come to
+about 30, in the channels and along the macros' west edges, because a channel is 100 um high
+and the lattice's rows do not follow it. A cluster in a channel joins the channel's fence.
+
+The free standard-cell area is about 1.88 mm2, and a lattice site covers 23,450 um2 of it, so
+at least 80 sites are needed and the channels and edges add about a third. A cluster takes
+26.4 um of gates, 7.7 um of ties and, in every second cluster, a 13.9 um flop, about 150 um2 on
+average. With 105 clusters the spares take about 16,000 um2, 1.9% of the standard-cell area,
+within the aim of 1 to 2%.
+
+``make spares`` (scripts/spares.tcl) reports the clusters, their mix, their share of the
+standard-cell area and the used spares on the final database of the base and of the ECO. The
+share is taken of every placed standard cell of the final database, fill cells left out. The
+check fails when a placed gate lies more than 100 um (straight line) from the centre of the
+nearest cluster, or when the share leaves 1 to 2%. It also writes the clusters' centres for
+the layout picture.
 
 Clock tree and skew schedule
 ----------------------------
@@ -1095,8 +1179,15 @@ RTL freeze
 The RTL is frozen at commit e4040fa, the last commit that changed ``rtl/`` or
 ``design.json`` (NUM_HYP 4, SLICER reset 0x54). Every routed run from full3 on, and the
 sign-off from a clean checkout, is built from this RTL. A later RTL change needs a reason from
-a report, a review or a failing test, and is listed here with that reason; there is none so
-far. From the freeze on, ``make ci`` also runs sign-off's coverage check.
+a report, a review or a failing test, and is listed here with that reason. From the freeze on,
+``make ci`` also runs sign-off's coverage check.
+
+Release 1.2 changes the RTL only as an ECO (see ECO on spare cells). The base layout is
+still built from the frozen RTL, and the patch in ``eco/`` is applied to a copy under
+``build/eco``. The reason is a deviation that the interface document listed in its Order and
+loss section: a DECISION record refused in the cycle of a packet event gave its loss flag to a
+later record, so the host counted the loss against the wrong packet. The bench run
+``+test=loss_flag`` shows it on the frozen RTL.
 
 The outline frozen with the RTL: die 1,837.84 x 1,413.72 um (2.598 mm2), core 1,817.28 x
 1,391.04 um (2.528 mm2), 55.9% utilization at the floorplan and 57.4% after placement, with
@@ -1166,6 +1257,56 @@ output (rec_data, rec_valid, ring_out and the scan outputs). The model lumps an 
 wire at its driver, so it parts from the block at such a load wherever an output's register
 stands far from its pin: release 1.0's rec_data outputs came out 32.6 ps short at the slow
 corner and 43.4 ps at the fast (run full16).
+
+ECO on spare cells
+------------------
+
+A logic change after the base layers are made is a metal-only ECO on the base's final
+database. The base is built and signed off from the frozen RTL as before. The change itself
+stands in ``eco/`` as RTL patches and a change file, and ``make eco-final`` builds the patched
+block from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it does
+   * - ``make eco-rtl``
+     - Copies ``rtl/`` to ``build/eco/rtl``, applies every ``eco/*.patch`` and writes
+       ``build/eco/design.json``, whose bench adds the ECO's runs (``+test=loss_flag``).
+   * - ``make eco-synth``
+     - Synthesizes the patched copy as the base is synthesized. Sign-off's equivalence
+       check compares the patched layout's netlist with it, register by register.
+   * - ``make eco-final``
+     - Runs ``flow/spare_eco.tcl`` on the base's ``6_final.odb`` with the change file
+       ``eco/loss_flag.eco``, then writes the final database, DEF, netlist and GDS of the
+       patched block in ``build/eco/flow``.
+   * - ``make eco-skew``, ``make eco-views``
+     - Extract the patched block and write its views, which are the views delivered.
+
+The change file names each spare that takes a function, the cell it must be, its new output
+net and the nets on its inputs, and each pin that moves to a new net with the net it leaves.
+The ECO script checks every spare before it changes anything, and stops with a message
+beginning ``spare_eco: FAIL`` when a spare is missing, is not of the cell named, is already
+used (an input off its tie or a driven output) or is named twice, when a net or pin is not in
+the base, when a moved pin is not an input on the net that it leaves (or on a buffer's output
+behind it), when an output net exists already, or when a spare lies more than 200 um
+(Manhattan, centre of the spare to centre of the cell) from any other pin on the nets that it
+joins after the change. It then moves each spare input from its tie to the named net, connects the
+outputs and the moved pins, removes the wires of every net whose pins changed and routes
+those nets again incrementally. Antennas are repaired by layer jumpers only, since a diode
+would add a cell. No cell is added, removed, moved or resized, so the base's front-end masks
+and every metal shape off the touched nets stay as made. Every used spare stays dont_touch.
+
+The ECO has its own sign-off configuration, ``signoff/savona_rx_eco.toml``, with the locked
+limits and the settings that it shares with the base (``signoff/savona_rx.common.toml``).
+Its design is the patched copy with its bench, its synthesized netlist is the patched copy's,
+and its ``[frozen]`` table starts from the base's final database and keeps the base layers,
+the pins, their order, the outline and the clock tree. Sign-off's ``frozen`` check reports
+the cells added, removed, moved and resized, which must all be 0, and the nets rerouted.
+``make signoff`` signs off the base and then the ECO, each with the project's own checks, and
+``make ci`` also runs the ECO configuration's lock, design and bench checks.
 
 Sizes and results
 -----------------

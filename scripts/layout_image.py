@@ -10,6 +10,7 @@ parser.add_argument("boxes")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--heatmap", help="routing congestion in percent per tile, as the GUI dumps it")
+parser.add_argument("--spares", help="spare clusters as scripts/spares.tcl lists them, drawn over grey cells")
 options = parser.parse_args()
 
 # Colours by kind, drawn in this order
@@ -65,6 +66,21 @@ if options.heatmap:
     styles = {f"heat{band}": (colour, True) for band, (_, colour) in enumerate(bands)} | {
         kind: (colour, False) for kind, (colour, _) in styles.items() if not kind.startswith("cell:")}
     print(f"layout_image: {tiles} congestion tiles")
+
+# Mark the spare clusters, those that an ECO used in red
+if options.spares:
+    styles = {kind: ("#d8d8d8", True) if kind.startswith("cell:") else style for kind, style in styles.items()}
+    styles |= {"spare": ("#f08000", True), "spare_used": ("#d00000", True)}
+    half = 12.0
+    clusters = 0
+    for line in open(options.spares):
+        name, x, y, cells, used = line.split("\t")
+        kind = "spare_used" if int(used) else "spare"
+        if kind not in layers:
+            layers[kind] = layout.layer(200 + len(layers), 0, kind)
+        top.shapes(layers[kind]).insert(db.DBox(float(x) - half, float(y) - half, float(x) + half, float(y) + half))
+        clusters += 1
+    print(f"layout_image: {clusters} spare clusters")
 
 # Draw each kind in its colour
 view = lay.LayoutView()

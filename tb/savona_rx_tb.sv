@@ -43,6 +43,9 @@ module savona_rx_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h0D;
   localparam logic [7:0] OP_FIGURES = 8'h0E;
   localparam logic [7:0] OP_END = 8'h0F;
+  localparam logic [7:0] OP_TAKE = 8'h10;
+  localparam logic [7:0] OP_LOSS_FLAGS = 8'h11;
+  localparam logic [7:0] OP_START_SPACING = 8'h12;
 
   // Ring items
   localparam int RING_FRAME = 0;
@@ -69,6 +72,7 @@ module savona_rx_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_COUNT = 3;
 
   // Ring item
   typedef struct {
@@ -183,6 +187,18 @@ module savona_rx_tb;
   int loss_flags = 0;
   bit loss_flag_since_decision = 1'b0;
   int highest_frame = -1;
+
+  // Loss flag check
+  bit flag_check = 1'b0;
+  int ready_credit = 0;
+  int flags_expected = 0;
+  int flags_wrong = 0;
+  int flag_headers = 0;
+  int stream_records [STREAMS];
+  int spacing_first = -1;
+  int spacing_second = -1;
+  longint spacing_cycles = 0;
+  longint first_start [int];
 
   // Channel idle check
   int zero_channel = -1;
@@ -308,7 +324,9 @@ module savona_rx_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
-    if (test_name == "workload") begin
+    // An exact 9/4 ratio holds the crossing in one phase for the whole run, which loss_flag needs so that the
+    // events of channel 39 fall in the cycles of DECISION records.
+    if (test_name == "workload" || test_name == "loss_flag") begin
       adc_period = core_period * 2.25;
     end else begin
       adc_period = core_period * 15.625 / 6.944;
@@ -346,6 +364,10 @@ module savona_rx_tb;
       READY_HIGH: rec_ready <= 1'b1;
       READY_LOW: rec_ready <= 1'b0;
       READY_RANDOM: rec_ready <= 1'($urandom);
+      READY_COUNT: begin
+        if (core_rst_n && rec_valid && rec_ready) ready_credit--;
+        rec_ready <= ready_credit > 0;
+      end
       default: rec_ready <= 1'b1;
     endcase
   end
@@ -424,15 +446,73 @@ module savona_rx_tb;
     if (header[28]) begin
       loss_flags++;
       loss_flag_since_decision = 1'b1;
-      if (!lossy) begin
+      if (!lossy && !flag_check) begin
         fail($sformatf("%s record 0x%08h carries the loss flag, but nothing may be lost in this test", record_name(header), header));
       end
+    end
+    if (flag_check) check_loss_flag(stream);
+    if (spacing_first >= 0 && header[31:29] == 3'd1 && !first_start.exists(stream)) begin
+      first_start[stream] = longint'(record_words[1]);
     end
     if (stream == DECISION_STREAM) check_decision(frame, header);
     if (lossy) begin
       compare_lossy(stream, length);
     end else begin
       compare_exact(stream, length);
+    end
+  endfunction
+
+  // Name a record for a loss flag message
+  function automatic string record_identity(int stream, logic [31:0] header);
+    if (stream == DECISION_STREAM) begin
+      return $sformatf("DECISION record 0x%08h of frame %0d (record %0d at the port)", header, header[20:0], port_records);
+    end
+    return $sformatf("%s record 0x%08h of channel %0d (record %0d of the channel, %0d at the port)", record_name(header),
+                     header, stream, stream_records[stream], port_records);
+  endfunction
+
+  // Check the loss flag of one record against the model's record
+  // The model places the flag by the release 1.2 rule, so a record that differs from it in bit [28] alone is
+  // counted once here, as a misplaced flag, and then compared with the flag set as expected.
+  function automatic void check_loss_flag(int stream);
+    int variant;
+    int position;
+    logic [31:0] expected;
+    stream_records[stream]++;
+    variant = 0;
+    while (variant < VARIANTS && !live_variants[variant]) variant++;
+    position = next_entry(variant, stream, pointer[variant][stream]);
+    if (variant == VARIANTS || position >= stream_count[stream]) begin
+      return;
+    end
+    expected = expect_memory[stream_order[stream_offset[stream] + position]][31:0];
+    flag_headers++;
+    if (expected[28]) flags_expected++;
+    if ((expected ^ record_words[0]) == 32'h1000_0000) begin
+      flags_wrong++;
+      fail($sformatf("LOSS FLAG %s: bit [28] is %0b, expected %0b", record_identity(stream, record_words[0]),
+                     record_words[0][28], expected[28]));
+      record_words[0][28] = expected[28];
+    end else if (expected == record_words[0] && expected[28]) begin
+      $display("[%0.0f ns] loss flag on the %s, as expected", $realtime, record_identity(stream, record_words[0]));
+    end
+  endfunction
+
+  // Check the spacing of the first STARTs of two channels
+  function automatic void check_start_spacing();
+    longint cycles;
+    if (!first_start.exists(spacing_first) || !first_start.exists(spacing_second)) begin
+      fail($sformatf("no START of channel %0d or %0d arrived, so their spacing could not be checked", spacing_first,
+                     spacing_second));
+      return;
+    end
+    cycles = first_start[spacing_second] - first_start[spacing_first];
+    if (cycles != spacing_cycles) begin
+      fail($sformatf("the timestamps of the first STARTs of channels %0d and %0d differ by %0d, not %0d", spacing_first,
+                     spacing_second, cycles, spacing_cycles));
+    end else begin
+      $display("[%0.0f ns] the timestamps of the first STARTs of channels %0d and %0d differ by %0d, as expected", $realtime,
+               spacing_first, spacing_second, cycles);
     end
   endfunction
 
@@ -1273,6 +1353,15 @@ module savona_rx_tb;
     if (!lossy) begin
       finish_exact();
     end
+    if (spacing_first >= 0) begin
+      check_start_spacing();
+    end
+    if (flag_check && flags_expected == 0) begin
+      fail("the case expects the loss flag on no record, so the loss flag check did not run");
+    end else if (flag_check) begin
+      $display("[%0.0f ns] loss flag checked on %0d records, %0d of them flagged by the model, %0d misplaced", $realtime,
+               flag_headers, flags_expected, flags_wrong);
+    end
     if (zero_channel >= 0 && zero_frames != zero_last - zero_first + 1) begin
       fail($sformatf("channel %0d idle check saw %0d of the decision records of frames %0d..%0d", zero_channel, zero_frames,
                      zero_first, zero_last));
@@ -1409,6 +1498,22 @@ module savona_rx_tb;
         end
         OP_DRAIN: drain(int'(command[31:0]));
         OP_WATCHDOG: begin
+        end
+        OP_TAKE: begin
+          if (ready_mode == READY_COUNT && ready_credit > 0) begin
+            fail($sformatf("rec_ready is still waiting for %0d words of the last take", ready_credit));
+          end
+          ready_credit = int'(command[31:0]);
+          ready_mode = READY_COUNT;
+          $display("[%0.0f ns] rec_ready high for %0d words", $realtime, ready_credit);
+        end
+        OP_LOSS_FLAGS: begin
+          flag_check = 1'b1;
+        end
+        OP_START_SPACING: begin
+          spacing_first = int'(command[54:48]);
+          spacing_second = int'(command[46:40]);
+          spacing_cycles = longint'(command[31:0]);
         end
         OP_FIGURES: begin
           figures_enabled = 1'b1;

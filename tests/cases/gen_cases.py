@@ -40,6 +40,9 @@ OP_DRAIN = 0x0C
 OP_WATCHDOG = 0x0D
 OP_FIGURES = 0x0E
 OP_END = 0x0F
+OP_TAKE = 0x10
+OP_LOSS_FLAGS = 0x11
+OP_START_SPACING = 0x12
 
 # Ring items and check flags
 RING_FRAME = 0
@@ -254,6 +257,18 @@ class Case:
 
     def drain(self, quiet):
         self.command(OP_DRAIN, quiet)
+
+    def take(self, words):
+        """Raise rec_ready until exactly this many words have moved, then hold it low."""
+        self.command(OP_TAKE, words)
+
+    def loss_flags(self):
+        """Set up ahead of the stimulus, since every record's loss flag is checked."""
+        self.commands[:0] = [OP_LOSS_FLAGS << 56]
+
+    def start_spacing(self, first, second, cycles):
+        """Cycles from the first START timestamp of one channel to that of another, set up ahead of the stimulus."""
+        self.commands[:0] = [(OP_START_SPACING << 56) | (first << 48) | (second << 40) | cycles]
 
     def figures(self, first, last):
         self.command(OP_FIGURES, (first << 24) | last)
@@ -1184,6 +1199,227 @@ def offset_interferer():
     run.save()
 
 
+# Record buffer, port side and DECISION record of the packer, in words
+BUFFER_WORDS = 256
+PORT_WORDS = 5
+DECISION_WORDS = 4
+
+# Counted takes at the record port
+# The bench raises rec_ready after presenting word TAKE_WORD of a frame's span, counted from the frame's
+# first word, and the reads that a take of up to 8 words allows are issued while the tracker is at positions
+# 28 to 34 of the frame (found in RTL simulation). The model applies them at TAKE_POSITION, and no packet
+# event may fall between positions 1 and TAKE_CLEAR.
+TAKE_WORD = 95
+TAKE_POSITION = 40
+TAKE_CLEAR = 64
+
+# Situations around a one-word event of channel 39, by the frames before it whose DECISION record is refused
+LOSS_SITUATIONS = {"alone": (1,), "taken": (2,), "pending": (2, 1)}
+LOSS_ORDER = ("alone", "taken", "pending", "alone", "alone")
+
+
+class HeldPortReceiver(model.Receiver):
+    """Reference model behind a record port held low and taken in counted bursts.
+
+    Its occupancy counts every word queued since the core reset and not yet taken at the port, so with
+    the port side full it is N plus 5, and the packer's limits apply to it with 261 in place of 256.
+    Every request is logged with its frame, position, words and outcome.
+    """
+
+    def __init__(self, takes, release):
+        super().__init__(num_hyp=Case.num_hyp, trace=True)
+        self.use_buffer(BUFFER_WORDS + PORT_WORDS)
+        self.takes = sorted(takes)
+        self.release = release
+        self.position = 0
+        self.requests = []
+
+    def _track(self, channel, position, *visit):
+        self.position = position
+        super()._track(channel, position, *visit)
+
+    def _room(self, words):
+        # Only a DECISION record asks for four words, and it follows the frame's last visit
+        position = model.FRAME_SAMPLES if words == DECISION_WORDS else self.position
+        point = (self.frame_number, position)
+        while self.takes and (self.takes[0][0], TAKE_POSITION) <= point:
+            self.drain(self.takes.pop(0)[1])
+        if self.capacity is not None and (self.release, TAKE_POSITION) <= point:
+            self.capacity = None
+        granted = super()._room(words)
+        self.requests.append((self.frame_number, position, words, granted))
+        return granted
+
+
+def plan_takes(events, refused, last_frame):
+    """Words to take in each frame so that exactly the chosen DECISION records are refused.
+
+    events maps (frame, position) to the words of a packet event. A frame's take comes after its
+    events before TAKE_POSITION and ahead of the later ones, and the frame's DECISION record is
+    requested after them, in the cycle of the next frame's position 0 and ahead of its event.
+    """
+    capacity = BUFFER_WORDS + PORT_WORDS
+    occupancy = 0
+    takes = []
+    for frame_number in range(last_frame + 1):
+        early = sum(words for (number, position), words in events.items()
+                    if number == frame_number and position < TAKE_POSITION)
+        late = sum(words for (number, position), words in events.items()
+                   if number == frame_number and position >= TAKE_POSITION)
+        ahead = sum(words for (number, position), words in events.items()
+                    if number == frame_number + 1 and position < TAKE_POSITION)
+        occupancy += early
+        if occupancy > capacity:
+            raise RuntimeError(f"loss_flag: the events of frame {frame_number} overflow the buffer")
+
+        # Take what the next requests need, no more
+        limit = capacity - ahead - (0 if frame_number in refused else DECISION_WORDS)
+        words = max(0, occupancy + late - limit)
+        occupancy += late - words
+        if frame_number in refused:
+            if occupancy + DECISION_WORDS <= capacity:
+                raise RuntimeError(f"loss_flag: the DECISION record of frame {frame_number} would be taken")
+        else:
+            occupancy += DECISION_WORDS
+        if words:
+            takes.append((frame_number, words))
+    return takes
+
+
+def queued_headers(entries):
+    """First words of the records in queue order, as (stream, word, frame)."""
+    headers = []
+    decision_words = 0
+    for stream, word, kind, _, _, frame_number in entries:
+        if stream == DECISION_STREAM:
+            if decision_words == 0:
+                headers.append((stream, word, frame_number))
+            decision_words = (decision_words + 1) % DECISION_WORDS
+        elif kind == KIND_WORD:
+            headers.append((stream, word, frame_number))
+    return headers
+
+
+def loss_flag():
+    """DECISION records refused and taken around one-word packet events while the record buffer is held
+    nearly full, with the loss flag checked on every record."""
+    rng = np.random.default_rng(1111)
+    case = Case("loss_flag")
+    words = sync_words(rng, 3)
+
+    # The packer requests a frame's DECISION record two cycles after the tracker's visit at position 127.
+    # The bench runs this case with the ADC clock at exactly 9/4 of the core period, and in that phase the
+    # visit at position 0 of the next frame follows one cycle later (found in RTL simulation), so each event
+    # of channel 39 is queued in the cycle of the DECISION record. Channel 58 is visited at position 100.
+    coincident_channel = 39
+    later_channel = 58
+    last_channel = 38
+    transmitters = [burst(rng, words[0], coincident_channel, 2, 70, amplitude=40.0),
+                    burst(rng, words[1], later_channel, 12, 60, amplitude=38.0),
+                    burst(rng, words[2], last_channel, 1, 10, amplitude=38.0)]
+    frames = 150
+    adc = capture(rng, frames + 2, transmitters, snr_db=28)
+
+    # Find the packet events with room for every record
+    trial = Run(copy.deepcopy(case), adc)
+    load_sync(trial, words)
+    trial.send_frames(frames)
+    records = [record for record in trial.reference.records if record["kind"] in ("start", "data", "end")]
+    events = {(record["frame"], record["position"]): 2 if record["kind"] == "start" else 1 for record in records}
+    if any(0 < position < TAKE_CLEAR for _, position in events):
+        raise RuntimeError("loss_flag: a packet event falls where the takes are issued")
+    coincident = [record["frame"] for record in records
+                  if record["channel"] == coincident_channel and record["kind"] != "start"]
+    later = [record["frame"] for record in records if record["channel"] == later_channel and record["kind"] != "start"
+             and not any(record["frame"] - 3 <= other <= record["frame"] + 1 for other in coincident)]
+    if len(coincident) < len(LOSS_ORDER) or len(later) < 2:
+        raise RuntimeError(f"loss_flag: too few one-word events (channel 39 in {coincident}, 58 in {later})")
+
+    # Time the coincidence at the ports
+    # Channel 38 is visited at position 127, so its START one frame ahead of channel 39's shows at the
+    # port whether the visit at position 0 still follows in the next cycle.
+    starts = {record["channel"]: record["frame"] for record in records if record["kind"] == "start"}
+    if starts.get(coincident_channel) != starts.get(last_channel, -2) + 1:
+        raise RuntimeError(f"loss_flag: the STARTs of channels 38 and 39 are not in adjacent frames ({starts})")
+    case.start_spacing(last_channel, coincident_channel, 1)
+
+    # Refuse DECISION records around the events
+    situations = dict(zip(coincident, LOSS_ORDER))
+    refused = {number - before for number, kind in situations.items() for before in LOSS_SITUATIONS[kind]}
+    refused |= {number - 1 for number in later}
+    release = max(coincident) + 2
+    takes = plan_takes(events, refused, release - 1)
+    sizes = [count for _, count in takes]
+    print(f"  DECISION records of frames {sorted(refused)} refused, {len(takes)} takes of {min(sizes)} to "
+          f"{max(sizes)} words, port released in frame {release}")
+
+    # Hold the port from the start and take the planned words
+    case.loss_flags()
+    case.ready(READY_LOW)
+    run = Run(case, adc)
+    run.models = [HeldPortReceiver(takes, release)]
+    load_sync(run, words)
+    sent = 0
+    for number, count in takes + [(release, None)]:
+        point = FRAME_WORDS * number + TAKE_WORD
+        run.send(point - sent)
+        sent = point
+        if count is None:
+            case.ready(READY_HIGH)
+        else:
+            case.take(count)
+    run.send(FRAME_WORDS * frames - sent)
+    requests = run.reference.requests
+    run.finish()
+    run.describe()
+
+    # Check that every request goes as planned
+    for number, position, count, granted in requests:
+        if count == DECISION_WORDS and granted == (number in refused):
+            outcome = "taken" if granted else "refused"
+            raise RuntimeError(f"loss_flag: the DECISION record of frame {number} is {outcome} against the plan")
+        if count != DECISION_WORDS and not granted:
+            raise RuntimeError(f"loss_flag: the event at position {position} of frame {number} is refused")
+
+    # Name the records that carry the flag in each situation
+    # The next record after a coincident event shows whether the refusal left a flag pending.
+    headers = queued_headers(run.entries[0])
+    places = {(stream, number): index for index, (stream, _, number) in enumerate(headers)}
+    outcomes = []
+    for number, kind in situations.items():
+        index = places[(coincident_channel, number)]
+        if kind == "taken":
+            checked = [(index - 1, 1), (index, 0)]
+            text = f"DECISION {number - 1} taken in the cycle of the event with a flag pending"
+        else:
+            pending = "a" if kind == "pending" else "no"
+            checked = [(index, 1), (index + 1, 0)]
+            text = f"DECISION {number - 1} refused in the cycle of the event, {pending} flag pending"
+        outcomes.append((number, coincident_channel, text, checked))
+    for number in later:
+        index = places[(later_channel, number)]
+        outcomes.append((number, later_channel, f"DECISION {number - 1} refused with no event in its cycle",
+                         [(index, 1)]))
+    for number, channel, text, checked in sorted(outcomes):
+        names = []
+        for index, flag in checked:
+            stream, word, record_frame = headers[index]
+            if stream == DECISION_STREAM:
+                name = f"DECISION {record_frame}"
+            else:
+                name = f"{('START', 'DATA', 'END')[(word >> 29) - 1]} of channel {stream}"
+            if word >> 28 & 1 != flag:
+                raise RuntimeError(f"loss_flag: the model {'clears' if flag else 'sets'} the flag of the {name}")
+            names.append(f"{name} {'flagged' if flag else 'clear'}")
+        print(f"  frame {number}, channel {channel}: {text}; {', '.join(names)}")
+    flagged = sum(word >> 28 & 1 for _, word, _ in headers)
+    print(f"  {flagged} of {len(headers)} records carry the loss flag")
+    case.drain(300)
+    final_reads(run)
+    case.end()
+    run.save()
+
+
 CASES = {
     "workload": workload,
     "packets": packets,
@@ -1195,6 +1431,7 @@ CASES = {
     "dc_offset": dc_offset,
     "gap_mask": gap_mask,
     "offset_interferer": offset_interferer,
+    "loss_flag": loss_flag,
 }
 
 

@@ -196,7 +196,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(filter rtl/%,$(RTL_FILES))) $(filter-o
 ECO_VIEWS := $(ECO_BUILD)/views
 
 .PHONY: eco-rtl eco-synth eco-final eco-skew eco-views eco-scan-shift eco-fourstate eco-sync-pairs eco-record-port \
-  spares update-views
+  eco-faults spares update-views
 
 eco-rtl: $(ECO_DIR)/design.json
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -264,11 +264,19 @@ eco-record-port: $(ECO_BUILD)/reports/skew_schedule.txt
 	BUILD=$(ECO_BUILD) CORNER=fast $(OPENROAD) scripts/record_port.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_record_port_fast.log
 	$(PYTHON) scripts/port_arcs.py $(ECO_BUILD) | tee $(ECO_BUILD)/reports/record_port_arcs.txt
 
+# Bad change files that the ECO script must refuse
+eco-faults: $(ECO_BUILD)/6_final.odb
+	scripts/eco_faults.sh $(BUILD) $(ECO_BUILD)
+
 # Report the spare cells of the base and those that the ECO used
 spares: $(BUILD)/6_final.odb
 	BUILD=$(BUILD) $(OPENROAD) scripts/spares.tcl 2>&1 | tee $(BUILD)/logs/6_spares.log
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/reports/spares.png \
+	  --spares $(BUILD)/reports/spares.tsv --width 1000
 	if [ -f $(ECO_BUILD)/6_final.odb ]; then \
-	  BUILD=$(ECO_BUILD) $(OPENROAD) scripts/spares.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_spares.log; fi
+	  BUILD=$(ECO_BUILD) $(OPENROAD) scripts/spares.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_spares.log && \
+	  $(PYTHON_EXE) scripts/layout_image.py $(BUILD)/reports/3_place_boxes.tsv $(ECO_BUILD)/reports/spares.png \
+	    --spares $(ECO_BUILD)/reports/spares.tsv --width 1000; fi
 
 # Own checks that sign-off does not make
 scan-shift: $(BUILD)/6_final.odb
@@ -303,6 +311,7 @@ signoff: skew scan-shift fourstate views eco-synth eco-skew eco-views eco-scan-s
 	$(MAKE) eco-sync-pairs || status=1; \
 	$(MAKE) eco-record-port || status=1; \
 	$(MAKE) spares || status=1; \
+	$(MAKE) eco-faults || status=1; \
 	exit $$status
 
 # Global routing estimate of congestion, with the GUI's heat map

@@ -534,3 +534,83 @@ fix below, and run full19 the release run.
      - minor
      - The row gives the loads for clock-to-output arcs only.
      - 
+
+Review of the spare cells and the loss-flag ECO
+-----------------------------------------------
+
+Release 1.2 put spare cells into the base layout and made the loss-flag change as a metal-only
+ECO on them. The changed sections (Spare cells in Floorplan, ECO on spare cells, the last
+paragraph of RTL freeze, and the interface document's Order and loss) were reviewed from the
+requirements, the changed specification, the patch and the change file alone, by working
+concrete cases through them. The review found one error, four gaps and three wording faults.
+It passed the gate-level change against the patched RTL in all 24 reachable combinations of
+loss, decision_commit, decision_refuse, event_push and event_lost, the new interface rule in
+every combination of a taken or refused DECISION record, a queued or refused event and a
+pending flag, the lattice arithmetic, and small gate ECOs such as an added AND or OR term, an
+inverted select and a changed compare bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The change uses spare_c021, which release 1.1's layout does not hold, so release 1.2
+       cannot be a metal-only change of a chip built from release 1.1.
+     - major
+     - Intended: release 1.2 is a new base with spares, built and signed off from the frozen
+       RTL, and the ECO is metal-only on that base. Spare cells says so, and the integration
+       notes tell the chip team.
+     - run r12a (base sign-off, ECO [frozen])
+   * - S2
+     - A spare flop has no scan input and a tied clock and reset, so an ECO that uses it
+       changes the clock tree, takes a bit out of scan and may need a constant 1.
+     - moderate
+     - Spare cells states that using a flop is a clock tree change listed in the ECO's
+       sign-off configuration and leaves that bit out of scan, and that a spare inverter on
+       its tie gives a constant 1. The loss-flag ECO uses no flop.
+     - run r12a (``clock_tree`` kept)
+   * - S3
+     - A register stage of three bits or more has too few spare flops within reach.
+     - moderate
+     - Spare cells states that the spares cover single-bit register stages, and that a wider
+       one needs a base change.
+     - 
+   * - S4
+     - The reach of the spares is Euclidean at the lattice, the ECO's limit is Manhattan, and
+       the metric of the 100 um check was not stated.
+     - minor
+     - Spare cells gives the check as a straight-line distance, and ECO on spare cells gives
+       the 200 um limit as Manhattan from the spare to every other pin of the nets it joins.
+     - ``make spares``, run r12a
+   * - S5
+     - Could a bad change file pass the ECO script's checks (an output net that exists, a
+       moved pin that is not on its net, a misspelled net, a pin the cell lacks)?
+     - moderate
+     - The script stops on each of these before it changes the database (ECO on spare cells
+       lists the checks), and on a cell added, removed, moved or swapped after routing.
+     - ``spare_eco`` fault runs in the ECO record
+   * - S6
+     - The [frozen] figures do not show a swap to another cell of the same width, or nets
+       rerouted beyond the change.
+     - minor
+     - base_layers compares every cell and its place, and the ECO script fails on a swapped
+       master. Sign-off's nets_rerouted is compared with the nets that the script touched.
+     - run r12a (frozen)
+   * - S7
+     - "As the reference model does" holds only in the same cycle, since the model orders
+       frame f's DECISION record ahead of frame f + 1's records.
+     - moderate
+     - Order and loss claims agreement with the model in the same cycle only, and says that
+       the flag is checked against the port's order.
+     - bench run loss_flag
+   * - S8
+     - RTL freeze still said no change was made, channels did not list spare clusters, and the
+       share's denominator was not stated.
+     - minor
+     - Each is corrected.
+     - 

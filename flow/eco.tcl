@@ -172,10 +172,13 @@ if {$pass eq "func"} {
 # The functional pass times the nets that it changes by their placement, and the router took
 # two of them from the strip below the stack around the record buffer's macro to the record
 # port: sg13g2_buf_1 drivers with 0.355 and 0.367 pF against 0.30 pF (run full17).
+# Setup is repaired again too: the functional pass saw u_disc.s1_visit at +0.052 ns on its
+# estimates, and it came out at -0.003 ns once routed (first run of release 1.2).
 if {$pass eq "hold"} {
   unset_case_analysis [get_ports scan_en]
   try_repair repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
+  try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 }
 if {![try_repair repair_timing -hold -hold_margin 0.05]} {
   legalize

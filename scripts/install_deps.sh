@@ -16,6 +16,12 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 
+# Install patch, which applies the ECO's RTL patches
+if ! command -v patch >/dev/null 2>&1; then
+  echo "install: apt-get install patch"
+  apt-get update -qq && apt-get install -y -qq patch
+fi
+
 # Install Python packages of the model
 if ! python3 -c "import numpy" >/dev/null 2>&1; then
   echo "install: pip install numpy"

@@ -131,7 +131,11 @@ proc buffer_around_macros {} {
 # Repair on the extracted wires
 # Setup and the electrical limits are repaired first, since a hold buffer must not cost
 # setup. With no margin, one round on run tree-4's route left -0.037 ns of setup and
-# -0.001 ns of hold once routed, so both keep 50 ps.
+# -0.001 ns of hold once routed, so both kept 50 ps. In the first base with spare cells a
+# path repaired to +0.052 ns on its estimates came out at -0.003 ns once routed
+# (u_disc.s1_visit), so setup keeps 100 ps. A setup repair in the last pass cannot serve
+# instead: there the resizer stops on nets that the earlier passes routed again
+# (RSZ-0074, global route found to 1 of 4 pins).
 global_route -start_incremental
 if {$pass eq "func"} {
   # Delay the earliest flops on the extracted clock wires
@@ -165,20 +169,17 @@ if {$pass eq "func"} {
   unset_case_analysis [get_ports scan_en]
   try_repair repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+  try_repair repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 5
 }
 
 # Repair the electrical limits again on the routes of the earlier passes
 # The functional pass times the nets that it changes by their placement, and the router took
 # two of them from the strip below the stack around the record buffer's macro to the record
 # port: sg13g2_buf_1 drivers with 0.355 and 0.367 pF against 0.30 pF (run full17).
-# Setup is repaired again too: the functional pass saw u_disc.s1_visit at +0.052 ns on its
-# estimates, and it came out at -0.003 ns once routed (first run of release 1.2).
 if {$pass eq "hold"} {
   unset_case_analysis [get_ports scan_en]
   try_repair repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  try_repair repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 }
 if {![try_repair repair_timing -hold -hold_margin 0.05]} {
   legalize

@@ -297,15 +297,22 @@ record-port: $(BUILD)/reports/skew_schedule.txt
 
 # Whole sign-off from the RTL: every stage, the command and the own checks
 # RECORD=1 renews runs/signoff.csv with the run's main figures.
-# Both the base and its ECO are signed off, each with its own checks.
+# Both the base and its ECO are signed off, each with its own checks. The two sign-off runs
+# go side by side with half the threads each, and their logs are printed once both end.
 signoff: skew scan-shift fourstate views eco-synth eco-skew eco-views eco-scan-shift eco-fourstate
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $$(( $(THREADS) / 2 )) $(if $(RECORD),--record) \
+	  > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco -j $$(( $(THREADS) / 2 )) $(if $(RECORD),--record) \
+	  > build/signoff/$(DESIGN)_eco.log 2>&1 & patched=$$!; \
+	wait $$base || status=1; \
+	wait $$patched || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco.log; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb --stitched || status=1; \
 	$(PYTHON) scripts/check_views.py $(BUILD) || status=1; \
 	$(MAKE) sync-pairs || status=1; \
 	$(MAKE) record-port || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(ECO_BUILD)/6_final.odb --stitched || status=1; \
 	$(PYTHON) scripts/check_views.py $(ECO_BUILD) || status=1; \
 	$(MAKE) eco-sync-pairs || status=1; \

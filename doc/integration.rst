@@ -14,48 +14,34 @@ or from run full18, the build whose views the commit holds and whose databases a
 rebuilt byte for byte. A figure of release 1.0 names run full16 (commit 92d47bd). Sign-off
 status gives the verdict and the items that remain open.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 changes the layout of the block. The RTL is that of release 1.0, frozen at commit
-e4040fa, and the die and the pins have not moved.
+Release 1.2 changes the behaviour of one record bit and the layout. The die, the pins and
+their order have not moved.
 
-The 33 registers that drive rec_data[31:0] and rec_valid now stand at the east end of the
-lowest channel of the macro stack, within 34 um of their pins, instead of about 1 mm away in the
-strip below the macro stack. The clock-to-output arcs of these pins are therefore set by the
-register and a port buffer at the pin, and the Liberty views agree with flat timing of the block
-within a few ps at 0, 15 and 50 fF. With no load the difference is at most 0.2 ps in run full18,
-and the table gives the loaded cases. The view check now holds the arcs at 50 fF to the same
-tolerance as at 0 and 15 fF (see Views).
+The loss flag, bit 28 of a record's first word, now goes to the packet event that is queued in
+the cycle in which a DECISION record is refused, and no flag stays pending for a later record.
+Up to release 1.1 that event carried only a flag that was already pending, and the refusal's
+flag went to the next record queued in a later cycle, often of another channel, so the host
+counted the loss against the wrong packet. The rule is stated in *savona_rx interface*, section
+Order and loss. Nothing else at the ports changes.
 
-.. list-table:: Record port arcs, largest amount by which the Liberty model is faster than the block (ps)
-   :header-rows: 1
+The change is made as a metal-only ECO. The base layout is built from the RTL frozen at
+e4040fa and now holds 105 clusters of spare cells spread over the whole standard-cell area,
+the channels between the macros included, so that later fixes can also be made in metal. The
+base layers therefore differ from release 1.1's, and a chip built from release 1.1's base
+cannot take this change in metal. Four spare gates of one cluster make the change, and only
+the nets that they join were routed again.
 
-   * - Load
-     - Run full16, slow
-     - Run full16, fast
-     - Run full18, slow
-     - Run full18, fast
-   * - 15 fF
-     - 11.2
-     - 13.2
-     - 0.8
-     - 0.7
-   * - 50 fF
-     - 32.6
-     - 43.4
-     - 2.0
-     - 1.9
+The views delivered are those of the patched block. The LEF abstract keeps its size, pin
+shapes and obstructions. The clock arrivals, the skew schedule and the Liberty arcs have new
+values, because the base was placed and routed again with the spares, and are given in Clocks
+and latency and Skew schedule.
 
-The LEF abstract keeps its size, pin shapes and obstructions. Only the antenna figures
-(ANTENNADIFFAREA and ANTENNAGATEAREA) of 26 pins have changed, together with the cells
-connected to them.
-
-With the new placement the clock arrivals and the skew schedule have new values, which are
-given in Clocks and latency and Skew schedule. The mean core_clk arrival is earlier than in
-release 1.0 at every corner, so balance the registers that face the record port to the new
-figures. The two flops of each of the 22 synchronizers now stand in neighbouring rows and are
-clocked from one leaf clock net, so the two flops of a pair see no clock skew between them.
+Release 1.1 moved the 33 registers of rec_data and rec_valid to their pins at the east end of
+the lowest channel of the macro stack and stacked the two flops of each of the 22
+synchronizers on one leaf clock net. Both stay as they were.
 
 Outline and pins
 ----------------

@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Nets of a SPEF file whose resistor network leaves a pin apart from the others."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def open_nets(text):
+    """Names of the nets whose pins fall into more than one connected group."""
+    header = text.split("*PORTS")[0]
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", header, re.M))
+    found = []
+    for match in re.finditer(r"\*D_NET \*(\d+) \S+\n\*CONN\n(.*?)\*END", text, re.S):
+        net, body = match.groups()
+        connections, _, rest = body.partition("*CAP")
+        pins = re.findall(r"^\*[IP] (\S+) [IOB]", connections, re.M)
+        parent = {}
+
+        def root(node):
+            parent.setdefault(node, node)
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first, second in re.findall(r"^\d+ (\S+) (\S+) \S+", rest.partition("*RES")[2], re.M):
+            parent[root(first)] = root(second)
+        if len(pins) > 1 and len({root(pin) for pin in pins}) > 1:
+            found.append(names.get(net, net))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("spef")
+    args = parser.parse_args()
+    for name in open_nets(Path(args.spef).read_text()):
+        print(name)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

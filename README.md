@@ -123,9 +123,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/savona_rx.toml --only lock,design,bench,coverage,mutants`, then the flow
-through placement (which fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), the floorplan and scan target check, and
+It runs `signoff run signoff/savona_rx.toml --only lock,design,bench,coverage,mutants`, the
+same with `--only lock,design,bench` on the ECO's configuration `signoff/savona_rx_eco.toml`
+(after `make eco-rtl` writes the patched copy), then the flow through placement (which fails
+on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the floorplan and scan target check, the record-port trace test, and
 `signoff run --early` on the placed database.
 
 Other targets:
@@ -137,9 +139,15 @@ Other targets:
 | `make skew` | the skew schedule table from the routed database |
 | `make views` | the hand-off views from the final database in `build/flow/views`: LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, standalone SDC of each mode, the skew schedule table, and copies of the GDS, netlist and SPEF |
 | `make check-views` | compares the views with flat timing of the routed block (arcs at 0, 15 and 50 fF) and with the database, within the specification's tolerances |
-| `make update-views` | copies the LEF, Liberty, SDC and skew schedule views into `views/`, where they are committed |
-| `make signoff` | every stage, the views and their check, `signoff run` with every check, the scan shift and four-state simulations, the floorplan check, the synchronizer pairs and the record port report; `RECORD=1` renews `runs/signoff.csv` |
-| `signoff run signoff/savona_rx.toml --release --out build/signoff/release` | the release bars on a finished build: every check in one run, with the committed views equal to the rebuilt ones |
+| `make update-views` | copies the patched block's LEF, Liberty, SDC and skew schedule views into `views/`, where they are committed |
+| `make signoff` | every stage of the base and of the ECO, the views and their check, `signoff run` with every check on both configurations, and on each the scan shift and four-state simulations, the floorplan check, the synchronizer pairs and the record port report, then the spare report and the ECO fault runs; `RECORD=1` renews `runs/signoff.csv` |
+| `signoff run signoff/savona_rx_eco.toml --release --out build/signoff/release` | the release bars on a finished build: every check in one run on the patched block, with the committed views equal to the rebuilt ones |
+| `make eco-rtl`, `make eco-synth` | the patched RTL copy in `build/eco/rtl` with its `build/eco/design.json`, and its synthesized netlist |
+| `make eco-final`, `make eco-skew`, `make eco-views` | the metal-only ECO on the base's final database (`flow/spare_eco.tcl` with `eco/loss_flag.eco`), the patched block's final database, netlist, DEF and GDS in `build/eco/flow`, its skew schedule and its views |
+| `make eco-scan-shift`, `make eco-fourstate`, `make eco-sync-pairs`, `make eco-record-port` | the own checks on the patched block |
+| `make spares` | the spare clusters of the base and of the patched block: count, mix, area share, the largest distance from a gate to a cluster, the used spares and a picture |
+| `make eco-faults` | the ECO script on four bad change files (a missing spare, a wrong cell, a spare beyond 200 um, a used spare), each of which it must refuse |
+| `make record-trace-test` | plants a chain of 30 buffers behind rec_ready and expects the record-port trace to stop at its limit |
 | `make sync-pairs` | the 22 synchronizer pairs of the final database: a cell between the two flops, flops more than 4 um apart or on two leaf clock nets fail it, and each pair's distance, arrival difference, setup and hold slack are written to `build/flow/reports/sync_pairs.txt` |
 | `make record-port` | the record port of the final database at both corners: each pin's register, its distance and wire to the pin, the transition at 15 and 50 fF, and the Liberty arcs against flat timing, in `build/flow/reports/record_port_*.txt` |
 | `make check` | floorplan and scan targets of the placed database |

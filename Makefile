@@ -88,7 +88,7 @@ ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/clock_li
   constraints/func.sdc /opt/signoff/sdc.tcl
 ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/antenna.tcl flow/legalize.tcl flow/clock_lib.tcl scripts/skew_schedule.tcl \
   $(SETUP_INPUTS) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-FINAL_INPUTS := $(BUILD)/5_eco.odb flow/final.tcl $(SETUP_INPUTS)
+FINAL_INPUTS := $(BUILD)/5_eco.odb flow/opens.tcl scripts/spef_opens.py flow/legalize.tcl flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
@@ -142,7 +142,9 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_eco.odb FORCE
 	@$(STAMP) $@ $(FINAL_INPUTS) --value "$(OPENROAD_VERSION)"
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+	STAGE=5_eco $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_5_extract.log
+	$(OPENROAD) flow/opens.tcl 2>&1 | tee $(BUILD)/logs/5_5_opens.log
+	FINAL_FROM=5_5_opens $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # Skew schedule from the routed database
 skew: $(BUILD)/reports/skew_schedule.txt

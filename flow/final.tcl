@@ -2,8 +2,8 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-# Read the routed database after its ECO
-read_db $build/5_eco.odb
+# Read the routed database after its ECO (the base: after its open tie nets are split)
+read_db $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_eco"}].odb
 set block [ord::get_db_block]
 global_connect
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Nets of a SPEF file whose resistor network leaves a pin apart from the others."""
+"""Nets of a SPEF file whose resistor network leaves pins apart from the driver, with those pins."""
 
 import argparse
 import re
@@ -28,7 +28,14 @@ def open_nets(text):
         for first, second in re.findall(r"^\d+ (\S+) (\S+) \S+", rest.partition("*RES")[2], re.M):
             parent[root(first)] = root(second)
         if len(pins) > 1 and len({root(pin) for pin in pins}) > 1:
-            found.append(names.get(net, net))
+            drivers = [pin for pin, direction in re.findall(r"^\*[IP] (\S+) ([IOB])", connections, re.M) if direction == "O"]
+            home = root(drivers[0]) if drivers else root(pins[0])
+            apart = []
+            for pin in pins:
+                if root(pin) != home:
+                    instance, _, terminal = pin.rpartition(":")
+                    apart.append(f"{names.get(instance.lstrip('*'), instance)}/{terminal}")
+            found.append((names.get(net, net), apart))
     return found
 
 
@@ -36,8 +43,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("spef")
     args = parser.parse_args()
-    for name in open_nets(Path(args.spef).read_text()):
-        print(name)
+    for name, apart in open_nets(Path(args.spef).read_text()):
+        print(name, *apart)
     return 0
 
 

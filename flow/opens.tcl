@@ -69,24 +69,9 @@ foreach line $opens {
 
 # Place the new ties and route the changed nets
 if {[llength $ties]} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] $inst
-    }
-  }
   remove_fillers
-  foreach entry $ties {
-    dict unset placed [[lindex $entry 0] getName]
-  }
-  dict for {name inst} $placed {
-    $inst setPlacementStatus LOCKED
-  }
   global_route -start_incremental
   detailed_placement
-  dict for {name inst} $placed {
-    $inst setPlacementStatus PLACED
-  }
   foreach entry $ties {
     lassign $entry tie net low
     [lindex $entry 0] setDoNotTouch 1

@@ -18,6 +18,7 @@ puts "opens: [llength [lsearch -all -not -exact $opens {}]] nets extract open"
 
 # Give the pins apart a tie of their own
 # Only a spare cluster's tie net may be split so, since every one of its pins is held low.
+global_route -start_incremental
 set ties {}
 foreach line $opens {
   if {$line eq ""} continue
@@ -70,7 +71,6 @@ foreach line $opens {
 # Place the new ties and route the changed nets
 if {[llength $ties]} {
   remove_fillers
-  global_route -start_incremental
   detailed_placement
   foreach entry $ties {
     lassign $entry tie net low

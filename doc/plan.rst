@@ -717,9 +717,10 @@ release 1.1's, and a chip built from release 1.1 cannot take release 1.2's chang
    * - flop0
      - sg13g2_dfrbp_1
      - 1, in clusters with an even number
-   * - tie0 to tie3
+   * - tie0 to tie4
      - sg13g2_tielo
-     - 3 or 4, each holding at most 8 inputs low
+     - 3 or 4, each holding at most 8 inputs low, and one more where a tie net is split
+       after routing (see below)
 
 A spare is named spare_cNNN_KIND after its cluster NNN and the kind in the first column, and
 its tie nets spare_cNNN_lowK. Clusters are numbered row by row from the south-west corner.
@@ -748,6 +749,13 @@ at least 80 sites are needed and the channels and edges add about a third. A clu
 26.4 um of gates, 7.7 um of ties and, in every second cluster, a 13.9 um flop, about 150 um2 on
 average. With 105 clusters the spares take about 16,000 um2, 1.9% of the standard-cell area,
 within the aim of 1 to 2%.
+
+After the routed database's ECO, the final stage (``flow/opens.tcl``) reads the
+extraction and gives the pins of a spare tie net that the extractor sees in two parts a tie
+of their own, and routes both nets anew. Any other net that extracts in parts stops the
+stage. In release 1.2 this split spare_c064_low1, whose wire is whole in the DEF but which
+sign-off's parasitics check found with four of its seven loads apart (run r12v1), and
+routing it again gave the same wire.
 
 ``make spares`` (scripts/spares.tcl) reports the clusters, their mix, their share of the
 standard-cell area and the used spares on the final database of the base and of the ECO. The

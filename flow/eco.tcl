@@ -27,19 +27,23 @@ source scripts/skew_schedule.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 read_timing_views
+
+# Read the routed wires at both corners, then the constraints
+# The skew script extracts them in a session of its own (STAGE=5_route or 5_3_eco), since an
+# extraction in this session would drop the router's patches from the database that it writes.
+# The record port's delays refer to the register at the mean core_clk arrival, which the
+# constraints pick as they are read: read before the wires, they took a register 40 ps
+# earlier than sign-off's, and rec_ready to u_packer.ahead_head[1] passed here at +0.02 ns
+# while sign-off found -0.016 ns (run r12b).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/reports/${input}_schedule_$corner.spef
+}
 set ::clock_tree_built 1
 read_constraints $mode
 set_wire_estimates
 set_dont_use $dont_use_cells
 limit_slew
 set_propagated_clock [all_clocks]
-
-# Read the routed wires at both corners
-# The skew script extracts them in a session of its own (STAGE=5_route or 5_3_eco), since an
-# extraction in this session would drop the router's patches from the database that it writes.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/${input}_schedule_$corner.spef
-}
 proc report_slacks {stage} {
   foreach side {max min} {
     foreach corner {slow fast} {

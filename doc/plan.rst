@@ -1334,24 +1334,26 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - Routed, release 1.1 (run full18, 9f2a2ec): setup +0.010 ns at the slow corner; hold
-       +0.046 ns at the slow corner and +0.011 ns at the fast in ``func``, +0.059 ns at the
-       fast corner in ``shift``. Release 1.0 (run full16): setup +0.038 ns, hold +0.070 and
-       +0.050 ns in ``func``, +0.062 ns in ``shift``. Placed with ideal clocks: +0.143 ns
-       setup on core_clk (run full7).
+     - Routed, release 1.2 in progress (run r12s on bc4c704, base and patched block alike):
+       setup -0.016 ns at the slow corner on rec_ready to u_packer.ahead_head[1], open;
+       hold HOLD_FIGURES. Release 1.1 (run full19): setup +0.010 ns, hold +0.046 ns slow and
+       +0.011 ns fast in ``func``, +0.059 ns fast in ``shift``. Release 1.0 (run full16): setup
+       +0.038 ns, hold +0.070 and +0.050 ns in ``func``, +0.062 ns in ``shift``.
    * - Skew schedule and hold-buffer share
-     - run full18 after routing (``make skew``): latest core flop 2.001 ns (late arrival),
-       skew 0.238 ns among flops without an offset (0.119 ns at the fast corner), macro offsets
-       0.443 to 0.586 ns early at the slow corner and 0.195 to 0.266 ns at the fast, hold
-       buffers 1.21% of the standard-cell area
+     - run r12s after routing (``make skew``): latest core flop 2.018 ns (late arrival), skew
+       0.277 ns among flops without an offset (0.140 ns at the fast corner), macro offsets
+       0.439 to 0.592 ns early at the slow corner and 0.194 to 0.261 ns at the fast, hold
+       buffers 1.18% of the standard-cell area (684 cells, 244 at macro inputs)
    * - Static IR drop and power
-     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run full18)
+     - IR_POWER (run r12s)
    * - Routed cells and utilization
-     - 59,388 cells and 61.6% of the core after the tree, repair and the ECO (run full18)
+     - 56,647 placed cells with 1,576 spares, 58.1% placed; ROUTED_CELLS (run r12s)
+   * - Spare cells
+     - 105 clusters, 1,577 cells and 15,945 um2 with the split tie, SPARE_SHARE of the
+       standard-cell area, every gate within 98.3 um of a cluster's centre (run r12s)
    * - Record port and synchronizers
-     - record registers 13.0 to 34.0 um from their pins, Liberty arcs within 3.0 ps of
-       flat timing at 50 fF; 22 synchronizer pairs, each 3.78 um apart on one leaf net (run
-       full18)
+     - record registers at their pins and 22 synchronizer pairs on one leaf net each, as in
+       release 1.1 (run r12s: RECORD_SYNC)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

@@ -26,18 +26,30 @@ read_db $build/$input.odb
 source scripts/skew_schedule.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
-read_timing_views
 
-# Read the routed wires at both corners, then the constraints
-# The skew script extracts them in a session of its own (STAGE=5_route or 5_3_eco), since an
-# extraction in this session would drop the router's patches from the database that it writes.
-# The record port's delays refer to the register at the mean core_clk arrival, which the
-# constraints pick as they are read: read before the wires, they took a register 40 ps
-# earlier than sign-off's, and rec_ready to u_packer.ahead_head[1] passed here at +0.02 ns
-# while sign-off found -0.016 ns (run r12b).
+# Read the three corners and their routed wires, then the constraints
+# The skew script extracts the wires in a session of its own (STAGE=5_route or 5_3_eco), since
+# an extraction in this session would drop the router's patches from the database that it
+# writes. The record port's delays refer to the register whose clock arrival lies nearest the
+# mean at every corner loaded, which the constraints pick as they are read. With the slow and
+# fast corners alone the ECO took a register 40 ps earlier at the slow corner than sign-off,
+# which loads the typical corner too, and left rec_ready to u_packer.ahead_head[1] at
+# -0.016 ns (run r12s). The typical corner takes the nominal extraction.
+define_corners slow typ fast
+foreach corner {slow fast} {
+  foreach lib [dict get $::corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach lib [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] {
+  read_liberty -corner typ $lib
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build/reports/${input}_schedule_$corner.spef
 }
+read_spef -corner typ $build/reports/${input}_schedule.spef
 set ::clock_tree_built 1
 read_constraints $mode
 set_wire_estimates

@@ -51,10 +51,138 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        u_packer.ahead_head[1] at the slow corner; the ECO's rtl check failed on one register
        (below). rebuilt passed.
    * - r12a-4
-     - 0e97b0f
+     - e04acb2
      - The final stage splits a spare tie net that extracts open (spare_c064_low1 gave four
        pins to a new tie spare_c064_tie4). No net extracts open after it, and the slacks did
        not change.
    * - r12a-5
-     - RELEASE_COMMIT
-     - The ECO passes read the extracted wires before the constraints. RESULT_R12A5
+     - f4a4a8a
+     - The ECO passes read the extracted wires before the constraints, so that the record
+       port's reference register is picked with them. The ECO wrote the same database as
+       r12a-4 (the final stage's stamp was unchanged), so the reference register did not
+       change: the flow loads two corners and sign-off three (below).
+   * - r12s
+     - bc4c704
+     - ``make signoff RECORD=1`` on r12a-4's build (r12a-5's ECO output is the same), with the
+       patched block's views of r12a-4 committed. Base and patched block: SIGNOFF FAIL on
+       slack alone (-0.016 ns, rec_ready to u_packer.ahead_head[1]); the patched block's rtl
+       check fails as well and stands in signoff/pending as a 'tool:' row. RESULT_R12S
+
+The base stages of these runs come from a clean clone of 6986d04, with synthesis and the
+floorplan copied from place-sp (their stamps matched, and both stages repeat byte for byte).
+Each later commit reran only the stages whose inputs' content changed. No ``make signoff``
+from a clean checkout of one commit has run for release 1.2, and ``signoff run --release``
+has not run.
+
+Spare cells
+-----------
+
+``make spares`` on r12s's base (the patched block gives the same figures with four spares
+used):
+
+.. code-block:: text
+
+   SPARES_REPORT
+
+Every placed gate is within 98.3 um of a cluster's centre, which the 95 um lattice reach and
+the 10 um bins of the site search give. The picture (``runs/spares.png``) shows the clusters
+in orange and the four used by the ECO in red. One tie net, spare_c064_low1, was split by the
+final stage (spare_c064_tie4), so cluster 64 holds five ties.
+
+The ECO
+-------
+
+The change is ``eco/loss_flag.eco``. The ECO script's report (``build/eco/flow/reports/
+spare_eco.txt``) gives each spare, its function, its nets and the farthest pin it joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Output net
+     - Inputs
+     - Farthest pin
+   * - spare_c021_nor0
+     - NOR2
+     - eco_event_loss_n
+     - u_packer._1373_ (loss and not decision_commit), u_packer.decision_refuse
+     - 155.3 um
+   * - spare_c021_inv0
+     - INV
+     - eco_event_loss, which takes over u_packer._3937_/B and u_packer._3534_/A (bit 28 of
+       the staging words)
+     - eco_event_loss_n
+     - 46.6 um
+   * - spare_c021_inv1
+     - INV
+     - eco_refuse_n
+     - u_packer.decision_refuse
+     - 159.7 um
+   * - spare_c021_nor1
+     - NOR2
+     - eco_refuse_alone, which takes over u_packer._5044_/B (the loss register's set term)
+     - eco_refuse_n, event_push
+     - 79.1 um
+
+The script touched 9 nets (the four new ones, the two nets that lost pins, event_push and two
+tie nets) and moved 3 pins, and found no antenna violation. Sign-off's frozen check on the
+patched block: base_layers, pins, pin_order, outline and clock_tree unchanged, 0 cells added,
+removed, moved and resized, NETS_REROUTED nets rerouted (the router also rerouted neighbours of
+the touched nets). Equivalence with the patched RTL's synthesis passes.
+
+``make eco-faults`` runs the script on four bad change files, and each stops before the
+database is changed (on r12a-1's build):
+
+.. code-block:: text
+
+   PASS  missing_spare: spare_eco: FAIL line 13: spare spare_c999_nor0 is missing from the base
+   PASS  wrong_cell: spare_eco: FAIL line 20: spare spare_c021_inv1 is a sg13g2_inv_1, not a sg13g2_nand2_1
+   PASS  far_spare: spare_eco: FAIL spare spare_c000_nor0 is 319.3 um from u_packer._3533_, beyond 200.0 um
+   PASS  used_spare: spare_eco: FAIL line 13: spare spare_c021_nor0 is already used (A is on u_packer._1373_)
+
+The loss_flag run
+-----------------
+
+The run refuses DECISION records in eight situations and checks bit 28 of every record at the
+port. On the frozen RTL (``scripts/run_bench.sh loss_flag``):
+
+.. code-block:: text
+
+   FAIL loss_flag (cpu 0.340 s): ERROR at 145571 ns: LOSS FLAG DATA record 0x44e0ea50 of channel 39 (record 2 of the channel, 90 at the port): bit [28] is 0, expected 1
+   0 passed, 1 failed
+
+The run found 7 misplaced flags there. On the patched copy it passes, and all 11 runs pass in
+the ECO's bench check (sign-off's bench on ``signoff/savona_rx_eco.toml``: 16 of 16 items).
+
+The record-port trace
+---------------------
+
+The trace now stops with an error at its limit (24 levels) instead of leaving cells out.
+``make record-trace-test`` plants a chain of 30 buffers behind rec_ready on the floorplan:
+
+.. code-block:: text
+
+   record_trace: floorplan traced, 33 registers with 146 cells beside them
+   record_trace: planted chain stopped the trace: cells_after: the trace stopped at its limit of 24 levels before record_trace_chain_25
+   record_trace: PASS
+
+Release 1.1's databases trace within 12 levels, so the higher limit changed no placement.
+
+Timing
+------
+
+WORST_PATHS
+
+The two thin paths of release 1.1 stayed positive: the u_disc.u_prev_bin read into the stage
+4 adder and the window word into u_corr.u_win_hi. The miss is a port path. The record port's
+delays refer to the register at the mean core_clk arrival, which the constraints pick as they
+are read, by the least deviation over the corners loaded. Sign-off loads three corners and
+takes u_fft.u_twiddle_2.product_shared[18] (1.859 ns at the slow corner); the ECO loads two
+and takes u_fft.u_stage_3.line_q[116] (1.819 ns), so it sees the path 40 ps better than
+sign-off and leaves it. Loading the typical corner in the ECO's sessions is the next step;
+it was not run.
+
+Two flow faults were found on the way. The global-route repair in r12a-1 left a cross-macro
+net driven by a NOR2 (0.34 pF), which the ECO's functional pass mended. A setup repair in the
+ECO's last pass stops on RSZ-0074, so the functional pass keeps 100 ps of setup margin instead.

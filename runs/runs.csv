@@ -47,3 +47,9 @@ port-3,RTL at e4040fa (working tree),with rec_ready's gates at the port: make si
 full17,RTL at e4040fa (d0e2a0f),22 stacked pairs and the lifted scan_en repair: sign-off stopped after electrical failed on two ECO-routed nets (0.367 pF against 0.30 pF),,,,0,not checked,724384,57.4,14_release_1_1.rst
 full18,RTL at e4040fa (aadde77),full17's build again from the ECO with the electrical repair in the hold pass: 14 sign-off checks PASS; views committed in 9f2a2ec,0.010,,0.011,0,not checked,724384,57.4,14_release_1_1.rst
 full19,RTL at e4040fa (9f2a2ec) with full18's views,make signoff from a clean checkout: SIGNOFF PASS with 31 checks passing and every own script passing; signoff run --release from a clean clone of faab928 on its build: SIGNOFF PASS with 32 checks passing (release 1.1),0.010,,0.011,0,0 markers; 0 antenna nets,724384,57.4,14_release_1_1.rst
+place-sp,RTL at e4040fa (working tree),spare clusters after global placement: 105 clusters and 15938 um2; placement WNS as in release 1.1,0.061,0.000,,,not routed,724384,58.1,15_release_1_2.rst
+r12a-1,RTL at e4040fa (6986d04),base with spares through the routed ECO: setup -0.003 ns (u_disc.s1_visit) after the functional pass,-0.003,,0.036,0,not checked,724384,58.1,15_release_1_2.rst
+r12v1,RTL at e4040fa (2ae1cba) and the loss-flag ECO,sign-off of r12a-2's base and ECO: FAIL on parasitics (spare_c064_low1) and slack (-0.004 ns); ECO frozen and equiv PASS,-0.004,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst
+r12a-3,RTL at e4040fa (a79cbd7),ECO functional pass with 100 ps of setup margin: +0.021 ns in the flow's extraction,0.021,,0.036,0,not checked,724384,58.1,15_release_1_2.rst
+r12b,RTL at e4040fa (816249a) and the loss-flag ECO,make signoff on r12a-3's build: FAIL on parasitics and slack (-0.016 ns rec_ready to u_packer.ahead_head[1]); ECO rtl fails on u_fft.u_stage_3.delayed_q[11],-0.016,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst
+r12s,RTL at e4040fa (bc4c704) and the loss-flag ECO,make signoff RECORD=1 on r12a-4's build (split tie net): base and ECO FAIL on slack alone (-0.016 ns); ECO rtl as a tool row,-0.016,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst

@@ -8,7 +8,7 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Routed layout of savona_rx, run full18 (release 1.1)](runs/layout.png)
+![Routed layout of the patched block, run r12s (release 1.2 in progress)](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
@@ -18,76 +18,77 @@ The integration notes for the chip are in [doc/integration.rst](doc/integration.
 
 ## Status
 
-Release 1.1 is commit 9f2a2ec. It changes the layout only: the registers of the record port
-stand at their pins, the two flops of each of the 22 synchronizers are stacked and hang on one
-leaf clock net, and the view check holds the Liberty arcs at 50 fF to the same tolerance as at
-0 and 15 fF. Run full19, `make signoff RECORD=1` from a clean checkout of that commit at the
-Makefile's 8 threads, ends in `SIGNOFF PASS`: 31 checks pass in
-both modes at the slow, typical and fast corners (rebuilt among them: the committed views equal
-the ones it built), and frozen, levels and record do not apply. The project's own scripts that
-it runs pass too (scan shift through all 8 chains, four-state, floorplan check, view check
-with the 50 fF bar, the 22 synchronizer pairs). `signoff run signoff/savona_rx.toml
---release`, from a second clean clone on that build at faab928 (which adds the recorded
-figures), also ends in `SIGNOFF PASS` with 32 checks passing. Its DRC leaves out the kit's
-extra rules at this size, which full19's own DRC ran with no marker, and neither run checks
-metal density. The record of the release is
-[runs/14_release_1_1.rst](runs/14_release_1_1.rst), with each figure against release 1.0.
+Release 1.2 is in progress and not signed off. It puts 105 clusters of spare cells into the
+base layout and fixes the loss flag of a DECISION record refused in the cycle of a packet
+event as a metal-only ECO on four of them (see [doc/plan.rst](doc/plan.rst), sections Spare
+cells and ECO on spare cells). `make signoff RECORD=1` (run r12s, on run r12a-4's build of
+commit bc4c704) signs off the base with `signoff/savona_rx.toml` and the patched block with
+`signoff/savona_rx_eco.toml`. Both end in `SIGNOFF FAIL` on one setup endpoint:
+rec_ready to u_packer.ahead_head[1] misses by 0.016 ns at the slow corner. Every other check
+passes on the base, and on the patched block every other check passes but rtl, which stands
+in [signoff/pending](signoff/pending) as a fault of the command (below). The patched block's
+`[frozen]` figures are 0 cells added, removed, moved and resized, with NETS_REROUTED nets
+rerouted. The record is [runs/15_release_1_2.rst](runs/15_release_1_2.rst).
 
-Release 1.0 is commit 92d47bd, signed off by run full16 (`SIGNOFF PASS`, 31 checks, and 32
-with `--release`), recorded in [runs/13_release.rst](runs/13_release.rst).
+Open items of release 1.2:
 
-The RTL is frozen at e4040fa (NUM_HYP 4). The flow repeats byte for byte from a clean
-checkout at a fixed thread count (runs full14 and full15 of release 1.0; full18 and full19
-here, see the record). The outline is frozen in the floorplan script, and the LEF's pins, size
-and obstructions are those of release 1.0. The one row in [signoff/pending](signoff/pending)
-is the project's own: the placed cell count against the requirement's estimate of about
-32,000, which the locked limits state as 64,000.
+- Setup, rec_ready to u_packer.ahead_head[1], -0.016 ns at the slow corner (base and patched
+  block). The record port's delays refer to the register at the mean core_clk arrival, which
+  the constraints pick as they are read. Sign-off reads all three corners and takes
+  u_fft.u_twiddle_2.product_shared[18] (1.859 ns); the flow's ECO loads two corners and takes
+  u_fft.u_stage_3.line_q[116] (1.819 ns), so the ECO sees this path 40 ps better than sign-off
+  and does not repair it. The next step is to load the typical corner in the ECO's sessions.
+- The rtl check on the patched RTL names 15 delay-line registers of u_fft.u_stage_3
+  differently from the netlist and from its own reading of the frozen RTL, and fails
+  u_fft.u_stage_3.delayed_q[11], which the patch does not touch and which the base's rtl
+  check proves. It stands in signoff/pending as a 'tool:' row; equiv proves the patched
+  netlist equal to the patched synthesis, and gatesim and the bench pass it.
+- `make signoff RECORD=1` has not run from a clean checkout of one commit: run r12s reused
+  the build of r12a-4, whose base stages come from a clean clone of 6986d04 and whose later
+  stages were rebuilt as the commits changed their inputs (see the record).
+- `signoff run --release` has not run.
 
-The figures below are run full18's, the build whose views 9f2a2ec commits; full19 rebuilt
-them from a clean checkout (see the record).
+Release 1.1 is commit 9f2a2ec, signed off by run full19 (`SIGNOFF PASS`, 31 checks, and 32
+with `--release`), recorded in [runs/14_release_1_1.rst](runs/14_release_1_1.rst). Release
+1.0 is commit 92d47bd, signed off by run full16, recorded in
+[runs/13_release.rst](runs/13_release.rst).
 
-| Target (specification) | Limit | Measured, release 1.1 | Release 1.0 (full16) |
+The RTL is frozen at e4040fa (NUM_HYP 4), and the base is built from it. The ECO's patch is
+`eco/loss_flag.patch`, applied by make to a copy under `build/eco`; the bench run
+`+test=loss_flag` fails on the frozen RTL (7 misplaced loss flags) and passes on the patched
+copy. The outline is frozen in the floorplan script, and the LEF's pins, size and
+obstructions are those of release 1.1. [signoff/pending](signoff/pending) holds the project's
+own row on the placed cell count against the requirement's estimate of about 32,000 (the
+locked limits state 64,000) and the rtl row above.
+
+The figures below are run r12s's, on the base (B) and the patched block (P) where they
+differ.
+
+| Target (specification) | Limit | Measured, release 1.2 (run r12s) | Release 1.1 (full19) |
 |---|---|---|---|
-| Throughput, core cycles per frame | at most 144 | 144 | 144 |
-| Channel decisions per frame | at least 79 | 79 | 79 |
-| Sync-match latency from the FFT | 12 cycles, fixed | 12 (unit test disc_corr, 5e755cd) | 12 |
-| Setup, routed | slack at least 0 | +0.010 ns slow, +1.465 ns typical, +2.117 ns fast | +0.038, +1.480, +2.142 ns |
-| Hold, every corner, both modes, routed | slack at least 0 | func +0.046 ns slow, +0.088 ns typical, +0.011 ns fast; shift +0.240, +0.136 and +0.059 ns | func +0.070, +0.068, +0.050; shift +0.200, +0.123, +0.062 ns |
-| Electrical limits (slew, capacitance, fanout) | none over | none over at any corner in either mode (worst slew 0.557 ns against 0.595 ns) | none over (0.569 ns) |
-| Clock pin slew | at most 150 ps | none over; worst 70 ps at the typical corner | 135 ps |
-| Die area (frozen outline) | at most 2,598,192 um2 | 1837.84 x 1413.72 um (2,598,192 um2), core 1817.28 x 1391.04 um | same |
-| Starting utilization | 56% | 55.6% at floorplan, 57.4% placed, 61.6% routed | 55.6%, 57.5%, 61.8% |
-| Placed cells | about 32,000 planned | 55,071 placed (52,460 synthesized), 59,388 in the routed database | 55,291, 59,633 |
-| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.001 ns slow, 0.923 ns fast | 2.141, 0.985 ns |
-| Skew among core flops without an offset | at most 0.6 ns | 0.238 ns slow, 0.119 ns fast | 0.279, 0.149 ns |
-| Scheduled macro clock offsets | within 0.7 ns | 0.443 to 0.586 ns slow, 0.195 to 0.266 ns fast | 0.434 to 0.611, 0.217 to 0.289 ns |
-| Hold buffers | under 8% of cell area | 1.21% (689 cells, 251 at macro inputs) | 1.16% (662) |
-| Static IR drop | within 2% per rail | 0.060% on VDD, 0.084% on VSS | 0.053%, 0.047% |
-| Power on the workload | reported | 94.02 mW | 95.96 mW |
-| DRC and LVS | no marker | pass (kit deck with its extra rules, no marker; LVS with the macros as black boxes) | pass |
-| Antenna | no net over the ratio | pass, 0 nets | pass |
-| Hand-off views against the routed block (own script) | 10 ps or 1% at 0, 15 and 50 fF | pass: arcs within 1.4 ps slow and 0.7 ps fast at 15 fF, 3.0 and 2.8 ps at 50 fF; SDC slack within 1.8 ps; LEF exact | 11.2 and 13.2 ps at 15 fF; 32.6 and 43.4 ps at 50 fF (then not judged) |
-| Record registers at their pins (own report) | wire under 50 um aimed | registers 13.0 to 34.0 um from their pins; port nets 11.0 to 70.7 um, over 50 um on 2 pins | 219 to 408 um; port nets up to 2,018 um |
-| Committed views against a rebuild (sign-off's rebuilt) | equal | pass in full19 and in the release run: LEF, both Liberty, both SDC and the skew schedule | pass |
-| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the routed netlist (full19) | 8 of 8 |
-| Control outputs known after reset, four-state (own script) | none unknown | pass on the RTL (full19) | pass |
-| Floorplan, outline and scan targets (own script) | every item | pass (full19), record registers within 38.4 um of the core edge | pass |
-| Synchronizer pairs (own script) | no cell between, at most 4 um apart, one leaf net | 22 of 22: 3.78 um apart, one leaf net each; least setup slack 6.021 ns, least hold slack 0.176 ns | 20 found, 8 split (22 with both ring toggles: 10 split, 9.4 to 17.2 um apart) |
-| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.2% of branches, no exclusion | 97.3%, 96.2% |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 30 of 30 and 20 of 20 | 30 of 30, 20 of 20 |
+TABLE_ROWS
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
 bottom of its range, so the specification's planned size is corrected (section "Sizes and
 results" of the specification) and no logic was added or cut to reach a size.
 
-Known weaknesses, none of which a check fails on:
+Known weaknesses, besides the open items above:
 
-- The timing margins are thin: +0.010 ns of setup at the slow corner (a read of
-  u_disc.u_prev_bin into the stage 4 adder) and +0.011 ns of hold at the fast corner (a window
-  word into u_corr.u_win_hi's data input). Sign-off's extraction is the flow's own, so the
-  figures agree, but a chip that adds on-chip variation beyond the specification's derates has
-  no room left on these paths.
-
+- The functional hold margin at the fast corner is +0.036 ns (run r12s) and setup misses on one
+  port path (see Status). Sign-off's extraction is the flow's own, but the flow's sessions
+  load two corners where sign-off loads three, and the record port's reference register
+  differs by 40 ps between them.
+- The loss_flag run relies on the DECISION request coming two cycles after the visit at
+  position 127, which the ports cannot show, and on the bench's clock setup (an exact 9/4
+  ADC ratio, the ADC start phase and the cycle at which it lets words through). A START-spacing
+  check at the port guards the clock phase only, so a change of that latency could leave the
+  run passing on the frozen RTL.
+- Spare flops are outside the scan chains and have no clock, so an ECO that uses one adds a
+  clock sink and leaves that bit out of scan. About one flop stands within reach of any
+  place, so a register stage wider than one or two bits needs a base change.
+- One spare tie net (spare_c064_low1) is whole in the DEF but extracts in two parts; the final
+  stage splits it with a tie of its own. The cause in the router's wire or the extractor was
+  not traced.
 - The bench catches mutants 8, 93 and 103 (the ring link's run held on its first hold cycle,
   and the lost resets of `u_disc.s8_last` and `u_packer.dec_drop`) only through timed events
   in the reset_core and backpressure runs: a core reset pulse in scan mode 18 or 26 core
@@ -102,9 +103,9 @@ Known weaknesses, none of which a check fails on:
   the timing-driven placer, and only the view check, which holds every output at 50 fF, would
   show one of their registers drifting from its pin.
 - The record port's cells are found by tracing the netlist (the registers that drive the
-  record outputs, their hold loops and the gates between rec_ready and them), so a change of
-  the RTL that adds a stage between rec_ready and a register, or more than 12 levels of logic,
-  would leave cells out of the fence without an error.
+  record outputs, their hold loops and the gates between rec_ready and them). The trace stops
+  with an error beyond 24 levels (`make record-trace-test`), but a new stage between rec_ready
+  and a register within the limit would join the fence without a review.
 - Release 1.0's synchronizer check did not find the two one-bit synchronizers of the ring
   node's toggles, and on its database the request toggle's capturing flop was clocked 76 ps
   ahead of the first; release 1.1 finds and stacks all 22 pairs.

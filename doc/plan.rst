@@ -747,8 +747,9 @@ and the lattice's rows do not follow it. A cluster in a channel joins the channe
 The free standard-cell area is about 1.88 mm2, and a lattice site covers 23,450 um2 of it, so
 at least 80 sites are needed and the channels and edges add about a third. A cluster takes
 26.4 um of gates, 7.7 um of ties and, in every second cluster, a 13.9 um flop, about 150 um2 on
-average. With 105 clusters the spares take about 16,000 um2, 1.9% of the standard-cell area,
-within the aim of 1 to 2%.
+average. With 105 clusters the spares take about 16,000 um2, 1.9% of the placed area before
+the clock tree and repair and 1.7% of the routed standard-cell area (run r12s), within the aim
+of 1 to 2%.
 
 After the routed database's ECO, the final stage (``flow/opens.tcl``) reads the
 extraction and gives the pins of a spare tie net that the extractor sees in two parts a tie
@@ -1336,7 +1337,7 @@ Sizes and results
    * - Setup and hold slack at both corners
      - Routed, release 1.2 in progress (run r12s on bc4c704, base and patched block alike):
        setup -0.016 ns at the slow corner on rec_ready to u_packer.ahead_head[1], open;
-       hold HOLD_FIGURES. Release 1.1 (run full19): setup +0.010 ns, hold +0.046 ns slow and
+       hold +0.079 ns slow and +0.036 ns fast in ``func``, +0.063 ns fast in ``shift``. Release 1.1 (run full19): setup +0.010 ns, hold +0.046 ns slow and
        +0.011 ns fast in ``func``, +0.059 ns fast in ``shift``. Release 1.0 (run full16): setup
        +0.038 ns, hold +0.070 and +0.050 ns in ``func``, +0.062 ns in ``shift``.
    * - Skew schedule and hold-buffer share
@@ -1345,15 +1346,15 @@ Sizes and results
        0.439 to 0.592 ns early at the slow corner and 0.194 to 0.261 ns at the fast, hold
        buffers 1.18% of the standard-cell area (684 cells, 244 at macro inputs)
    * - Static IR drop and power
-     - IR_POWER (run r12s)
+     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run r12s)
    * - Routed cells and utilization
-     - 56,647 placed cells with 1,576 spares, 58.1% placed; ROUTED_CELLS (run r12s)
+     - 56,647 placed cells with 1,576 spares, 58.1% placed; 60,940 cells and 62.2% of the core routed (run r12s)
    * - Spare cells
-     - 105 clusters, 1,577 cells and 15,945 um2 with the split tie, SPARE_SHARE of the
-       standard-cell area, every gate within 98.3 um of a cluster's centre (run r12s)
+     - 105 clusters, 1,577 cells and 15,945 um2 with the split tie, 1.69% of the
+       standard-cell area, every gate within 97.9 um of a cluster's centre (run r12s)
    * - Record port and synchronizers
      - record registers at their pins and 22 synchronizer pairs on one leaf net each, as in
-       release 1.1 (run r12s: RECORD_SYNC)
+       release 1.1 (run r12s)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

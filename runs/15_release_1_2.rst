@@ -66,7 +66,12 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
      - ``make signoff RECORD=1`` on r12a-4's build (r12a-5's ECO output is the same), with the
        patched block's views of r12a-4 committed. Base and patched block: SIGNOFF FAIL on
        slack alone (-0.016 ns, rec_ready to u_packer.ahead_head[1]); the patched block's rtl
-       check fails as well and stands in signoff/pending as a 'tool:' row. RESULT_R12S
+       check fails as well and stands in signoff/pending as a 'tool:' row.
+   * - r12c
+     - d8b1473
+     - The ECO's sessions load the typical corner too, so that they pick sign-off's reference
+       register. The ECO again wrote the same database as r12a-4, so this reference is not
+       what keeps the path short (below). Not signed off again.
 
 The base stages of these runs come from a clean clone of 6986d04, with synthesis and the
 floorplan copied from place-sp (their stamps matched, and both stages repeat byte for byte).
@@ -77,14 +82,19 @@ has not run.
 Spare cells
 -----------
 
-``make spares`` on r12s's base (the patched block gives the same figures with four spares
+``make spares`` on r12s's patched block (the base gives the same figures with no spare
 used):
 
 .. code-block:: text
 
-   SPARES_REPORT
+   PASS  clusters: 105 clusters of 1577 cells
+   mix: 105 sg13g2_a21oi_1, 105 sg13g2_buf_2, 53 sg13g2_dfrbp_1, 210 sg13g2_inv_1, 105 sg13g2_mux2_1, 210 sg13g2_nand2_1, 210 sg13g2_nor2_1, 105 sg13g2_o21ai_1, 369 sg13g2_tielo, 105 sg13g2_xor2_1
+   PASS  area share: 15945 um2 of 944823 um2, 1.69% (bar 1.0 to 2.0%)
+   PASS  reach: every gate within 97.9 um of a cluster's centre (bar 100.0 um), farthest u_fft.u_stage_1._1652_
+   used: 4 spares: spare_c021_inv0 spare_c021_inv1 spare_c021_nor0 spare_c021_nor1
+   spares: PASS
 
-Every placed gate is within 98.3 um of a cluster's centre, which the 95 um lattice reach and
+Every placed gate is within 97.9 um of a cluster's centre, which the 95 um lattice reach and
 the 10 um bins of the site search give. The picture (``runs/spares.png``) shows the clusters
 in orange and the four used by the ECO in red. One tie net, spare_c064_low1, was split by the
 final stage (spare_c064_tie4), so cluster 64 holds five ties.
@@ -128,7 +138,7 @@ spare_eco.txt``) gives each spare, its function, its nets and the farthest pin i
 The script touched 9 nets (the four new ones, the two nets that lost pins, event_push and two
 tie nets) and moved 3 pins, and found no antenna violation. Sign-off's frozen check on the
 patched block: base_layers, pins, pin_order, outline and clock_tree unchanged, 0 cells added,
-removed, moved and resized, NETS_REROUTED nets rerouted (the router also rerouted neighbours of
+removed, moved and resized, 11 nets rerouted (the router also rerouted neighbours of
 the touched nets). Equivalence with the patched RTL's synthesis passes.
 
 ``make eco-faults`` runs the script on four bad change files, and each stops before the
@@ -172,7 +182,61 @@ Release 1.1's databases trace within 12 levels, so the higher limit changed no p
 Timing
 ------
 
-WORST_PATHS
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, mode, corner
+     - Release 1.1 (full19)
+     - Base (r12s)
+     - Patched block (r12s)
+   * - setup, func, slow
+     - +0.010 ns, u_disc.u_prev_bin.rd_data[17]$_DFF_P_/Q to u_disc.s4_product1_sum[28]$_DFF_P_/D
+     - -0.016 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D; 1 of 12728 endpoints miss, by 0.01579 ns in all
+     - -0.016 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D; 1 of 12728 endpoints miss, by 0.01576 ns in all
+   * - setup, func, typ
+     - +1.465 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+     - +1.288 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+     - +1.288 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+   * - setup, func, fast
+     - +2.117 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+     - +2.022 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+     - +2.022 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+   * - setup, shift, slow
+     - +24.414 ns, core_rst_n to u_cfg.g_sync[1].u_hi_gate.u_cell/GATE
+     - +24.419 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
+     - +24.419 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
+   * - setup, shift, typ
+     - +26.140 ns, core_rst_n to u_cfg.g_sync[1].u_hi_gate.u_cell/GATE
+     - +26.136 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
+     - +26.136 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
+   * - setup, shift, fast
+     - +27.122 ns, core_rst_n to u_cfg.g_sync[1].u_hi_gate.u_cell/GATE
+     - +27.114 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
+     - +27.114 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
+   * - hold, func, slow
+     - +0.046 ns, u_corr.write_window[63]$_SDFF_PP0_/Q to u_corr.u_win_hi.u_mem/B_DIN[31]
+     - +0.079 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
+     - +0.079 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
+   * - hold, func, typ
+     - +0.088 ns, u_corr.s11_ch[3]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/B_ADDR[3]
+     - +0.054 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
+     - +0.054 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
+   * - hold, func, fast
+     - +0.011 ns, u_corr.write_window[63]$_SDFF_PP0_/Q to u_corr.u_win_hi.u_mem/B_DIN[31]
+     - +0.036 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
+     - +0.036 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
+   * - hold, shift, slow
+     - +0.240 ns, u_fft.u_stage_4.line_q[19]$_DFF_P_/Q to u_packer.buffer_write_addr[0]$_DFF_PN0_/SCD
+     - +0.263 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
+     - +0.263 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
+   * - hold, shift, typ
+     - +0.136 ns, u_fft.u_stage_4.line_q[19]$_DFF_P_/Q to u_packer.buffer_write_addr[0]$_DFF_PN0_/SCD
+     - +0.146 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+     - +0.146 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+   * - hold, shift, fast
+     - +0.059 ns, u_ring.data_hold[5]$_DFFE_PP_/Q to u_ring.reg_wdata[5]$_DFFE_PP_/D
+     - +0.063 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+     - +0.063 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
 
 The two thin paths of release 1.1 stayed positive: the u_disc.u_prev_bin read into the stage
 4 adder and the window word into u_corr.u_win_hi. The miss is a port path. The record port's
@@ -180,8 +244,13 @@ delays refer to the register at the mean core_clk arrival, which the constraints
 are read, by the least deviation over the corners loaded. Sign-off loads three corners and
 takes u_fft.u_twiddle_2.product_shared[18] (1.859 ns at the slow corner); the ECO loads two
 and takes u_fft.u_stage_3.line_q[116] (1.819 ns), so it sees the path 40 ps better than
-sign-off and leaves it. Loading the typical corner in the ECO's sessions is the next step;
-it was not run.
+sign-off. Loading the typical corner in the ECO's sessions (r12c) left its database as it was,
+so the 40 ps is not the whole cause: the functional pass estimated every setup path above
++0.10 ns after its repairs, and this one came out at -0.016 ns once routed. Its route crosses
+the record buffer's macro between the record channel and the strip below the stack
+(u_packer._3291_, a NOR2, drives 0.11 pF at 0.72 ns of slew into wire17780 and wire17779,
+the long-wire buffers that repair put around the macro's west end). Routing estimates of
+such nets are the next thing to read; no fix was tried.
 
 Two flow faults were found on the way. The global-route repair in r12a-1 left a cross-macro
 net driven by a NOR2 (0.34 pF), which the ECO's functional pass mended. A setup repair in the

@@ -27,17 +27,18 @@ commit bc4c704) signs off the base with `signoff/savona_rx.toml` and the patched
 rec_ready to u_packer.ahead_head[1] misses by 0.016 ns at the slow corner. Every other check
 passes on the base, and on the patched block every other check passes but rtl, which stands
 in [signoff/pending](signoff/pending) as a fault of the command (below). The patched block's
-`[frozen]` figures are 0 cells added, removed, moved and resized, with NETS_REROUTED nets
+`[frozen]` figures are 0 cells added, removed, moved and resized, with 11 nets
 rerouted. The record is [runs/15_release_1_2.rst](runs/15_release_1_2.rst).
 
 Open items of release 1.2:
 
 - Setup, rec_ready to u_packer.ahead_head[1], -0.016 ns at the slow corner (base and patched
-  block). The record port's delays refer to the register at the mean core_clk arrival, which
-  the constraints pick as they are read. Sign-off reads all three corners and takes
-  u_fft.u_twiddle_2.product_shared[18] (1.859 ns); the flow's ECO loads two corners and takes
-  u_fft.u_stage_3.line_q[116] (1.819 ns), so the ECO sees this path 40 ps better than sign-off
-  and does not repair it. The next step is to load the typical corner in the ECO's sessions.
+  block). The path crosses the record buffer's macro from the record channel to the strip
+  below the stack, through repair's long-wire buffers. The ECO's functional pass estimated it
+  above +0.10 ns after its repairs. The record port's reference register also differs from
+  sign-off's by 40 ps while the ECO loads two corners, but loading the third (run r12c) left
+  the database as it was. Reading the routed estimates of such cross-macro nets is the next
+  step.
 - The rtl check on the patched RTL names 15 delay-line registers of u_fft.u_stage_3
   differently from the netlist and from its own reading of the frozen RTL, and fails
   u_fft.u_stage_3.delayed_q[11], which the patch does not touch and which the base's rtl
@@ -66,7 +67,33 @@ differ.
 
 | Target (specification) | Limit | Measured, release 1.2 (run r12s) | Release 1.1 (full19) |
 |---|---|---|---|
-TABLE_ROWS
+| Throughput, core cycles per frame | at most 144 | 144 | 144 |
+| Channel decisions per frame | at least 79 | 79 | 79 |
+| Setup, routed | slack at least 0 | **-0.016 ns slow (fails, B and P: rec_ready to u_packer.ahead_head[1])**, +1.288 ns typical, +2.022 ns fast | +0.010, +1.465, +2.117 ns |
+| Hold, every corner, both modes, routed | slack at least 0 | func +0.079 ns slow, +0.054 ns typical, +0.036 ns fast; shift +0.263, +0.146 and +0.063 ns | func +0.046, +0.088, +0.011; shift +0.240, +0.136, +0.059 ns |
+| Electrical limits (slew, capacitance, fanout) | none over | none over at any corner in either mode (worst slew 0.589 ns against 0.595 ns) | none over (0.557 ns) |
+| Clock pin slew | at most 150 ps | none over; worst 72 ps at the typical corner | 70 ps |
+| Die area (frozen outline) | at most 2,598,192 um2 | 1837.84 x 1413.72 um (2,598,192 um2), core 1817.28 x 1391.04 um | same |
+| Starting utilization | 56% | 58.1% placed (spares included), 62.2% routed | 57.4%, 61.6% |
+| Placed cells | about 32,000 planned | 56,647 placed with 1,576 spares (52,460 synthesized), 60,940 in the routed database | 55,071, 59,388 |
+| Spare cells (own report) | every gate within 100 um, 1 to 2% of the cell area | 105 clusters, 1,577 cells, 15,945 um2 (1.69%), every gate within 97.9 um of a cluster; 4 used by the ECO | none |
+| ECO, metal only (sign-off frozen, P) | 0 cells added, removed, moved, resized | 0, 0, 0, 0; base layers, pins, pin order, outline and clock tree unchanged; 11 nets rerouted | no ECO |
+| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.018 ns slow, 0.931 ns fast | 2.001, 0.923 ns |
+| Skew among core flops without an offset | at most 0.6 ns | 0.277 ns slow, 0.140 ns fast | 0.238, 0.119 ns |
+| Scheduled macro clock offsets | within 0.7 ns | 0.439 to 0.592 ns slow, 0.194 to 0.261 ns fast | 0.443 to 0.586, 0.195 to 0.266 ns |
+| Hold buffers | under 8% of cell area | 1.18% (684 cells, 244 at macro inputs) | 1.21% (689) |
+| Static IR drop | within 2% per rail | 0.060% on VDD, 0.084% on VSS | 0.060%, 0.084% |
+| Power on the workload | reported | 94.02 mW | 94.02 mW |
+| DRC and LVS | no marker | pass, B and P (kit deck with 862 rules, no marker; LVS with the macros as black boxes) | pass |
+| Antenna | no net over the ratio | pass, 0 nets, B and P | pass |
+| Equivalence and RTL | proved | equiv pass, B and P; rtl pass on B, on P a fault of the command (pending 'tool:' row) | pass |
+| Committed views against a rebuild (sign-off's rebuilt, P) | equal | pass: LEF, both Liberty, both SDC and the skew schedule | pass |
+| Hand-off views against the routed block (own script) | 10 ps or 1% at 0, 15 and 50 fF | pass on B and P: arcs within 1.4 ps slow and 0.6 ps fast at 15 fF, 3.0 and 2.8 ps at 50 fF (ring_out); LEF exact | pass (3.0 ps at 50 fF) |
+| Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the base and on the patched netlist | 8 of 8 |
+| Control outputs known after reset, four-state (own script) | none unknown | pass on the frozen and on the patched RTL | pass |
+| Floorplan, synchronizer pairs, record port (own scripts) | every item | pass on B and P: floorplan check; 22 synchronizer pairs 3.78 um apart on one leaf net each (least setup 6.022 ns, hold 0.176 ns); record registers within 34.0 um of their pins | pass |
+| Coverage of lines and branches | at least 90% each | 97.3% of lines, 96.2% of branches, no exclusion (B and P) | 97.3%, 96.2% |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | 30 of 30 and 20 of 20 (B and P) | 30 of 30, 20 of 20 |
 
 The cell count is far above the requirement's estimate of 32,000 even with NUM_HYP at the
 bottom of its range, so the specification's planned size is corrected (section "Sizes and

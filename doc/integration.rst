@@ -8,11 +8,10 @@ words enter on the west edge, records leave for the capture-memory controller on
 and the register ring runs along the south edge. What the ports and registers do is in
 *savona_rx interface*, and the design itself is in *savona_rx specification*.
 
-This is release 1.1 of the block, commit 9f2a2ec. Every measured figure here comes from run
-full19, the ``make signoff`` of that commit from a clean checkout, which is the release run,
-or from run full18, the build whose views the commit holds and whose databases and views full19
-rebuilt byte for byte. A figure of release 1.0 names run full16 (commit 92d47bd). Sign-off
-status gives the verdict and the items that remain open.
+This is release 1.2 of the block, and it is not yet signed off. Every measured figure here
+comes from run r12s, which ran ``make signoff RECORD=1`` at commit bc4c704 on the build of run
+r12a-4. The figures are those of the patched block, which is the block delivered, unless the
+text names the base. Sign-off status gives the verdict and the items that remain open.
 
 Changes from release 1.1
 ------------------------
@@ -56,7 +55,7 @@ Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along
 south edges and on Metal3 along the east and west edges. The floorplan script spreads each
 interface evenly over its span in the order given, and the spans follow from the outline and
 the macro sizes, so the pins stay where they are as long as those do. The positions are pin
-centres in run full18.
+centres in run r12s.
 
 .. list-table::
    :header-rows: 1
@@ -101,28 +100,32 @@ The block uses every layer up to TopMetal1, and TopMetal2 is left to the chip. Y
 the chip's signals and supply across the block on TopMetal2 only. The SRAM macros block Metal1
 to Metal4 over their own area.
 
+The routed signal wire of each layer is the length of the wire segments of every signal net in
+the patched block's final DEF (6_final.def), summed per layer. Sign-off's wire length figures
+of run r12s give the same lengths.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 56 30
 
    * - Layer
      - Use in the block
-     - Routed signal wire, run full18
+     - Routed signal wire, run r12s
    * - Metal1
      - Cell rails and pin access
      - none
    * - Metal2
      - Signals and clocks, north and south pins
-     - 726 mm
+     - 733 mm
    * - Metal3
      - Signals and clocks, east and west pins
-     - 1,274 mm
+     - 1,273 mm
    * - Metal4
      - Signals and clocks, SRAM supply pins
-     - 517 mm
+     - 514 mm
    * - Metal5
      - Signals and clocks, supply stripes over the SRAMs
-     - 549 mm
+     - 561 mm
    * - TopMetal1
      - Supply stripes, which are the block's VDD and VSS pins
      - none
@@ -179,9 +182,9 @@ balance among themselves.
 
 The latency below is the clock arrival from the port to the register clock pins, taken at each
 register midway between its early and late arrival and averaged over the registers of the
-clock, with the macros left out. It is sign-off's clock arrival figure of run full18, and
-``make skew`` gives the same means at the slow and fast corners. The macros' own arrivals are
-in the skew schedule table.
+clock, with the macros left out. It is sign-off's clock arrival figure of run r12s, and the
+skew schedule report of ``make skew`` gives the same means at the slow and fast corners. The
+macros' own arrivals are in the skew schedule table.
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +200,15 @@ in the skew schedule table.
      - north
      - 6.944 ns
      - 5,703
-     - 1.786 ns
-     - 1.162 ns
-     - 0.806 ns
+     - 1.770 ns
+     - 1.150 ns
+     - 0.796 ns
    * - adc_clk
      - west
      - 15.625 ns
      - 314
-     - 0.953 ns
-     - 0.613 ns
+     - 0.951 ns
+     - 0.612 ns
      - 0.418 ns
    * - ring_clk
      - south
@@ -229,7 +232,7 @@ create three clocks of the same waveform with no exception between them, so sign
 paths between the domains as if the edges reached the three pins together. Deliver the scan
 clock to core_clk, adc_clk and ring_clk with equal delay. A path between two domains loses
 as much hold margin as the scan clock reaches its launching port ahead of its capturing port.
-Shift-mode hold is met in run full18, and its worst slack is +0.059 ns at the fast corner.
+Shift-mode hold is met in run r12s, and its worst slack is +0.063 ns at the fast corner.
 
 Port budgets
 ------------
@@ -386,14 +389,15 @@ chain needs a lockup latch.
 
 The chains are stitched by location after placement, so their order and lengths change from
 run to run. The flow writes each chain's clock, length, first and last flop to
-reports/scan_chains.txt in its build folder (``make scan``).
+reports/scan_chains.txt in its build folder (``make scan``). The patched block keeps the
+base's chains, and the scan shift of run r12s found the lengths below in its routed netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops per chain, run full18
+     - Flops per chain, run r12s
    * - 0 to 5
      - core_clk
      - 950 or 951 (5,703 in all)
@@ -495,7 +499,7 @@ read register at the slow corner and the worst hold path into the macro's inputs
 corner. Where the A_CLK and B_CLK figures of a macro differ, by 1 ps at most, the table gives
 A_CLK. The offsets are internal to the block, and you balance nothing for them.
 
-.. list-table:: Skew schedule, run full18 (ns)
+.. list-table:: Skew schedule, run r12s (ns)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -507,54 +511,54 @@ A_CLK. The offsets are internal to the block, and you balance nothing for them.
      - Read setup slack, slow
      - Input hold slack, fast
    * - u_fft.u_fft_dly.u_mem
-     - 0.586
-     - 0.256
-     - 1.200
-     - 0.551
-     - 1.357
-     - 0.112
+     - 0.592
+     - 0.258
+     - 1.179
+     - 0.537
+     - 1.354
+     - 0.151
    * - u_disc.u_prev_bin.u_mem
-     - 0.443
-     - 0.195
-     - 1.344
-     - 0.611
-     - 1.133
-     - 0.040
+     - 0.484
+     - 0.221
+     - 1.286
+     - 0.574
+     - 1.164
+     - 0.061
    * - u_disc.u_soft_hist.u_mem
-     - 0.457
-     - 0.203
-     - 1.329
-     - 0.603
-     - 1.177
-     - 0.075
+     - 0.443
+     - 0.194
+     - 1.328
+     - 0.601
+     - 1.148
+     - 0.052
    * - u_corr.u_win_hi.u_mem
-     - 0.504
-     - 0.212
-     - 1.282
-     - 0.594
-     - 1.174
-     - 0.011
+     - 0.520
+     - 0.219
+     - 1.251
+     - 0.577
+     - 1.168
+     - 0.053
    * - u_corr.u_win_lo.u_mem
+     - 0.522
+     - 0.261
+     - 1.249
      - 0.534
-     - 0.266
-     - 1.253
-     - 0.540
-     - 1.208
-     - 0.056
+     - 1.172
+     - 0.036
    * - u_tracker.u_pkt_state.u_mem
-     - 0.472
-     - 0.213
-     - 1.314
-     - 0.593
-     - 1.119
-     - 0.084
+     - 0.439
+     - 0.195
+     - 1.331
+     - 0.601
+     - 1.103
+     - 0.069
    * - u_packer.u_rec_buf.u_mem
-     - 0.479
-     - 0.222
-     - 1.308
-     - 0.584
-     - 1.176
-     - 0.099
+     - 0.486
+     - 0.226
+     - 1.285
+     - 0.570
+     - 1.192
+     - 0.108
 
 The FFT stage 1 loop and the per-channel read-modify-write loops run through the macros, so an
 offset moves slack between the read and write halves of a loop and never adds to it.
@@ -562,15 +566,37 @@ offset moves slack between the read and write halves of a loop and never adds to
 Sign-off status
 ---------------
 
-Run full19 ended in ``SIGNOFF PASS``: 31 checks pass, and frozen, levels and record do not
-apply. ``signoff run --release`` on the same build also ended in ``SIGNOFF PASS``, with 32
-checks passing. Its DRC leaves out the kit's extra rules at this size, which full19's own DRC
-ran with no marker, and neither run checks metal density. The project's own scripts that
-``make signoff`` runs with the command passed: the scan shift, the four-state simulation,
-scripts/check_floorplan.py, scripts/check_views.py and the synchronizer pair check.
-Unless a row says otherwise, the figures are at the slow corner in the functional mode.
+Release 1.2 is not signed off. Run r12s ran sign-off on the base and on the patched block, and
+both runs ended in ``SIGNOFF FAIL`` because one setup endpoint misses. The path runs from
+rec_ready to u_packer.ahead_head[1] and misses by 0.016 ns at the slow corner in the functional
+mode. It is the only one of 12,728 endpoints that misses, and it has no row in signoff/pending.
+Until it is closed, rec_ready must reach its pin by 3.484 ns after the mean core_clk arrival at
+the slow corner instead of 3.5 ns. On the base, 27 checks pass, and lock, frozen, rebuilt,
+levels, faults and record do not apply. On the patched block, 29 checks pass, lock, levels and
+record do not apply, and the rtl check is open.
 
-.. list-table:: Sign-off figures, run full19
+The rtl check of the patched block fails on one register. On the patched RTL the check names
+the delay-line registers of bit 11 in u_fft.u_stage_3 line_q[0][11] to line_q[14][11], while
+the netlist names them line_q[11+12k]. These 15 registers go unmatched, and
+u_fft.u_stage_3.delayed_q[11] fails. The patched RTL differs from the frozen RTL only in
+rtl/packer.sv, and the base's rtl check passes on the same u_fft netlist. signoff/pending
+therefore lists the item as a fault of the command (savona_rx_eco:rtl:registers), and sign-off
+counts the check as open. Equivalence of the patched netlist with its own synthesis passes
+register by register, and the testbench passes on the patched RTL and on its netlists.
+
+``signoff run --release`` has not run for release 1.2, and sign-off's DRC does not check metal
+density.
+
+The project's own scripts that ``make signoff`` runs with the command passed on the base and
+on the patched block: the scan shift, the four-state simulation, scripts/check_floorplan.py,
+scripts/check_views.py and the synchronizer pair check. The spare cell check passed, and the
+ECO script stopped on each of its four faulty change files as it should. ``make signoff``
+exits with an error, because both sign-off runs failed.
+
+Unless a row says otherwise, the figures are those of the patched block at the slow corner in
+the functional mode.
+
+.. list-table:: Sign-off figures of the patched block, run r12s
    :header-rows: 1
    :widths: 30 36 18 16
 
@@ -579,53 +605,53 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - Limit
      - Status
    * - Setup, func
-     - +0.010 ns slow (u_disc.u_prev_bin.rd_data[17] to u_disc.s4_product1_sum[28]), +1.465 ns
-       typical, +2.117 ns fast
+     - -0.016 ns slow (rec_ready to u_packer.ahead_head[1], 1 of 12,728 endpoints), +1.288 ns
+       typical, +2.023 ns fast
      - 0
-     - pass
+     - fail
    * - Hold, func
-     - +0.046 ns slow (u_corr.write_window[63] to u_corr.u_win_hi.u_mem), +0.088 ns
-       typical, +0.011 ns fast
+     - +0.079 ns slow (u_corr.read_ch[6] to u_corr.u_win_lo.u_mem), +0.054 ns typical, +0.036 ns
+       fast
      - 0
      - pass
    * - Setup and hold, shift
-     - setup +24.414 ns slow, hold +0.240 ns slow, +0.136 ns typical and +0.059 ns fast
+     - setup +24.419 ns slow, hold +0.263 ns slow, +0.146 ns typical and +0.063 ns fast
      - 0
      - pass
    * - Signal slew
-     - 0 pins over at every corner, worst 0.557 ns (u_disc.u_soft_hist.u_mem B_DIN[9])
+     - 0 pins over at every corner, worst 0.589 ns (u_disc.u_soft_hist.u_mem B_DIN[9])
      - 0.595 ns
      - pass
    * - Clock pin slew, typical
-     - 0 of 6,116 pins over, worst 70 ps (u_fft.u_fft_dly.rdata[38])
+     - 0 of 6,116 pins over, worst 72 ps (u_corr.s11_partial[13])
      - 150 ps
      - pass
    * - Core insertion delay, latest late arrival
-     - 2.001 ns slow, 0.923 ns fast
+     - 2.018 ns slow, 0.931 ns fast
      - 2.7 ns
      - pass
    * - Skew among core flops without an offset
-     - 0.238 ns slow, 0.119 ns fast
+     - 0.277 ns slow, 0.140 ns fast
      - 0.6 ns
      - pass
    * - Macro clock offsets
-     - 0.443 to 0.586 ns slow, 0.195 to 0.266 ns fast (see the skew schedule table)
+     - 0.439 to 0.592 ns slow, 0.194 to 0.261 ns fast (see the skew schedule table)
      - within 0.7 ns
      - pass
    * - Hold buffers
-     - 1.21% of the standard-cell area (689 buffers, 251 of them at macro inputs)
+     - 1.18% of the standard-cell area (684 buffers, 244 of them at macro inputs)
      - under 8%
      - pass
    * - Static IR drop, typical corner, workload
-     - 0.0603% (0.72 mV) on VDD, 0.0843% (1.01 mV) on VSS
+     - 0.0604% (0.725 mV) on VDD, 0.0837% (1.00 mV) on VSS
      - 2% per rail
      - pass
    * - Power, typical corner, workload
-     - 94.02 mW, of which 33.69 mW in the clock network
+     - 94.02 mW, of which 33.70 mW in the clock network
      -
      - reported
    * - DRC
-     - no marker (kit deck with its extra rules)
+     - no marker from the 862 rules of the kit's KLayout deck
      - none
      - pass
    * - LVS
@@ -636,27 +662,38 @@ Unless a row says otherwise, the figures are at the slow corner in the functiona
      - 0 nets
      - none
      - pass
+   * - RTL against the routed netlist (rtl check)
+     - 1 of 6,185 registers' next states differ (u_fft.u_stage_3.delayed_q[11]), listed as a
+       fault of the command
+     - 0
+     - fail
+   * - Frozen base
+     - No change to the base layers, pins, pin order, outline or clock tree. 0 cells added,
+       removed, moved or resized, and 11 nets rerouted.
+     - no change to those five
+     - pass
    * - Scan shift through every chain at 25 MHz, routed netlist
      - 8 of 8 chains
      - every chain
      - pass
    * - Hand-off views against the routed block (``make check-views``)
      - Every arc within tolerance at 0, 15 and 50 fF. The largest differences at those loads
-       are 0.2, 1.4 and 3.0 ps slow and 0.1, 0.7 and 2.8 ps fast, both 50 fF figures on
-       ring_out. Port slack of the SDC views within 1.8 ps, clock latencies within 1 ps, LEF
-       within tolerance.
+       are 0.2, 1.4 and 3.0 ps slow and 0.1, 0.6 and 2.8 ps fast, both 50 fF figures on
+       ring_out. Port slack of the SDC views within 1.5 ps, clock latencies equal to the
+       picosecond, LEF within tolerance.
      - 10 ps or 1%, 0.005 um
      - pass
    * - Committed views against a rebuild (sign-off's rebuilt check)
      - LEF, both Liberty files, both SDC files and the skew schedule equal the views built
-       in run full19
+       from the patched block
      - equal
      - pass
    * - Placed cells
-     - 55,071 placed, 59,388 in the routed database
+     - 60,940 in the routed database, 56,647 after placement
      - about 32,000 planned
-     - open
+     - fail
 
-The one row in signoff/pending is placed_cells_plan. The cell count is far above the
-requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
-planned size is corrected, and the locked limit states 64,000 cells.
+signoff/pending holds two rows. The first is placed_cells_plan. The cell count is far above
+the requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
+planned size is corrected, and the locked limit states 64,000 cells. The second is the rtl
+check's fault of the command described above.

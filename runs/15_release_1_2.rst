@@ -72,6 +72,12 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
      - The ECO's sessions load the typical corner too, so that they pick sign-off's reference
        register. The ECO again wrote the same database as r12a-4, so this reference is not
        what keeps the path short (below). Not signed off again.
+   * - r12c-2
+     - working tree
+     - The functional pass timed its changed nets on the global routes instead of their
+       placement, to see the detour around the macro. The resizer stopped on RSZ-0074
+       (global routes reaching 1 of 2 and 1 of 7 pins) and left -1.090 ns on its estimates.
+       Stopped, not kept.
 
 The base stages of these runs come from a clean clone of 6986d04, with synthesis and the
 floorplan copied from place-sp (their stamps matched, and both stages repeat byte for byte).

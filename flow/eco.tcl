@@ -33,8 +33,9 @@ set started [clock seconds]
 # writes. The record port's delays refer to the register whose clock arrival lies nearest the
 # mean at every corner loaded, which the constraints pick as they are read. With the slow and
 # fast corners alone the ECO took a register 40 ps earlier at the slow corner than sign-off,
-# which loads the typical corner too, and left rec_ready to u_packer.ahead_head[1] at
-# -0.016 ns (run r12s). The typical corner takes the nominal extraction.
+# which loads the typical corner too. The typical corner takes the nominal extraction. Loading
+# it left the ECO's database of run r12s's route unchanged (trial r12c): that run's last setup
+# miss came from rerouting (see the last pass below).
 define_corners slow typ fast
 foreach corner {slow fast} {
   foreach lib [dict get $::corner_libs $corner] {
@@ -149,9 +150,9 @@ proc buffer_around_macros {} {
 # setup. With no margin, one round on run tree-4's route left -0.037 ns of setup and
 # -0.001 ns of hold once routed, so both kept 50 ps. In the first base with spare cells a
 # path repaired to +0.052 ns on its estimates came out at -0.003 ns once routed
-# (u_disc.s1_visit), so setup keeps 100 ps. A setup repair in the last pass cannot serve
-# instead: there the resizer stops on nets that the earlier passes routed again
-# (RSZ-0074, global route found to 1 of 4 pins).
+# (u_disc.s1_visit), so setup keeps 100 ps. A full setup repair in the last pass cannot
+# serve instead: its buffering moves stop on nets that the earlier passes routed again
+# (RSZ-0074, global route found to 1 of 4 pins). The last pass sizes cells only.
 global_route -start_incremental
 if {$pass eq "func"} {
   # Delay the earliest flops on the extracted clock wires
@@ -192,10 +193,25 @@ if {$pass eq "func"} {
 # The functional pass times the nets that it changes by their placement, and the router took
 # two of them from the strip below the stack around the record buffer's macro to the record
 # port: sg13g2_buf_1 drivers with 0.355 and 0.367 pF against 0.30 pF (run full17).
+# Then repair setup on them by sizing and pin swaps alone
+# The functional pass repairs the paths below its margin, but its router also reroutes nets
+# that no repair touched. In run r12s it lengthened u_packer._1168_ in the record channel from
+# 56 to 78 fF (the net of a NOR2 that drives four record port buffers and the long wire round
+# the record buffer's macro to the strip), and rec_ready to u_packer.ahead_head[1] fell from
+# +0.143 ns on 5_route's wires to -0.016 ns at sign-off; 893 nets changed by more than 2 fF.
+# Sizing keeps the resizer off the global routes that the earlier passes left partial, where
+# its buffering moves stop (RSZ-0074). On run r12s's database this pass sized three cells up
+# and gave +0.054 ns on its estimates and +0.039 ns on the extracted result, timed as sign-off
+# times it (trial t1). It keeps 50 ps, since only the sized cells' nets are estimated.
 if {$pass eq "hold"} {
   unset_case_analysis [get_ports scan_en]
   try_repair repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
+  if {![try_repair repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 5]} {
+    error "eco: the sizing repair of setup stopped"
+  }
+  report_slacks "setup sized, changed nets estimated"
 }
 if {![try_repair repair_timing -hold -hold_margin 0.05]} {
   legalize

@@ -78,6 +78,17 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        placement, to see the detour around the macro. The resizer stopped on RSZ-0074
        (global routes reaching 1 of 2 and 1 of 7 pins) and left -1.090 ns on its estimates.
        Stopped, not kept.
+   * - t1
+     - working tree
+     - The cause read on r12s's databases: rec_ready to u_packer.ahead_head[1] had +0.143 ns
+       on 5_route's wires, which the functional pass (100 ps of margin) therefore left alone;
+       its router then rerouted u_packer._1168_ in the record channel, which no repair had
+       touched, from 56 to 78 fF (893 nets changed by more than 2 fF), and the path fell to
+       -0.016 ns. The ECO's last pass, run again on r12s's 5_3_shift with a setup repair by
+       sizing and pin swaps alone (no RSZ-0074 without buffering moves), sized three cells
+       and gave +0.054 ns on its estimates; extracted and timed with sign-off's constraints,
+       setup +0.039 ns at the slow corner (u_packer.ahead_word[97]) and hold +0.036 ns at the
+       fast corner, before the antenna stage.
 
 The base stages of these runs come from a clean clone of 6986d04, with synthesis and the
 floorplan copied from place-sp (their stamps matched, and both stages repeat byte for byte).
@@ -251,13 +262,16 @@ are read, by the least deviation over the corners loaded. Sign-off loads three c
 takes u_fft.u_twiddle_2.product_shared[18] (1.859 ns at the slow corner); the ECO loads two
 and takes u_fft.u_stage_3.line_q[116] (1.819 ns), so it sees the path 40 ps better than
 sign-off. Loading the typical corner in the ECO's sessions (r12c) left its database as it was,
-so the 40 ps is not the whole cause: the functional pass estimated every setup path above
-+0.10 ns after its repairs, and this one came out at -0.016 ns once routed. Its route crosses
-the record buffer's macro between the record channel and the strip below the stack
-(u_packer._3291_, a NOR2, drives 0.11 pF at 0.72 ns of slew into wire17780 and wire17779,
-the long-wire buffers that repair put around the macro's west end). Routing estimates of
-such nets are the next thing to read; no fix was tried.
+so the 40 ps is not the cause. The path crosses the record buffer's macro between the
+record channel and the strip below the stack (u_packer._3291_, a NOR2, drives the record
+port's four enable buffers and wire17780 and wire17779, the long-wire buffers that repair put
+round the macro's west end). No cell of it changed in the ECO, and on 5_route's wires it had
++0.143 ns, above the functional pass's 100 ps margin. The pass's router rerouted the NOR2's
+output net, which no repair touched, among the new nets in the record channel: 56 fF of wire
+became 78 fF, the NOR2's slew rose from 0.57 to 0.72 ns and the path lost 0.16 ns (trial t1).
+The ECO's last pass now repairs setup on the extracted result by sizing alone (below).
 
 Two flow faults were found on the way. The global-route repair in r12a-1 left a cross-macro
-net driven by a NOR2 (0.34 pF), which the ECO's functional pass mended. A setup repair in the
-ECO's last pass stops on RSZ-0074, so the functional pass keeps 100 ps of setup margin instead.
+net driven by a NOR2 (0.34 pF), which the ECO's functional pass mended. A full setup repair in
+the ECO's last pass stops on RSZ-0074, so the functional pass keeps 100 ps of setup margin and
+the last pass sizes cells only.

@@ -53,3 +53,4 @@ r12v1,RTL at e4040fa (2ae1cba) and the loss-flag ECO,sign-off of r12a-2's base a
 r12a-3,RTL at e4040fa (a79cbd7),ECO functional pass with 100 ps of setup margin: +0.021 ns in the flow's extraction,0.021,,0.036,0,not checked,724384,58.1,15_release_1_2.rst
 r12b,RTL at e4040fa (816249a) and the loss-flag ECO,make signoff on r12a-3's build: FAIL on parasitics and slack (-0.016 ns rec_ready to u_packer.ahead_head[1]); ECO rtl fails on u_fft.u_stage_3.delayed_q[11],-0.016,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst
 r12s,RTL at e4040fa (bc4c704) and the loss-flag ECO,make signoff RECORD=1 on r12a-4's build (split tie net): base and ECO FAIL on slack alone (-0.016 ns); ECO rtl as a tool row,-0.016,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst
+t1,RTL at e4040fa (working tree),ECO last pass with a setup repair by sizing on r12s's 5_3_shift: 3 cells sized; +0.039 ns setup slow and +0.036 ns hold fast with sign-off's constraints before the antenna stage,0.039,,0.036,,not checked,724384,58.1,15_release_1_2.rst

@@ -565,7 +565,7 @@ inverted select and a changed compare bit.
      - Intended: release 1.2 is a new base with spares, built and signed off from the frozen
        RTL, and the ECO is metal-only on that base. Spare cells says so, and the integration
        notes tell the chip team.
-     - run r12s (base sign-off, ECO frozen check)
+     - runs r12s and r14 (base sign-off, ECO frozen check)
    * - S2
      - A spare flop has no scan input and a tied clock and reset, so an ECO that uses it
        changes the clock tree, takes a bit out of scan and may need a constant 1.
@@ -573,7 +573,7 @@ inverted select and a changed compare bit.
      - Spare cells states that using a flop is a clock tree change listed in the ECO's
        sign-off configuration and leaves that bit out of scan, and that a spare inverter on
        its tie gives a constant 1. The loss-flag ECO uses no flop.
-     - run r12s (``clock_tree`` kept)
+     - runs r12s and r14 (``clock_tree`` kept)
    * - S3
      - A register stage of three bits or more has too few spare flops within reach.
      - moderate
@@ -586,21 +586,21 @@ inverted select and a changed compare bit.
      - minor
      - Spare cells gives the check as a straight-line distance, and ECO on spare cells gives
        the 200 um limit as Manhattan from the spare to every other pin of the nets it joins.
-     - ``make spares``, run r12s
+     - ``make spares``, runs r12s and r14
    * - S5
      - Could a bad change file pass the ECO script's checks (an output net that exists, a
        moved pin that is not on its net, a misspelled net, a pin the cell lacks)?
      - moderate
      - The script stops on each of these before it changes the database (ECO on spare cells
        lists the checks), and on a cell added, removed, moved or swapped after routing.
-     - ``make eco-faults`` (runs r12a-1 and r12s)
+     - ``make eco-faults`` (runs r12a-1, r12s and r14)
    * - S6
      - The [frozen] figures do not show a swap to another cell of the same width, or nets
        rerouted beyond the change.
      - minor
      - base_layers compares every cell and its place, and the ECO script fails on a swapped
        master. Sign-off's nets_rerouted is compared with the nets that the script touched.
-     - run r12s (frozen)
+     - runs r12s and r14 (frozen)
    * - S7
      - "As the reference model does" holds only in the same cycle, since the model orders
        frame f's DECISION record ahead of frame f + 1's records.

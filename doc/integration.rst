@@ -9,9 +9,9 @@ and the register ring runs along the south edge. What the ports and registers do
 *savona_rx interface*, and the design itself is in *savona_rx specification*.
 
 This is release 1.2 of the block, and it is not yet signed off. Every measured figure here
-comes from run r12s, which ran ``make signoff RECORD=1`` at commit bc4c704 on the build of run
-r12a-4. The figures are those of the patched block, which is the block delivered, unless the
-text names the base. Sign-off status gives the verdict and the items that remain open.
+comes from run r14, which ran ``make signoff RECORD=1`` from a clean checkout of commit
+5319843. The figures are those of the patched block, which is the block delivered, unless the
+text names the base. Sign-off status gives the verdict and the item that remains open.
 
 Changes from release 1.1
 ------------------------
@@ -55,7 +55,7 @@ Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along
 south edges and on Metal3 along the east and west edges. The floorplan script spreads each
 interface evenly over its span in the order given, and the spans follow from the outline and
 the macro sizes, so the pins stay where they are as long as those do. The positions are pin
-centres in run r12s.
+centres in run r14.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ to Metal4 over their own area.
 
 The routed signal wire of each layer is the length of the wire segments of every signal net in
 the patched block's final DEF (6_final.def), summed per layer. Sign-off's wire length figures
-of run r12s give the same lengths.
+of run r14 give the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ of run r12s give the same lengths.
 
    * - Layer
      - Use in the block
-     - Routed signal wire, run r12s
+     - Routed signal wire, run r14
    * - Metal1
      - Cell rails and pin access
      - none
@@ -119,13 +119,13 @@ of run r12s give the same lengths.
      - 733 mm
    * - Metal3
      - Signals and clocks, east and west pins
-     - 1,273 mm
+     - 1,275 mm
    * - Metal4
      - Signals and clocks, SRAM supply pins
      - 514 mm
    * - Metal5
      - Signals and clocks, supply stripes over the SRAMs
-     - 561 mm
+     - 559 mm
    * - TopMetal1
      - Supply stripes, which are the block's VDD and VSS pins
      - none
@@ -182,7 +182,7 @@ balance among themselves.
 
 The latency below is the clock arrival from the port to the register clock pins, taken at each
 register midway between its early and late arrival and averaged over the registers of the
-clock, with the macros left out. It is sign-off's clock arrival figure of run r12s, and the
+clock, with the macros left out. It is sign-off's clock arrival figure of run r14, and the
 skew schedule report of ``make skew`` gives the same means at the slow and fast corners. The
 macros' own arrivals are in the skew schedule table.
 
@@ -232,7 +232,7 @@ create three clocks of the same waveform with no exception between them, so sign
 paths between the domains as if the edges reached the three pins together. Deliver the scan
 clock to core_clk, adc_clk and ring_clk with equal delay. A path between two domains loses
 as much hold margin as the scan clock reaches its launching port ahead of its capturing port.
-Shift-mode hold is met in run r12s, and its worst slack is +0.063 ns at the fast corner.
+Shift-mode hold is met in run r14, and its worst slack is +0.063 ns at the fast corner.
 
 Port budgets
 ------------
@@ -390,14 +390,14 @@ chain needs a lockup latch.
 The chains are stitched by location after placement, so their order and lengths change from
 run to run. The flow writes each chain's clock, length, first and last flop to
 reports/scan_chains.txt in its build folder (``make scan``). The patched block keeps the
-base's chains, and the scan shift of run r12s found the lengths below in its routed netlist.
+base's chains, and the scan shift of run r14 found the lengths below in its routed netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops per chain, run r12s
+     - Flops per chain, run r14
    * - 0 to 5
      - core_clk
      - 950 or 951 (5,703 in all)
@@ -499,7 +499,7 @@ read register at the slow corner and the worst hold path into the macro's inputs
 corner. Where the A_CLK and B_CLK figures of a macro differ, by 1 ps at most, the table gives
 A_CLK. The offsets are internal to the block, and you balance nothing for them.
 
-.. list-table:: Skew schedule, run r12s (ns)
+.. list-table:: Skew schedule, run r14 (ns)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -550,7 +550,7 @@ A_CLK. The offsets are internal to the block, and you balance nothing for them.
      - 0.195
      - 1.331
      - 0.601
-     - 1.103
+     - 1.104
      - 0.069
    * - u_packer.u_rec_buf.u_mem
      - 0.486
@@ -566,37 +566,42 @@ offset moves slack between the read and write halves of a loop and never adds to
 Sign-off status
 ---------------
 
-Release 1.2 is not signed off. Run r12s ran sign-off on the base and on the patched block, and
-both runs ended in ``SIGNOFF FAIL`` because one setup endpoint misses. The path runs from
-rec_ready to u_packer.ahead_head[1] and misses by 0.016 ns at the slow corner in the functional
-mode. It is the only one of 12,728 endpoints that misses, and it has no row in signoff/pending.
-Until it is closed, rec_ready must reach its pin by 3.484 ns after the mean core_clk arrival at
-the slow corner instead of 3.5 ns. On the base, 27 checks pass, and lock, frozen, rebuilt,
-levels, faults and record do not apply. On the patched block, 29 checks pass, lock, levels and
-record do not apply, and the rtl check is open.
+Release 1.2 is not signed off, for one item that is a fault of the command. Run r14 ran
+sign-off on the base and on the patched block. The base ended in ``SIGNOFF PASS`` with 28
+checks passing; lock, frozen, rebuilt, levels, faults and record do not apply to it. On the
+patched block 30 checks pass, lock, levels and record do not apply, and the rtl check is open,
+so that run ends in ``SIGNOFF OPEN``. Every setup and hold endpoint meets its slack in both modes
+at the three corners.
 
-The rtl check of the patched block fails on one register. On the patched RTL the check names
-the delay-line registers of bit 11 in u_fft.u_stage_3 line_q[0][11] to line_q[14][11], while
-the netlist names them line_q[11+12k]. These 15 registers go unmatched, and
-u_fft.u_stage_3.delayed_q[11] fails. The patched RTL differs from the frozen RTL only in
-rtl/packer.sv, and the base's rtl check passes on the same u_fft netlist. signoff/pending
-therefore lists the item as a fault of the command (savona_rx_eco:rtl:registers), and sign-off
-counts the check as open. Equivalence of the patched netlist with its own synthesis passes
-register by register, and the testbench passes on the patched RTL and on its netlists.
+The rtl check of the patched block fails on one register of the FFT's delay lines, which the
+ECO does not touch. On the patched RTL the check names the delay-line registers of bit 11 in
+u_fft.u_stage_3 line_q[0][11] to line_q[14][11] and cannot pair them with the netlist's
+line_q[11+12k]; these 15 registers go unmatched, and u_fft.u_stage_3.delayed_q[11] fails. With
+another draw of the check's samples (``--seed 7``) u_fft.u_stage_3 passes and bit 12 of
+u_fft.u_stage_4's delay line goes unpaired instead, and the base's check, which passes at the
+default draw, fails with that draw on registers of 2-D arrays in u_packer that go unpaired.
+At the default draw the base's rtl check proves every register
+of the same u_fft netlist against the frozen RTL, which differs from the patched RTL only in
+rtl/packer.sv. signoff/pending therefore lists the item as a fault of the command
+(savona_rx_eco:rtl:registers). What stands in: equivalence of the patched netlist with the
+patched RTL's synthesis passes register by register, and the testbench, the loss_flag run
+included, passes on the patched RTL and on both of its netlists.
 
-``signoff run --release`` has not run for release 1.2, and sign-off's DRC does not check metal
-density.
+``signoff run signoff/savona_rx_eco.toml --release`` (run rel1, on a build equal to r14's) ends
+in ``SIGNOFF FAIL`` on that item alone, since the release bars fail any open item; the other 31
+checks pass. Sign-off's DRC does not check metal density.
 
 The project's own scripts that ``make signoff`` runs with the command passed on the base and
 on the patched block: the scan shift, the four-state simulation, scripts/check_floorplan.py,
-scripts/check_views.py and the synchronizer pair check. The spare cell check passed, and the
-ECO script stopped on each of its four faulty change files as it should. ``make signoff``
-exits with an error, because both sign-off runs failed.
+scripts/check_views.py, the synchronizer pair check and the record port report. The spare
+cell check passed, and the ECO script stopped on each of its four faulty change files as it
+should. ``make signoff`` ended without an error in run r14, since the command's verdict on the
+patched block is open rather than failed; the SIGNOFF lines of its output give the verdicts.
 
 Unless a row says otherwise, the figures are those of the patched block at the slow corner in
 the functional mode.
 
-.. list-table:: Sign-off figures of the patched block, run r12s
+.. list-table:: Sign-off figures of the patched block, run r14
    :header-rows: 1
    :widths: 30 36 18 16
 
@@ -605,17 +610,17 @@ the functional mode.
      - Limit
      - Status
    * - Setup, func
-     - -0.016 ns slow (rec_ready to u_packer.ahead_head[1], 1 of 12,728 endpoints), +1.288 ns
-       typical, +2.023 ns fast
+     - +0.079 ns slow (u_disc.s5_lag_re[31] to u_disc.s6_y0[8]), +1.369 ns typical and
+       +2.060 ns fast (rec_ready to u_packer.ahead_word[97])
      - 0
-     - fail
+     - pass
    * - Hold, func
      - +0.079 ns slow (u_corr.read_ch[6] to u_corr.u_win_lo.u_mem), +0.054 ns typical, +0.036 ns
        fast
      - 0
      - pass
    * - Setup and hold, shift
-     - setup +24.419 ns slow, hold +0.263 ns slow, +0.146 ns typical and +0.063 ns fast
+     - setup +24.419 ns slow, hold +0.264 ns slow, +0.146 ns typical and +0.063 ns fast
      - 0
      - pass
    * - Signal slew
@@ -627,11 +632,11 @@ the functional mode.
      - 150 ps
      - pass
    * - Core insertion delay, latest late arrival
-     - 2.018 ns slow, 0.931 ns fast
+     - 2.018 ns slow, 0.930 ns fast
      - 2.7 ns
      - pass
    * - Skew among core flops without an offset
-     - 0.277 ns slow, 0.140 ns fast
+     - 0.276 ns slow, 0.140 ns fast
      - 0.6 ns
      - pass
    * - Macro clock offsets
@@ -666,10 +671,10 @@ the functional mode.
      - 1 of 6,185 registers' next states differ (u_fft.u_stage_3.delayed_q[11]), listed as a
        fault of the command
      - 0
-     - fail
+     - open
    * - Frozen base
      - No change to the base layers, pins, pin order, outline or clock tree. 0 cells added,
-       removed, moved or resized, and 11 nets rerouted.
+       removed, moved or resized, and 12 nets rerouted.
      - no change to those five
      - pass
    * - Scan shift through every chain at 25 MHz, routed netlist
@@ -689,7 +694,7 @@ the functional mode.
      - equal
      - pass
    * - Placed cells
-     - 60,940 in the routed database, 56,647 after placement
+     - 60,950 in the routed database, 56,647 after placement
      - about 32,000 planned
      - fail
 

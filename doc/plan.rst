@@ -748,8 +748,8 @@ The free standard-cell area is about 1.88 mm2, and a lattice site covers 23,450 
 at least 80 sites are needed and the channels and edges add about a third. A cluster takes
 26.4 um of gates, 7.7 um of ties and, in every second cluster, a 13.9 um flop, about 150 um2 on
 average. With 105 clusters the spares take about 16,000 um2, 1.9% of the placed area before
-the clock tree and repair and 1.7% of the routed standard-cell area (run r12s), within the aim
-of 1 to 2%.
+the clock tree and repair and 1.7% of the routed standard-cell area (runs r12s and r14),
+within the aim of 1 to 2%.
 
 After the routed database's ECO, the final stage (``flow/opens.tcl``) reads the
 extraction and gives the pins of a spare tie net that the extractor sees in two parts a tie
@@ -1335,26 +1335,26 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - Routed, release 1.2 in progress (run r12s on bc4c704, base and patched block alike):
-       setup -0.016 ns at the slow corner on rec_ready to u_packer.ahead_head[1], open;
-       hold +0.079 ns slow and +0.036 ns fast in ``func``, +0.063 ns fast in ``shift``. Release 1.1 (run full19): setup +0.010 ns, hold +0.046 ns slow and
+     - Routed, release 1.2 (run r14 on 5319843, base and patched block alike): setup
+       +0.079 ns at the slow corner; hold +0.079 ns slow and +0.036 ns fast in ``func``,
+       +0.063 ns fast in ``shift``. Release 1.1 (run full19): setup +0.010 ns, hold +0.046 ns slow and
        +0.011 ns fast in ``func``, +0.059 ns fast in ``shift``. Release 1.0 (run full16): setup
        +0.038 ns, hold +0.070 and +0.050 ns in ``func``, +0.062 ns in ``shift``.
    * - Skew schedule and hold-buffer share
-     - run r12s after routing (``make skew``): latest core flop 2.018 ns (late arrival), skew
-       0.277 ns among flops without an offset (0.140 ns at the fast corner), macro offsets
+     - run r14 after routing (``make skew``): latest core flop 2.018 ns (late arrival), skew
+       0.276 ns among flops without an offset (0.140 ns at the fast corner), macro offsets
        0.439 to 0.592 ns early at the slow corner and 0.194 to 0.261 ns at the fast, hold
        buffers 1.18% of the standard-cell area (684 cells, 244 at macro inputs)
    * - Static IR drop and power
-     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run r12s)
+     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run r14)
    * - Routed cells and utilization
-     - 56,647 placed cells with 1,576 spares, 58.1% placed; 60,940 cells and 62.2% of the core routed (run r12s)
+     - 56,647 placed cells with 1,576 spares, 58.1% placed; 60,950 cells and 62.2% of the core routed (run r14)
    * - Spare cells
      - 105 clusters, 1,577 cells and 15,945 um2 with the split tie, 1.69% of the
-       standard-cell area, every gate within 97.9 um of a cluster's centre (run r12s)
+       standard-cell area, every gate within 97.9 um of a cluster's centre (run r14)
    * - Record port and synchronizers
      - record registers at their pins and 22 synchronizer pairs on one leaf net each, as in
-       release 1.1 (run r12s)
+       release 1.1 (run r14)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

@@ -90,17 +90,55 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        setup +0.039 ns at the slow corner (u_packer.ahead_word[97]) and hold +0.036 ns at the
        fast corner, before the antenna stage.
 
-The base stages of these runs come from a clean clone of 6986d04, with synthesis and the
-floorplan copied from place-sp (their stamps matched, and both stages repeat byte for byte).
-Each later commit reran only the stages whose inputs' content changed. No ``make signoff``
-from a clean checkout of one commit has run for release 1.2, and ``signoff run --release``
-has not run.
+   * - p1
+     - 12efb8a
+     - The last pass's sizing in the ECO (commit of t1's change), run by ``make eco-views`` on
+       a copy of r12a-4's build, whose stages up to 5_route matched the commit's stamps. Its
+       5_3_hold equals t1's byte for byte. Sign-off's slack check on the patched block: setup
+       +0.079 ns, hold +0.036 ns. Its views were committed (5319843), since the rec_ready arcs
+       and the skew schedule changed.
+   * - r13
+     - 12efb8a
+     - ``make signoff RECORD=1`` from a clean checkout. Every database equals r12a-4's up to
+       5_3_shift and p1's after it, byte for byte. Base: SIGNOFF PASS, 28 checks. Patched
+       block: rebuilt fails (the views of r12a-4 were still committed) and rtl is open; all
+       other checks and all own scripts pass.
+   * - x1, x2, x4 to x6
+     - 5319843
+     - The rtl check alone, to find what makes it fail on the patched block. x1: the patched
+       RTL in rtl/ against r13's patched netlist fails as in r13, so the folder is not the
+       cause. x2: the frozen RTL copied to build/eco/rtl against the base netlist passes. x4:
+       the frozen RTL against the patched netlist fails the two registers that the ECO changes
+       (u_packer.loss, u_packer.buffer_write_data[28]) and u_fft.u_stage_3.delayed_q[11]. x5:
+       as x1 with ``--seed 7``: u_fft.u_stage_3 passes and bit 12 of u_fft.u_stage_4's delay
+       line (line_q[0][12] to line_q[6][12]) goes unpaired instead, failing
+       u_fft.u_stage_4.delayed_q[12]. x6: the base's own check (frozen RTL, base netlist) with
+       ``--seed 7`` fails too: 42 registers of 2-D arrays (u_packer.stage_word[3][22] to [26]
+       and more) go unpaired, and 12 registers and 18 macro inputs fail through them. The
+       pairing of 2-D RTL arrays with the netlist's flattened names follows the check's
+       sample draw, not the change.
+   * - r14
+     - 5319843
+     - ``make signoff RECORD=1`` from a clean checkout, with p1's views committed. Every
+       database equals r13's byte for byte (the GDS files differ in their bytes only). Base:
+       SIGNOFF PASS, 28 checks. Patched block: SIGNOFF OPEN, 30 checks pass and rtl is open on
+       its 'tool:' row, so it is not signed off. Every own script passes on both blocks.
+   * - rel1
+     - 5319843
+     - ``signoff run signoff/savona_rx_eco.toml --release`` from a clean clone on r13's build
+       (the same databases and views as r14's): SIGNOFF FAIL, 31 checks pass and rtl fails,
+       since the release bars fail an open item.
+
+Runs r12a-1 to r12c-2 built on a clean clone of 6986d04, with synthesis and the floorplan
+copied from place-sp (their stamps matched, and both stages repeat byte for byte); each later
+commit reran only the stages whose inputs' content changed. Runs r13 and r14 began with empty
+build folders.
 
 Spare cells
 -----------
 
-``make spares`` on r12s's patched block (the base gives the same figures with no spare
-used):
+``make spares`` on r14's patched block (the base gives the same figures with no spare
+used; r12s gave the same):
 
 .. code-block:: text
 
@@ -155,8 +193,8 @@ spare_eco.txt``) gives each spare, its function, its nets and the farthest pin i
 The script touched 9 nets (the four new ones, the two nets that lost pins, event_push and two
 tie nets) and moved 3 pins, and found no antenna violation. Sign-off's frozen check on the
 patched block: base_layers, pins, pin_order, outline and clock_tree unchanged, 0 cells added,
-removed, moved and resized, 11 nets rerouted (the router also rerouted neighbours of
-the touched nets). Equivalence with the patched RTL's synthesis passes.
+removed, moved and resized, 12 nets rerouted in r14 (11 in r12s; the router also reroutes
+neighbours of the touched nets). Equivalence with the patched RTL's synthesis passes.
 
 ``make eco-faults`` runs the script on four bad change files, and each stops before the
 database is changed (on r12a-1's build):
@@ -199,25 +237,28 @@ Release 1.1's databases trace within 12 levels, so the higher limit changed no p
 Timing
 ------
 
+Worst paths of each mode and corner in sign-off's reports (``scripts/worst_paths.py`` on the
+report.json of each run):
+
 .. list-table::
    :header-rows: 1
 
    * - Kind, mode, corner
      - Release 1.1 (full19)
-     - Base (r12s)
-     - Patched block (r12s)
+     - Base (r14)
+     - Patched block (r14)
    * - setup, func, slow
      - +0.010 ns, u_disc.u_prev_bin.rd_data[17]$_DFF_P_/Q to u_disc.s4_product1_sum[28]$_DFF_P_/D
-     - -0.016 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D; 1 of 12728 endpoints miss, by 0.01579 ns in all
-     - -0.016 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D; 1 of 12728 endpoints miss, by 0.01576 ns in all
+     - +0.079 ns, u_disc.s5_lag_re[31]$_DFF_P_/Q to u_disc.s6_y0[8]$_DFF_P_/D
+     - +0.079 ns, u_disc.s5_lag_re[31]$_DFF_P_/Q to u_disc.s6_y0[8]$_DFF_P_/D
    * - setup, func, typ
      - +1.465 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
-     - +1.288 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
-     - +1.288 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+     - +1.369 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
+     - +1.369 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
    * - setup, func, fast
      - +2.117 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
-     - +2.022 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
-     - +2.022 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
+     - +2.060 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
+     - +2.060 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
    * - setup, shift, slow
      - +24.414 ns, core_rst_n to u_cfg.g_sync[1].u_hi_gate.u_cell/GATE
      - +24.419 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
@@ -244,8 +285,8 @@ Timing
      - +0.036 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
    * - hold, shift, slow
      - +0.240 ns, u_fft.u_stage_4.line_q[19]$_DFF_P_/Q to u_packer.buffer_write_addr[0]$_DFF_PN0_/SCD
-     - +0.263 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
-     - +0.263 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
+     - +0.264 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
+     - +0.264 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
    * - hold, shift, typ
      - +0.136 ns, u_fft.u_stage_4.line_q[19]$_DFF_P_/Q to u_packer.buffer_write_addr[0]$_DFF_PN0_/SCD
      - +0.146 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
@@ -255,21 +296,28 @@ Timing
      - +0.063 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
      - +0.063 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
 
-The two thin paths of release 1.1 stayed positive: the u_disc.u_prev_bin read into the stage
-4 adder and the window word into u_corr.u_win_hi. The miss is a port path. The record port's
-delays refer to the register at the mean core_clk arrival, which the constraints pick as they
-are read, by the least deviation over the corners loaded. Sign-off loads three corners and
-takes u_fft.u_twiddle_2.product_shared[18] (1.859 ns at the slow corner); the ECO loads two
-and takes u_fft.u_stage_3.line_q[116] (1.819 ns), so it sees the path 40 ps better than
-sign-off. Loading the typical corner in the ECO's sessions (r12c) left its database as it was,
-so the 40 ps is not the cause. The path crosses the record buffer's macro between the
-record channel and the strip below the stack (u_packer._3291_, a NOR2, drives the record
+The two thin paths of release 1.1 stay positive in r14: the u_disc.u_prev_bin read into the
+stage 4 adder and the window word into u_corr.u_win_hi. r12s's only miss, rec_ready to
+u_packer.ahead_head[1] at the slow corner (-0.016 ns), is closed; the worst setup path at the
+slow corner is now inside u_disc (+0.079 ns), and rec_ready's worst path ends on
+u_packer.ahead_word[97] (+1.369 ns typical, +2.060 ns fast).
+
+The cause of r12s's miss, read in trial t1: the path crosses the record buffer's macro between
+the record channel and the strip below the stack (u_packer._3291_, a NOR2, drives the record
 port's four enable buffers and wire17780 and wire17779, the long-wire buffers that repair put
 round the macro's west end). No cell of it changed in the ECO, and on 5_route's wires it had
-+0.143 ns, above the functional pass's 100 ps margin. The pass's router rerouted the NOR2's
-output net, which no repair touched, among the new nets in the record channel: 56 fF of wire
-became 78 fF, the NOR2's slew rose from 0.57 to 0.72 ns and the path lost 0.16 ns (trial t1).
-The ECO's last pass now repairs setup on the extracted result by sizing alone (below).
++0.143 ns, above the functional pass's 100 ps margin, so no repair touched it. The pass's
+router rerouted the NOR2's output net among the new nets in the record channel: 56 fF of wire
+became 78 fF, the NOR2's slew rose from 0.57 to 0.72 ns and the path lost 0.16 ns. The record
+port's reference register (40 ps apart between the flow's two corners and sign-off's three)
+was not the cause: loading the typical corner in r12c left the ECO's database as it was.
+
+The ECO's last pass now repairs setup on the extracted result of the earlier passes by sizing
+cells and swapping pins alone, with 50 ps of margin, after its electrical repair and before
+its hold repair. In r14 (as in t1 and p1) it found 3 endpoints under its margin, the worst at
+-0.015 ns, and sized cells up to +0.054 ns on its estimates; over the whole pass six buffers were sized
+up (place14359 on the ahead_head path from buf_2 to buf_4 among them; three of the six by the
+electrical repair) and two hold buffers added. Sign-off then measured +0.079 ns.
 
 Two flow faults were found on the way. The global-route repair in r12a-1 left a cross-macro
 net driven by a NOR2 (0.34 pF), which the ECO's functional pass mended. A full setup repair in

@@ -54,3 +54,8 @@ r12a-3,RTL at e4040fa (a79cbd7),ECO functional pass with 100 ps of setup margin:
 r12b,RTL at e4040fa (816249a) and the loss-flag ECO,make signoff on r12a-3's build: FAIL on parasitics and slack (-0.016 ns rec_ready to u_packer.ahead_head[1]); ECO rtl fails on u_fft.u_stage_3.delayed_q[11],-0.016,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst
 r12s,RTL at e4040fa (bc4c704) and the loss-flag ECO,make signoff RECORD=1 on r12a-4's build (split tie net): base and ECO FAIL on slack alone (-0.016 ns); ECO rtl as a tool row,-0.016,,0.036,0,0 markers,724384,58.1,15_release_1_2.rst
 t1,RTL at e4040fa (working tree),ECO last pass with a setup repair by sizing on r12s's 5_3_shift: 3 cells sized; +0.039 ns setup slow and +0.036 ns hold fast with sign-off's constraints before the antenna stage,0.039,,0.036,,not checked,724384,58.1,15_release_1_2.rst
+p1,RTL at e4040fa (12efb8a) and the loss-flag ECO,make eco-views on a copy of r12a-4's build: ECO last pass sized against setup; sign-off slack PASS (setup +0.079 ns; hold +0.036 ns); views committed in 5319843,0.079,,0.036,0,not checked,724384,58.1,15_release_1_2.rst
+r13,RTL at e4040fa (12efb8a) and the loss-flag ECO,make signoff RECORD=1 from a clean checkout: base SIGNOFF PASS (28 checks); ECO rebuilt fails (views of r12a-4) and rtl open; own scripts pass,0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
+x1 x2 x4 x5 x6,RTL at e4040fa (5319843) and the loss-flag ECO,rtl check alone on r13's netlists: patched RTL fails in rtl/ as in build/eco; --seed 7 moves the unpaired delay-line bit to u_fft.u_stage_4 and fails the base as well,,,,,not checked,724384,58.1,15_release_1_2.rst
+r14,RTL at e4040fa (5319843) and the loss-flag ECO,make signoff RECORD=1 from a clean checkout: base SIGNOFF PASS (28 checks); ECO SIGNOFF OPEN (30 checks pass; rtl open on its tool row); own scripts pass; databases equal r13's,0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
+rel1,RTL at e4040fa (5319843) and the loss-flag ECO,signoff run --release of the ECO configuration on r13's build: SIGNOFF FAIL on rtl alone (31 checks pass),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst

@@ -8,7 +8,7 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Routed layout of the patched block, run r12s (release 1.2 in progress)](runs/layout.png)
+![Routed layout of the patched block, runs r13 and r14 (release 1.2)](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
@@ -18,36 +18,48 @@ The integration notes for the chip are in [doc/integration.rst](doc/integration.
 
 ## Status
 
-Release 1.2 is in progress and not signed off. It puts 105 clusters of spare cells into the
-base layout and fixes the loss flag of a DECISION record refused in the cycle of a packet
-event as a metal-only ECO on four of them (see [doc/plan.rst](doc/plan.rst), sections Spare
-cells and ECO on spare cells). `make signoff RECORD=1` (run r12s, on run r12a-4's build of
-commit bc4c704) signs off the base with `signoff/savona_rx.toml` and the patched block with
-`signoff/savona_rx_eco.toml`. Both end in `SIGNOFF FAIL` on one setup endpoint:
-rec_ready to u_packer.ahead_head[1] misses by 0.016 ns at the slow corner. Every other check
-passes on the base, and on the patched block every other check passes but rtl, which stands
-in [signoff/pending](signoff/pending) as a fault of the command (below). The patched block's
-`[frozen]` figures are 0 cells added, removed, moved and resized, with 11 nets
-rerouted. The record is [runs/15_release_1_2.rst](runs/15_release_1_2.rst).
+Release 1.2 puts 105 clusters of spare cells into the base layout and fixes the loss flag of
+a DECISION record refused in the cycle of a packet event as a metal-only ECO on four of them
+(see [doc/plan.rst](doc/plan.rst), sections Spare cells and ECO on spare cells). It is not
+signed off: the base is, and on the patched block one check stays open on a fault of the
+command.
+
+`make signoff RECORD=1` from a clean checkout of commit 5319843 at the Makefile's 8 threads
+(run r14) signs off the base with `signoff/savona_rx.toml` and the patched block with
+`signoff/savona_rx_eco.toml`:
+
+- Base: `SIGNOFF PASS`, 28 checks passing (lock, frozen, rebuilt, levels, faults and record
+  do not apply).
+- Patched block: `SIGNOFF OPEN`, 30 checks passing; rtl is open on its row in
+  [signoff/pending](signoff/pending) as a fault of the command (below). Its `[frozen]`
+  figures are 0 cells added, removed, moved and resized, with 12 nets rerouted.
+- The project's own scripts pass on both blocks: scan shift through 8 of 8 chains, four-state
+  after reset, floorplan check, view check, 22 synchronizer pairs, record port, spare cells and
+  the four ECO fault runs.
+
+Worst setup is +0.079 ns and worst functional hold +0.036 ns (fast corner), on both blocks.
+Release 1.2's earlier miss (rec_ready to u_packer.ahead_head[1], -0.016 ns in run r12s) came
+from the ECO's router rerouting a net that no repair had touched; the ECO's last pass now
+repairs setup on the extracted result by sizing cells (three in this build). The record is
+[runs/15_release_1_2.rst](runs/15_release_1_2.rst).
 
 Open items of release 1.2:
 
-- Setup, rec_ready to u_packer.ahead_head[1], -0.016 ns at the slow corner (base and patched
-  block). The path crosses the record buffer's macro from the record channel to the strip
-  below the stack, through repair's long-wire buffers. The ECO's functional pass estimated it
-  above +0.10 ns after its repairs. The record port's reference register also differs from
-  sign-off's by 40 ps while the ECO loads two corners, but loading the third (run r12c) left
-  the database as it was. Reading the routed estimates of such cross-macro nets is the next
-  step.
-- The rtl check on the patched RTL names 15 delay-line registers of u_fft.u_stage_3
-  differently from the netlist and from its own reading of the frozen RTL, and fails
-  u_fft.u_stage_3.delayed_q[11], which the patch does not touch and which the base's rtl
-  check proves. It stands in signoff/pending as a 'tool:' row; equiv proves the patched
-  netlist equal to the patched synthesis, and gatesim and the bench pass it.
-- `make signoff RECORD=1` has not run from a clean checkout of one commit: run r12s reused
-  the build of r12a-4, whose base stages come from a clean clone of 6986d04 and whose later
-  stages were rebuilt as the commits changed their inputs (see the record).
-- `signoff run --release` has not run.
+- The rtl check of the patched block fails on one register of the FFT's delay lines, which
+  the ECO does not touch: it cannot pair bit 11 of u_fft.u_stage_3's delay-line words with
+  the netlist's registers, so u_fft.u_stage_3.delayed_q[11] fails. The failure moves with the
+  check's sample draw: with `--seed 7` it is bit 12 of u_fft.u_stage_4's words instead, and the
+  base, which passes at the default draw, fails with `--seed 7` on 2-D packer registers that
+  go unpaired (u_packer.stage_word[3][22] and more). It stands in signoff/pending
+  as a 'tool:' row; equiv proves the patched netlist equal to the patched RTL's synthesis
+  register by register, and the bench (the loss_flag run included) passes on the patched RTL
+  and on both of its netlists. Every unpaired register belongs to a 2-D array whose bits the
+  netlist names flat (line_q[14][11] against line_q[179]); synthesis that kept the RTL's 2-D
+  names might let the check pair them by name, but it renames registers of the base, so it
+  needs a new base and was not tried.
+- `signoff run signoff/savona_rx_eco.toml --release` therefore ends in `SIGNOFF FAIL` on that
+  item alone (31 checks pass): the release bars fail any open item. Run rel1 ran it from a
+  clean clone of 5319843 on run r13's build, whose databases and views equal r14's.
 
 Release 1.1 is commit 9f2a2ec, signed off by run full19 (`SIGNOFF PASS`, 31 checks, and 32
 with `--release`), recorded in [runs/14_release_1_1.rst](runs/14_release_1_1.rst). Release
@@ -62,31 +74,32 @@ obstructions are those of release 1.1. [signoff/pending](signoff/pending) holds 
 own row on the placed cell count against the requirement's estimate of about 32,000 (the
 locked limits state 64,000) and the rtl row above.
 
-The figures below are run r12s's, on the base (B) and the patched block (P) where they
-differ.
+The figures below are run r14's, on the base (B) and the patched block (P) where they
+differ. Run r13 (a clean checkout of 12efb8a, which differs only in the committed views) wrote
+the same databases byte for byte and gave the same figures.
 
-| Target (specification) | Limit | Measured, release 1.2 (run r12s) | Release 1.1 (full19) |
+| Target (specification) | Limit | Measured, release 1.2 (run r14) | Release 1.1 (full19) |
 |---|---|---|---|
 | Throughput, core cycles per frame | at most 144 | 144 | 144 |
 | Channel decisions per frame | at least 79 | 79 | 79 |
-| Setup, routed | slack at least 0 | **-0.016 ns slow (fails, B and P: rec_ready to u_packer.ahead_head[1])**, +1.288 ns typical, +2.022 ns fast | +0.010, +1.465, +2.117 ns |
-| Hold, every corner, both modes, routed | slack at least 0 | func +0.079 ns slow, +0.054 ns typical, +0.036 ns fast; shift +0.263, +0.146 and +0.063 ns | func +0.046, +0.088, +0.011; shift +0.240, +0.136, +0.059 ns |
+| Setup, routed | slack at least 0 | +0.079 ns slow (u_disc.s5_lag_re to u_disc.s6_y0), +1.369 ns typical, +2.060 ns fast | +0.010, +1.465, +2.117 ns |
+| Hold, every corner, both modes, routed | slack at least 0 | func +0.079 ns slow, +0.054 ns typical, +0.036 ns fast; shift +0.264, +0.146 and +0.063 ns | func +0.046, +0.088, +0.011; shift +0.240, +0.136, +0.059 ns |
 | Electrical limits (slew, capacitance, fanout) | none over | none over at any corner in either mode (worst slew 0.589 ns against 0.595 ns) | none over (0.557 ns) |
 | Clock pin slew | at most 150 ps | none over; worst 72 ps at the typical corner | 70 ps |
 | Die area (frozen outline) | at most 2,598,192 um2 | 1837.84 x 1413.72 um (2,598,192 um2), core 1817.28 x 1391.04 um | same |
 | Starting utilization | 56% | 58.1% placed (spares included), 62.2% routed | 57.4%, 61.6% |
-| Placed cells | about 32,000 planned | 56,647 placed with 1,576 spares (52,460 synthesized), 60,940 in the routed database | 55,071, 59,388 |
+| Placed cells | about 32,000 planned | 56,647 placed with 1,576 spares (52,460 synthesized), 60,950 in the routed database | 55,071, 59,388 |
 | Spare cells (own report) | every gate within 100 um, 1 to 2% of the cell area | 105 clusters, 1,577 cells, 15,945 um2 (1.69%), every gate within 97.9 um of a cluster; 4 used by the ECO | none |
-| ECO, metal only (sign-off frozen, P) | 0 cells added, removed, moved, resized | 0, 0, 0, 0; base layers, pins, pin order, outline and clock tree unchanged; 11 nets rerouted | no ECO |
-| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.018 ns slow, 0.931 ns fast | 2.001, 0.923 ns |
-| Skew among core flops without an offset | at most 0.6 ns | 0.277 ns slow, 0.140 ns fast | 0.238, 0.119 ns |
+| ECO, metal only (sign-off frozen, P) | 0 cells added, removed, moved, resized | 0, 0, 0, 0; base layers, pins, pin order, outline and clock tree unchanged; 12 nets rerouted | no ECO |
+| Core insertion delay (latest late arrival) | at most 2.7 ns | 2.018 ns slow, 0.930 ns fast | 2.001, 0.923 ns |
+| Skew among core flops without an offset | at most 0.6 ns | 0.276 ns slow, 0.140 ns fast | 0.238, 0.119 ns |
 | Scheduled macro clock offsets | within 0.7 ns | 0.439 to 0.592 ns slow, 0.194 to 0.261 ns fast | 0.443 to 0.586, 0.195 to 0.266 ns |
 | Hold buffers | under 8% of cell area | 1.18% (684 cells, 244 at macro inputs) | 1.21% (689) |
 | Static IR drop | within 2% per rail | 0.060% on VDD, 0.084% on VSS | 0.060%, 0.084% |
 | Power on the workload | reported | 94.02 mW | 94.02 mW |
 | DRC and LVS | no marker | pass, B and P (kit deck with 862 rules, no marker; LVS with the macros as black boxes) | pass |
 | Antenna | no net over the ratio | pass, 0 nets, B and P | pass |
-| Equivalence and RTL | proved | equiv pass, B and P; rtl pass on B, on P a fault of the command (pending 'tool:' row) | pass |
+| Equivalence and RTL | proved | equiv pass, B and P; rtl pass on B, **open on P**: a fault of the command (pending 'tool:' row) | pass |
 | Committed views against a rebuild (sign-off's rebuilt, P) | equal | pass: LEF, both Liberty, both SDC and the skew schedule | pass |
 | Hand-off views against the routed block (own script) | 10 ps or 1% at 0, 15 and 50 fF | pass on B and P: arcs within 1.4 ps slow and 0.6 ps fast at 15 fF, 3.0 and 2.8 ps at 50 fF (ring_out); LEF exact | pass (3.0 ps at 50 fF) |
 | Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the base and on the patched netlist | 8 of 8 |
@@ -101,9 +114,11 @@ results" of the specification) and no logic was added or cut to reach a size.
 
 Known weaknesses, besides the open items above:
 
-- The functional hold margin at the fast corner is +0.036 ns (run r12s) and setup misses on one
-  port path (see Status). Sign-off's extraction is the flow's own, but the flow's sessions
-  load two corners where sign-off loads three, and the record port's reference register
+- The functional hold margin at the fast corner is +0.036 ns (run r14). The ECO's functional
+  pass times the nets that it changes by their placement, and its router reroutes nets that
+  no repair touched (893 nets changed by more than 2 fF in run r12s); the last pass mends
+  setup by sizing alone, so a miss that sizing cannot mend would stay. The flow's skew script
+  loads two corners where sign-off loads three, and the record port's reference register
   differs by 40 ps between them.
 - The loss_flag run relies on the DECISION request coming two cycles after the visit at
   position 127, which the ports cannot show, and on the bench's clock setup (an exact 9/4
@@ -163,7 +178,7 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | `build/flow/1_synth.v`, `2_floorplan.odb`, `3_place.odb`; a stage reruns only when its inputs' content changes |
-| `make scan`, `make cts`, `make route`, `make eco`, `make final` | scan chains, clock trees, routing (a tree pass that balances the clocks on the global routes, then a signal pass), the timing ECO on the extracted routed database (a `func` pass, then a `shift` hold pass on the result extracted again), and the final database, netlist, DEF and GDS |
+| `make scan`, `make cts`, `make route`, `make eco`, `make final` | scan chains, clock trees, routing (a tree pass that balances the clocks on the global routes, then a signal pass), the timing ECO on the extracted routed database (a `func` pass, a `shift` hold pass on the result extracted again, and a last pass on that result extracted again that repairs the electrical limits, setup by sizing cells alone and functional hold), and the final database, netlist, DEF and GDS |
 | `make skew` | the skew schedule table from the routed database |
 | `make views` | the hand-off views from the final database in `build/flow/views`: LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, standalone SDC of each mode, the skew schedule table, and copies of the GDS, netlist and SPEF |
 | `make check-views` | compares the views with flat timing of the routed block (arcs at 0, 15 and 50 fF) and with the database, within the specification's tolerances |

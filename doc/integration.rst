@@ -587,7 +587,7 @@ rtl/packer.sv. signoff/pending therefore lists the item as a fault of the comman
 patched RTL's synthesis passes register by register, and the testbench, the loss_flag run
 included, passes on the patched RTL and on both of its netlists.
 
-``signoff run signoff/savona_rx_eco.toml --release`` (run rel1, on a build equal to r14's) ends
+``signoff run signoff/savona_rx_eco.toml --release`` (run rel2, on r14's build) ends
 in ``SIGNOFF FAIL`` on that item alone, since the release bars fail any open item; the other 31
 checks pass. Sign-off's DRC does not check metal density.
 

@@ -128,6 +128,10 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
      - ``signoff run signoff/savona_rx_eco.toml --release`` from a clean clone on r13's build
        (the same databases and views as r14's): SIGNOFF FAIL, 31 checks pass and rtl fails,
        since the release bars fail an open item.
+   * - rel2
+     - a78fe38
+     - The same from a clean clone of a78fe38 (r14's figures recorded) on r14's build: SIGNOFF
+       FAIL on rtl alone, 31 checks pass (record 17 of 17, rebuilt 6 of 6, faults 2 of 2).
 
 Runs r12a-1 to r12c-2 built on a clean clone of 6986d04, with synthesis and the floorplan
 copied from place-sp (their stamps matched, and both stages repeat byte for byte); each later

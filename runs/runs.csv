@@ -59,3 +59,4 @@ r13,RTL at e4040fa (12efb8a) and the loss-flag ECO,make signoff RECORD=1 from a 
 x1 x2 x4 x5 x6,RTL at e4040fa (5319843) and the loss-flag ECO,rtl check alone on r13's netlists: patched RTL fails in rtl/ as in build/eco; --seed 7 moves the unpaired delay-line bit to u_fft.u_stage_4 and fails the base as well,,,,,not checked,724384,58.1,15_release_1_2.rst
 r14,RTL at e4040fa (5319843) and the loss-flag ECO,make signoff RECORD=1 from a clean checkout: base SIGNOFF PASS (28 checks); ECO SIGNOFF OPEN (30 checks pass; rtl open on its tool row); own scripts pass; databases equal r13's,0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
 rel1,RTL at e4040fa (5319843) and the loss-flag ECO,signoff run --release of the ECO configuration on r13's build: SIGNOFF FAIL on rtl alone (31 checks pass),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
+rel2,RTL at e4040fa (a78fe38) and the loss-flag ECO,signoff run --release of the ECO configuration on r14's build: SIGNOFF FAIL on rtl alone (31 checks pass; record 17 of 17),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst

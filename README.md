@@ -58,8 +58,9 @@ Open items of release 1.2:
   names might let the check pair them by name, but it renames registers of the base, so it
   needs a new base and was not tried.
 - `signoff run signoff/savona_rx_eco.toml --release` therefore ends in `SIGNOFF FAIL` on that
-  item alone (31 checks pass): the release bars fail any open item. Run rel1 ran it from a
-  clean clone of 5319843 on run r13's build, whose databases and views equal r14's.
+  item alone (31 checks pass): the release bars fail any open item. Run rel2 ran it from a
+  clean clone of a78fe38 (which records r14's figures) on r14's build; rel1 gave the same on
+  r13's build.
 
 Release 1.1 is commit 9f2a2ec, signed off by run full19 (`SIGNOFF PASS`, 31 checks, and 32
 with `--release`), recorded in [runs/14_release_1_1.rst](runs/14_release_1_1.rst). Release

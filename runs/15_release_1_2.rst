@@ -117,6 +117,13 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        and more) go unpaired, and 12 registers and 18 macro inputs fail through them. The
        pairing of 2-D RTL arrays with the netlist's flattened names follows the check's
        sample draw, not the change.
+   * - y1
+     - 204e6b9
+     - A probe of the naming, not a build: in a copy of r14's patched database the 192
+       registers of u_fft.u_stage_3.line_q (and their nets) renamed from line_q[12k+b] to the
+       RTL's line_q[k][b]. The check then paired line_q by name, but 180 registers of
+       line_i in the same stage went unpaired and 216 registers failed through them. A
+       renaming of every 2-D array at once was not tried.
    * - r14
      - 5319843
      - ``make signoff RECORD=1`` from a clean checkout, with p1's views committed. Every

@@ -60,3 +60,4 @@ x1 x2 x4 x5 x6,RTL at e4040fa (5319843) and the loss-flag ECO,rtl check alone on
 r14,RTL at e4040fa (5319843) and the loss-flag ECO,make signoff RECORD=1 from a clean checkout: base SIGNOFF PASS (28 checks); ECO SIGNOFF OPEN (30 checks pass; rtl open on its tool row); own scripts pass; databases equal r13's,0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
 rel1,RTL at e4040fa (5319843) and the loss-flag ECO,signoff run --release of the ECO configuration on r13's build: SIGNOFF FAIL on rtl alone (31 checks pass),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
 rel2,RTL at e4040fa (a78fe38) and the loss-flag ECO,signoff run --release of the ECO configuration on r14's build: SIGNOFF FAIL on rtl alone (31 checks pass; record 17 of 17),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
+y1,RTL at e4040fa (204e6b9) and the loss-flag ECO,rtl check on a copy of r14's patched database with u_fft.u_stage_3.line_q renamed to 2-D names: line_q pairs by name but line_i goes unpaired (180) and 216 registers fail,,,,,not checked,724384,58.1,15_release_1_2.rst

@@ -58,7 +58,7 @@ $(BUILD)/logs $(BUILD)/reports:
 
 # Synthesis
 $(BUILD)/1_synth.stamp: FORCE | $(BUILD)/logs $(BUILD)/reports
-	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl scripts/synth_units.py $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS) \
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl scripts/synth_units.py scripts/array_names.py $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS) \
 	  --value "$(RTL_FILES)" --value "$(THREADS) $(PERIOD_PS)" --value "$(YOSYS_VERSION)"
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
@@ -88,7 +88,7 @@ ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/clock_li
   constraints/func.sdc /opt/signoff/sdc.tcl
 ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/antenna.tcl flow/legalize.tcl flow/clock_lib.tcl scripts/skew_schedule.tcl \
   $(SETUP_INPUTS) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-FINAL_INPUTS := $(BUILD)/5_eco.odb flow/opens.tcl scripts/spef_opens.py flow/legalize.tcl flow/final.tcl $(SETUP_INPUTS)
+FINAL_INPUTS := $(BUILD)/5_eco.odb $(BUILD)/array_names.txt flow/opens.tcl scripts/spef_opens.py flow/legalize.tcl flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
@@ -144,7 +144,7 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_eco.odb FORCE
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	STAGE=5_eco $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(BUILD)/logs/5_5_extract.log
 	$(OPENROAD) flow/opens.tcl 2>&1 | tee $(BUILD)/logs/5_5_opens.log
-	FINAL_FROM=5_5_opens $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+	ARRAY_NAMES=$(BUILD)/array_names.txt FINAL_FROM=5_5_opens $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # Skew schedule from the routed database
 skew: $(BUILD)/reports/skew_schedule.txt
@@ -220,7 +220,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/rtl.stamp
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_DIR) --run +test=loss_flag > $@
 
 $(ECO_BUILD)/1_synth.stamp: $(ECO_DIR)/design.json FORCE | $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@$(STAMP) $@ $(ECO_RTL_FILES) flow/synth.tcl scripts/synth_units.py $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS) \
+	@$(STAMP) $@ $(ECO_RTL_FILES) flow/synth.tcl scripts/synth_units.py scripts/array_names.py $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS) \
 	  --value "$(THREADS) $(PERIOD_PS)" --value "$(YOSYS_VERSION)"
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp

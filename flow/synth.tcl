@@ -80,3 +80,23 @@ check -assert -mapped
 tee -o $build/reports/synth_stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+# Name the bits of unpacked arrays as the RTL does
+# Arrays are read as flat vectors (--no-implicit-memories above), so a bit of
+# `logic [11:0] line_q [16]` is named by its place in the vector, line_q[191], where the RTL
+# has line_q[0][11], and the rtl check's pairing of such registers follows its sample draw.
+# A second Yosys reads the RTL twice more, with and without implicit memories, to find which
+# vector bit holds each element's bit. scripts/array_names.py then writes 1_synth_rtl_names.v,
+# the netlist with those flops and nets renamed, for sign-off's equivalence check, and
+# array_names.txt, by which the final stage renames the routed database. Placement reads the
+# netlist as written: the flow's name-ordered steps would place a renamed netlist differently,
+# and the base layout is the start of the metal-only ECO.
+exec yosys -q -p [join [list \
+  {*}[lmap lib [concat $cell_lib $macro_libs] {string cat "read_liberty -lib $lib"}] \
+  "read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design $::env(RTL_FILES)" \
+  "hierarchy -top $design" "write_json $build/arrays_memories.json" "design -reset" \
+  {*}[lmap lib [concat $cell_lib $macro_libs] {string cat "read_liberty -lib $lib"}] \
+  "read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memories --top $design $::env(RTL_FILES)" \
+  "hierarchy -top $design" "write_json $build/arrays_flat.json"] "; "]
+exec python3 scripts/array_names.py $design $build/arrays_memories.json $build/arrays_flat.json \
+  $build/1_synth.v $build/1_synth_rtl_names.v $build/array_names.txt >@ stdout

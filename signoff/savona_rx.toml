@@ -9,6 +9,6 @@ patience = 4
 build = "build/flow"
 
 [files]
-synth = "$build/1_synth.v"
+synth = "$build/1_synth_rtl_names.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"

@@ -10,7 +10,7 @@ build = "build/eco/flow"
 base = "build/flow"
 
 [files]
-synth = "$build/1_synth.v"
+synth = "$build/1_synth_rtl_names.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 

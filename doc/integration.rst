@@ -38,6 +38,14 @@ shapes and obstructions. The clock arrivals, the skew schedule and the Liberty a
 values, because the base was placed and routed again with the spares, and are given in Clocks
 and latency and Skew schedule.
 
+The delivered netlist, DEF and SPEF name the registers of the RTL's unpacked arrays by element
+and bit, as the RTL does: u_fft.u_stage_3.line_q[0][11]$_DFF_P_, where release 1.1 had
+u_fft.u_stage_3.line_q[191]$_DFF_P_. This touches 1,756 flops of the FFT's delay lines and of
+the packer's staging and read-ahead words, their output nets and the tie cells named after
+them; no cell, pin or wire moved. A chip script that names one of these registers by its
+release 1.1 name must take the new one (the specification, section Register names, gives the
+rule). No port, view or constraint names them.
+
 Release 1.1 moved the 33 registers of rec_data and rec_valid to their pins at the east end of
 the lowest channel of the macro stack and stacked the two flops of each of the 22
 synchronizers on one leaf clock net. Both stay as they were.

@@ -1232,6 +1232,30 @@ sign-off's ``coverage/uncovered.txt``:
      - A truncation in the benches always meets a channel in the active state; no case
        masks or restarts a channel while it is in the drop state.
 
+Register names
+--------------
+
+Each register of the routed netlist carries its RTL name, so that sign-off's rtl and equiv
+checks pair registers by name. Synthesis reads unpacked arrays as flat vectors (memories are
+macros, so no array may be inferred as one), which numbers a bit by its place in the vector:
+the delay-line bit that the RTL calls ``u_fft.u_stage_3.line_q[0][11]`` was
+``line_q[191]``. The rtl check paired such bits with the RTL's by its sample draw, and failed
+on some draws (release 1.2's runs r13 and r14, and trials x5 and x6). Release 1.2 names them
+as the RTL does:
+
+- ``scripts/array_names.py`` finds, for every unpacked array of the RTL (fft_stage's line_i
+  and line_q, packer's stage_word and ahead_word), which vector bit holds element k, bit b,
+  from read_slang's element drivers, and stops on an array whose elements do not tile its
+  vector. It writes ``1_synth_rtl_names.v``, the synthesized netlist with those flops and
+  their output nets renamed (sign-off's ``files.synth``), and ``array_names.txt``, one
+  register bit per line.
+- Placement reads the netlist as synthesized. Global placement with its timing-driven repair
+  places a renamed netlist differently (trial s2: the floorplans are equal, the placements
+  are not), and the base layout is the start of the metal-only ECO, so it stays as built.
+- The final stage renames the base's routed database by ``array_names.txt`` before it writes
+  anything: 1,756 flops, their output nets, and the tie cells that the flow named after them.
+  No cell, pin or wire changes. The patched block inherits the names from the base.
+
 Hand-off views
 --------------
 

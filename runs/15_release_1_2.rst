@@ -120,10 +120,12 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
    * - y1
      - 204e6b9
      - A probe of the naming, not a build: in a copy of r14's patched database the 192
-       registers of u_fft.u_stage_3.line_q (and their nets) renamed from line_q[12k+b] to the
-       RTL's line_q[k][b]. The check then paired line_q by name, but 180 registers of
-       line_i in the same stage went unpaired and 216 registers failed through them. A
-       renaming of every 2-D array at once was not tried.
+       registers of u_fft.u_stage_3.line_q (and their nets) renamed from line_q[12k+b] to
+       line_q[k][b]. The check then paired line_q by name, but 180 registers of line_i in the
+       same stage went unpaired and 216 registers failed through them. Trial y2 found the
+       probe's element order wrong: the vector holds element 0 at its top, so line_q[191] is
+       line_q[0][11] and line_q[12k+b] is line_q[15-k][b]; the 216 failures were registers
+       given another element's name.
    * - r14
      - 5319843
      - ``make signoff RECORD=1`` from a clean checkout, with p1's views committed. Every
@@ -139,6 +141,39 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
      - a78fe38
      - The same from a clean clone of a78fe38 (r14's figures recorded) on r14's build: SIGNOFF
        FAIL on rtl alone, 31 checks pass (record 17 of 17, rebuilt 6 of 6, faults 2 of 2).
+   * - y2, y3
+     - fe2cf2c
+     - Probes of the naming on copies of r14's final databases, not builds: every register of
+       an unpacked array (u_fft.u_stage_2 to u_stage_6's line_i and line_q, u_packer's
+       stage_word and ahead_word; 1,724 flops, the tie cells named after them and 1,594
+       nets) renamed to its RTL name, with the element order taken from read_slang's element
+       drivers. The rtl check passed on the patched block at the default draw and with
+       ``--seed 7`` (y2e, y2e7), and on the base at both (y2b, y2b7); y3 renamed u_stage_7's
+       32 flops as well and passed on the patched block. equiv passed on both blocks against
+       the synthesized netlists with their vector names.
+   * - s1, s2
+     - working tree
+     - Synthesis that names the array registers as the RTL does: the netlist's logic is the
+       same (every line equal once renamed), but placement differs. s1 renamed in Yosys before
+       mapping, which changed ABC's results in every unit (52,627 cells against 52,569), and
+       then after mapping; s2 renamed the written netlist's text, keeping its order. s2's
+       floorplan equals r14's (all 49,789 cells in place, names mapped), but after global
+       placement and its timing-driven repair only 257 of about 60,700 cells stand where r14's
+       do (431 of 56,500 after 3_place), with 102 fewer repair cells; which step of the
+       placer follows the names was not traced. A renamed netlist would therefore be a new
+       base layout, whose closure and spare positions would have to be found again.
+   * - t1
+     - working tree
+     - The rename moved to the final stage (flow/final.tcl with array_names.txt), run on a copy
+       of r14's 5_5_opens.odb: 1,756 flops, 288 tie cells and 1,594 nets renamed; the final
+       netlist and DEF equal r14's up to the names and the order of their lines.
+       scripts/check_floorplan.py passes on it (no renamed register is a fence member), and
+       sign-off's rtl and equiv checks pass on it against the renamed synthesized netlist
+       (equiv in 17 s). Seen failing: with one register added to array_names.txt that the
+       database lacks, the final stage stops before it writes anything ("1756 registers found
+       of the 1757"); scripts/array_names.py stops on an empty netlist ("holds modules [], not
+       only savona_rx"), and on a netlist without the arrays' flops and on a memory reading
+       without memories ("no flop of an unpacked array found").
 
 Runs r12a-1 to r12c-2 built on a clean clone of 6986d04, with synthesis and the floorplan
 copied from place-sp (their stamps matched, and both stages repeat byte for byte); each later

@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/legalize.tcl flow
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl flow/report.tcl flow/image.tcl $(SETUP_INPUTS) \
   constraints/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs record-port signoff record-trace-test \
+.PHONY: all synth floorplan place scan cts route eco final skew scan-shift fourstate sync-pairs record-port signoff record-trace-test array-names-test \
   congestion images check early ci-flow ci clean FORCE
 
 all: place
@@ -88,7 +88,7 @@ ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl flow/antenna.tcl flow/clock_li
   constraints/func.sdc /opt/signoff/sdc.tcl
 ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl flow/antenna.tcl flow/legalize.tcl flow/clock_lib.tcl scripts/skew_schedule.tcl \
   $(SETUP_INPUTS) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-FINAL_INPUTS := $(BUILD)/5_eco.odb $(BUILD)/array_names.txt flow/opens.tcl scripts/spef_opens.py flow/legalize.tcl flow/final.tcl $(SETUP_INPUTS)
+FINAL_INPUTS := $(BUILD)/5_eco.odb $(BUILD)/array_names.txt $(BUILD)/reports/scan_chains.txt flow/rtl_names.tcl flow/opens.tcl scripts/spef_opens.py flow/legalize.tcl flow/final.tcl $(SETUP_INPUTS)
 
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
@@ -236,10 +236,10 @@ $(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/5_eco.stamp
 	  tee $(ECO_BUILD)/logs/5_spare_eco.log
 
 $(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/5_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/5_eco.odb flow/final.tcl $(SETUP_INPUTS) --value "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ $(ECO_BUILD)/5_eco.odb flow/final.tcl flow/rtl_names.tcl $(SETUP_INPUTS) --value "$(OPENROAD_VERSION)"
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
-	BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+	ARRAY_NAMES=inherited BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
 
 $(ECO_BUILD)/reports/skew_schedule.txt: $(ECO_BUILD)/6_final.odb scripts/skew_schedule.tcl
 	BUILD=$(ECO_BUILD) $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_skew.log
@@ -351,8 +351,13 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
+# The register renaming must name the bits of a small array as its RTL does, and stop on the
+# arrays that it cannot name
+array-names-test:
+	python3 scripts/array_names_test.py
+
 # Flow part of continuous integration
-ci-flow: place check record-trace-test early
+ci-flow: place check record-trace-test array-names-test early
 
 # Continuous integration
 ci: eco-rtl

@@ -8,58 +8,7 @@ set block [ord::get_db_block]
 global_connect
 
 # Name the registers of unpacked arrays as the RTL does
-# Synthesis lists each register bit of an unpacked array with its RTL name
-# (array_names.txt, see flow/synth.tcl). Placement and routing ran on the netlist's vector
-# names (line_q[191]); the flops, their output nets and the cells that the flow named after
-# them (tie cells) take the RTL names (line_q[0][11]) here, before anything is written. Only
-# names change: no cell, pin, wire or shape.
-if {[info exists ::env(ARRAY_NAMES)]} {
-  set escape [list "\[" "\\\[" "\]" "\\\]"]
-  set names [dict create]
-  set stream [open $::env(ARRAY_NAMES)]
-  foreach line [split [read $stream] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    set fields [split $line " "]
-    if {[llength $fields] != 2} {
-      error "final: unreadable line in $::env(ARRAY_NAMES): $line"
-    }
-    dict set names [string map $escape [lindex $fields 0]] [string map $escape [lindex $fields 1]]
-  }
-  close $stream
-  if {[dict size $names] == 0} {
-    error "final: $::env(ARRAY_NAMES) lists no register"
-  }
-  set flops 0
-  set others 0
-  set nets 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set cut [string first "\$" $name]
-    if {$cut < 0 || ![dict exists $names [string range $name 0 [expr {$cut - 1}]]]} continue
-    set renamed "[dict get $names [string range $name 0 [expr {$cut - 1}]]][string range $name $cut end]"
-    if {![$inst rename $renamed]} {
-      error "final: cannot rename $name to $renamed"
-    }
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-      incr flops
-    } else {
-      incr others
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $names $name]} {
-      if {![$net rename [dict get $names $name]]} {
-        error "final: cannot rename net $name"
-      }
-      incr nets
-    }
-  }
-  if {$flops != [dict size $names]} {
-    error "final: $flops registers found of the [dict size $names] that $::env(ARRAY_NAMES) lists"
-  }
-  puts "final: $flops registers, $others cells named after them and $nets nets take their RTL names"
-}
+source $::env(FLOW_DIR)/rtl_names.tcl
 
 # Write the database, DEF and netlist
 # The netlist leaves out fill cells, which have no function.

@@ -88,9 +88,9 @@ write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
 # A second Yosys reads the RTL twice more, with and without implicit memories, to find which
 # vector bit holds each element's bit. scripts/array_names.py then writes 1_synth_rtl_names.v,
 # the netlist with those flops and nets renamed, for sign-off's equivalence check, and
-# array_names.txt, by which the final stage renames the routed database. Placement reads the
-# netlist as written: the flow's name-ordered steps would place a renamed netlist differently,
-# and the base layout is the start of the metal-only ECO.
+# array_names.txt, the list of those flops and nets, by which the final stage renames the
+# routed database. Placement reads the netlist as written, because global placement puts a
+# renamed netlist elsewhere and the base layout is the start of the metal-only ECO.
 exec yosys -q -p [join [list \
   {*}[lmap lib [concat $cell_lib $macro_libs] {string cat "read_liberty -lib $lib"}] \
   "read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design $::env(RTL_FILES)" \

@@ -162,7 +162,7 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        do (431 of 56,500 after 3_place), with 102 fewer repair cells; which step of the
        placer follows the names was not traced. A renamed netlist would therefore be a new
        base layout, whose closure and spare positions would have to be found again.
-   * - t1
+   * - n1
      - working tree
      - The rename moved to the final stage (flow/final.tcl with array_names.txt), run on a copy
        of r14's 5_5_opens.odb: 1,756 flops, 288 tie cells and 1,594 nets renamed; the final

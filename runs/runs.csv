@@ -61,3 +61,6 @@ r14,RTL at e4040fa (5319843) and the loss-flag ECO,make signoff RECORD=1 from a 
 rel1,RTL at e4040fa (5319843) and the loss-flag ECO,signoff run --release of the ECO configuration on r13's build: SIGNOFF FAIL on rtl alone (31 checks pass),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
 rel2,RTL at e4040fa (a78fe38) and the loss-flag ECO,signoff run --release of the ECO configuration on r14's build: SIGNOFF FAIL on rtl alone (31 checks pass; record 17 of 17),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
 y1,RTL at e4040fa (204e6b9) and the loss-flag ECO,rtl check on a copy of r14's patched database with u_fft.u_stage_3.line_q renamed to 2-D names: line_q pairs by name but line_i goes unpaired (180) and 216 registers fail,,,,,not checked,724384,58.1,15_release_1_2.rst
+y2 y3,RTL at e4040fa (fe2cf2c) and the loss-flag ECO,rtl check on copies of r14's final databases with every unpacked array's registers renamed to RTL names: passes on both blocks at the default draw and with --seed 7; equiv passes,,,,,not checked,724384,58.1,15_release_1_2.rst
+s1 s2,RTL at e4040fa (working tree),synthesis with RTL register names: same logic but global placement differs (257 of about 60700 cells in r14's places after 3_1_global),,,,,not routed,724384,,15_release_1_2.rst
+n1,RTL at e4040fa (working tree),final stage renames r14's 5_5_opens by array_names.txt: 1756 flops and 1594 nets; netlist and DEF equal r14's up to names; rtl and equiv pass,,,,,not checked,724384,58.1,15_release_1_2.rst

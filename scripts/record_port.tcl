@@ -9,7 +9,8 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+# Read the final database, whose extraction (make skew) carries its names
+set stage 6_final
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 read_db $build/$stage.odb
 define_corners $corner

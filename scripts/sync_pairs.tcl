@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+# Read the final database, whose extraction (make skew) carries its names
+set stage 6_final
 read_db $build/$stage.odb
 source scripts/skew_schedule.tcl
 read_timing_views

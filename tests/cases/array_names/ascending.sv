@@ -1,0 +1,16 @@
+// Array naming case: an ascending packed range
+module holder (input logic clk, input logic [3:0] d, input logic [1:0] sel, output logic [3:0] q);
+  logic [0:3] taps [3];
+
+  always_ff @(posedge clk) begin
+    taps[0] <= d;
+    taps[1] <= taps[0];
+    taps[2] <= taps[1];
+  end
+
+  assign q = taps[sel];
+endmodule
+
+module case_top (input logic clk, input logic [3:0] d, input logic [1:0] sel, output logic [3:0] q);
+  holder u_holder (.*);
+endmodule

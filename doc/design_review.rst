@@ -614,3 +614,83 @@ inverted select and a changed compare bit.
      - minor
      - Each is corrected.
      - 
+
+Review of the register names
+----------------------------
+
+Release 1.2 renamed the registers of the RTL's unpacked arrays in the synthesized netlist for
+sign-off and in the final databases (Register names in the specification, and the paragraph
+on register names in the integration notes). The changed text and its scripts were reviewed
+from the requirements and the changed specification alone, by working cases through them in
+Yosys and Python on small designs and on the full RTL's readings; OpenROAD and sign-off were
+not run for the review. It found two gaps in the documents, three faults of the scripts on
+inputs that the RTL does not hold yet, one fault of a report and one wording fault. It passed
+the element order for both directions of the unpacked range, the counts (1,756 registers,
+1,500 in the FFT and 256 in the packer, and 1,594 nets, since the last element of each of
+the twelve delay lines keeps the stage output's net names, 162 nets), a single-element array,
+two instances of one module, the stop on arrays whose elements do not tile their vector, a
+second rename of a renamed database, and every file downstream that could name a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The integration notes' sign-off status and the README still described the rtl row that
+       the change removed, and the README's example pair (line_q[14][11] against
+       line_q[179]) used the wrong element order.
+     - moderate
+     - Both are rewritten from the new run, and the example is taken from the rule.
+     - run r15
+   * - N2
+     - The specification gave one example name, so a chip script could not convert
+       u_packer.ahead_word[97] (ahead_word[0][1]) or u_fft.u_stage_2.line_i[33]
+       (line_i[28][0]), and did not say which nets keep their names.
+     - moderate
+     - Register names gives the rule, a table of the arrays, the 162 nets that keep the stage
+       output's names and the 288 tie cells.
+     - ``make array-names-test`` (the rule on a small array)
+   * - N3
+     - The script misnamed arrays that it claimed to cover: one-bit elements (single[k][0]
+       for single[k]), a packed range [4:1] or [0:3], and it skipped an array in a generate
+       scope.
+     - minor
+     - The script stops on each of these, on an unpacked range that does not start at 0, and
+       names only arrays that it can name as the RTL does.
+     - ``make array-names-test`` (six designs; seen failing with the one-bit stop removed)
+   * - N4
+     - The final stage counted only flops, so a listed net missing from the database, a
+       renamed cell of another kind, or a run without the list passed unseen.
+     - minor
+     - The list carries every renamed register and net; the final stage stops on a missing
+       one, on a renamed cell that is neither a flop nor a tie cell, and when the list is not
+       given (the patched block says ``inherited``).
+     - fail-once runs in the run record of release 1.2 (trial n2)
+   * - N5
+     - The scan chain report is written before the rename, so a chain end in an array is
+       listed by a name that the delivered netlist lacks; the record-port and sync-pair
+       reports could read another stage's database against 6_final's extraction.
+     - minor
+     - The final stage writes reports/scan_chains_final.txt by the final names, and the two
+       reports read 6_final alone.
+     - run r15
+   * - N6
+     - The change edits the frozen base's synthesis and final scripts, which the rule for ECOs
+       keeps as they are, and the base's final databases are no longer release 1.2's earlier
+       ones.
+     - minor
+     - Register names states the change and why only names move; the base is built and
+       signed off again from one commit.
+     - runs n1 and r15
+   * - N7
+     - The integration notes said that no view names these registers, though the netlist and
+       SPEF are views, and a synthesis comment gave an untraced cause for the changed
+       placement.
+     - minor
+     - Both are reworded.
+     - 

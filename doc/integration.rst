@@ -40,11 +40,11 @@ and latency and Skew schedule.
 
 The delivered netlist, DEF and SPEF name the registers of the RTL's unpacked arrays by element
 and bit, as the RTL does: u_fft.u_stage_3.line_q[0][11]$_DFF_P_, where release 1.1 had
-u_fft.u_stage_3.line_q[191]$_DFF_P_. This touches 1,756 flops of the FFT's delay lines and of
-the packer's staging and read-ahead words, their output nets and the tie cells named after
-them; no cell, pin or wire moved. A chip script that names one of these registers by its
-release 1.1 name must take the new one (the specification, section Register names, gives the
-rule). No port, view or constraint names them.
+u_fft.u_stage_3.line_q[191]$_DFF_P_. This renames 1,756 flops of the FFT's delay lines and of
+the packer's staging and read-ahead words, 1,594 of their output nets and the 288 tie cells
+named after them. No cell, pin or wire moved. A chip script that names one of these registers
+by its release 1.1 name must take the new one, which the specification's section Register
+names derives for each array. The LEF, the Liberty views and the SDC name none of them.
 
 Release 1.1 moved the 33 registers of rec_data and rec_valid to their pins at the east end of
 the lowest channel of the macro stack and stacked the two flops of each of the 22
@@ -397,8 +397,9 @@ chain needs a lockup latch.
 
 The chains are stitched by location after placement, so their order and lengths change from
 run to run. The flow writes each chain's clock, length, first and last flop to
-reports/scan_chains.txt in its build folder (``make scan``). The patched block keeps the
-base's chains, and the scan shift of run r14 found the lengths below in its routed netlist.
+reports/scan_chains_final.txt in its build folder (``make final``), by the names of the
+delivered netlist. The patched block keeps the base's chains, and the scan shift of run r14
+found the lengths below in its routed netlist.
 
 .. list-table::
    :header-rows: 1

@@ -1241,20 +1241,73 @@ macros, so no array may be inferred as one), which numbers a bit by its place in
 the delay-line bit that the RTL calls ``u_fft.u_stage_3.line_q[0][11]`` was
 ``line_q[191]``. The rtl check paired such bits with the RTL's by its sample draw, and failed
 on some draws (release 1.2's runs r13 and r14, and trials x5 and x6). Release 1.2 names them
-as the RTL does:
+as the RTL does. The vector holds element 0 at its top, so bit n of an array of N elements of
+W bits is element N - 1 - floor(n / W), bit n mod W. The arrays are these:
 
-- ``scripts/array_names.py`` finds, for every unpacked array of the RTL (fft_stage's line_i
-  and line_q, packer's stage_word and ahead_word), which vector bit holds element k, bit b,
-  from read_slang's element drivers, and stops on an array whose elements do not tile its
-  vector. It writes ``1_synth_rtl_names.v``, the synthesized netlist with those flops and
-  their output nets renamed (sign-off's ``files.synth``), and ``array_names.txt``, one
-  register bit per line.
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Elements N
+     - Bits W
+     - Registers
+   * - ``u_fft.u_stage_2`` line_i, line_q
+     - 32
+     - 11
+     - 704
+   * - ``u_fft.u_stage_3`` line_i, line_q
+     - 16
+     - 12
+     - 384
+   * - ``u_fft.u_stage_4`` line_i, line_q
+     - 8
+     - 13
+     - 208
+   * - ``u_fft.u_stage_5`` line_i, line_q
+     - 4
+     - 14
+     - 112
+   * - ``u_fft.u_stage_6`` line_i, line_q
+     - 2
+     - 15
+     - 60
+   * - ``u_fft.u_stage_7`` line_i, line_q
+     - 1
+     - 16
+     - 32
+   * - ``u_packer`` stage_word, ahead_word
+     - 4
+     - 32
+     - 256
+
+The 1,756 registers keep their cell suffix (``$_DFF_P_``, ``$_DFFE_PP_``). Their output nets
+take the same names, 1,594 of them. The other 162 are the outputs of the last element of each
+FFT delay line, which keep the stage output's name (``delayed_i[b]``, ``delayed_q[b]``). The
+flow also renames the 288 tie cells that it named after these registers.
+
+- ``scripts/array_names.py`` finds, for every unpacked array, which vector bit holds element
+  k, bit b, from read_slang's element drivers. It writes ``1_synth_rtl_names.v``, the
+  synthesized netlist with those flops and nets renamed (sign-off's ``files.synth``), and
+  ``array_names.txt``, which lists every renamed register and net. It stops on an array that
+  it cannot name as the RTL does: elements that do not tile the vector, one-bit elements, a
+  packed range that does not run down to 0, an unpacked range that does not start at 0, or
+  an array in a generate scope. ``make array-names-test`` (in CI) runs it on a small delay
+  line, whose flops must hold the bits that their names say, and on one design of each kind
+  that it must refuse.
 - Placement reads the netlist as synthesized. Global placement with its timing-driven repair
   places a renamed netlist differently (trial s2: the floorplans are equal, the placements
   are not), and the base layout is the start of the metal-only ECO, so it stays as built.
-- The final stage renames the base's routed database by ``array_names.txt`` before it writes
-  anything: 1,756 flops, their output nets, and the tie cells that the flow named after them.
-  No cell, pin or wire changes. The patched block inherits the names from the base.
+- The final stage (``flow/rtl_names.tcl``) renames the base's routed database by
+  ``array_names.txt`` before it writes anything. It stops when a listed register or net is
+  missing, or when a cell named after a register is neither its flop nor a tie cell. No
+  cell, pin or wire changes, and the patched block inherits the names from the base. The
+  scan chains are stitched before the rename, so the chain report that the chip team reads
+  is ``reports/scan_chains_final.txt``, which lists each chain's ends by their final names.
+
+This changes the frozen base's synthesis and final scripts, which the rule for ECOs keeps as
+they are. Only names change: every database up to the final stage is the one that the
+scripts of release 1.2's earlier runs built, and trial n1 found the final netlist and DEF
+equal to run r14's up to names and the order of their lines.
 
 Hand-off views
 --------------

@@ -174,6 +174,17 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        of the 1757"); scripts/array_names.py stops on an empty netlist ("holds modules [], not
        only savona_rx"), and on a netlist without the arrays' flops and on a memory reading
        without memories ("no flop of an unpacked array found").
+   * - n2
+     - 6837977
+     - The checks that the review of the register names asked for, seen failing on bad inputs
+       (flow/rtl_names.tcl on the 4_cts.odb of a start of run r15 that was stopped for this
+       change, whose names are those of the final stage's input). With the list of all 1,756 registers and 1,594 nets it renames
+       them and 288 tie cells, and the chain report names chain 3's first flop
+       u_fft.u_stage_3.line_q[11][11] (line_q[59] before). It stops without ARRAY_NAMES
+       ("ARRAY_NAMES is not set"), on the list's old two-field lines ("unreadable line"), on a
+       listed net that the database lacks ("cannot rename net") and on a listed register that
+       it lacks ("1756 registers found of the 1757"). ``make array-names-test`` passes six
+       designs, and fails when the one-bit stop is taken out of a copy of the script.
 
 Runs r12a-1 to r12c-2 built on a clean clone of 6986d04, with synthesis and the floorplan
 copied from place-sp (their stamps matched, and both stages repeat byte for byte); each later

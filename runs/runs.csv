@@ -64,3 +64,4 @@ y1,RTL at e4040fa (204e6b9) and the loss-flag ECO,rtl check on a copy of r14's p
 y2 y3,RTL at e4040fa (fe2cf2c) and the loss-flag ECO,rtl check on copies of r14's final databases with every unpacked array's registers renamed to RTL names: passes on both blocks at the default draw and with --seed 7; equiv passes,,,,,not checked,724384,58.1,15_release_1_2.rst
 s1 s2,RTL at e4040fa (working tree),synthesis with RTL register names: same logic but global placement differs (257 of about 60700 cells in r14's places after 3_1_global),,,,,not routed,724384,,15_release_1_2.rst
 n1,RTL at e4040fa (working tree),final stage renames r14's 5_5_opens by array_names.txt: 1756 flops and 1594 nets; netlist and DEF equal r14's up to names; rtl and equiv pass,,,,,not checked,724384,58.1,15_release_1_2.rst
+n2,RTL at e4040fa (6837977),fail-once runs of the final stage's rename checks and make array-names-test,,,,,not checked,724384,,15_release_1_2.rst

@@ -8,10 +8,10 @@ words enter on the west edge, records leave for the capture-memory controller on
 and the register ring runs along the south edge. What the ports and registers do is in
 *savona_rx interface*, and the design itself is in *savona_rx specification*.
 
-This is release 1.2 of the block, and it is not yet signed off. Every measured figure here
-comes from run r14, which ran ``make signoff RECORD=1`` from a clean checkout of commit
-5319843. The figures are those of the patched block, which is the block delivered, unless the
-text names the base. Sign-off status gives the verdict and the item that remains open.
+This is release 1.2 of the block, and it is signed off. Every measured figure here comes from
+run r15, which ran ``make signoff RECORD=1`` from a clean checkout of commit 6837977. The
+figures are those of the patched block, which is the block delivered, unless the text names
+the base. Sign-off status gives the verdicts.
 
 Changes from release 1.1
 ------------------------
@@ -63,7 +63,7 @@ Every signal pin is a rectangle of 0.2 x 1.0 um on the die edge, on Metal2 along
 south edges and on Metal3 along the east and west edges. The floorplan script spreads each
 interface evenly over its span in the order given, and the spans follow from the outline and
 the macro sizes, so the pins stay where they are as long as those do. The positions are pin
-centres in run r14.
+centres in run r15.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ to Metal4 over their own area.
 
 The routed signal wire of each layer is the length of the wire segments of every signal net in
 the patched block's final DEF (6_final.def), summed per layer. Sign-off's wire length figures
-of run r14 give the same lengths.
+of run r15 give the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ of run r14 give the same lengths.
 
    * - Layer
      - Use in the block
-     - Routed signal wire, run r14
+     - Routed signal wire, run r15
    * - Metal1
      - Cell rails and pin access
      - none
@@ -190,7 +190,7 @@ balance among themselves.
 
 The latency below is the clock arrival from the port to the register clock pins, taken at each
 register midway between its early and late arrival and averaged over the registers of the
-clock, with the macros left out. It is sign-off's clock arrival figure of run r14, and the
+clock, with the macros left out. It is sign-off's clock arrival figure of run r15, and the
 skew schedule report of ``make skew`` gives the same means at the slow and fast corners. The
 macros' own arrivals are in the skew schedule table.
 
@@ -240,7 +240,7 @@ create three clocks of the same waveform with no exception between them, so sign
 paths between the domains as if the edges reached the three pins together. Deliver the scan
 clock to core_clk, adc_clk and ring_clk with equal delay. A path between two domains loses
 as much hold margin as the scan clock reaches its launching port ahead of its capturing port.
-Shift-mode hold is met in run r14, and its worst slack is +0.063 ns at the fast corner.
+Shift-mode hold is met in run r15, and its worst slack is +0.063 ns at the fast corner.
 
 Port budgets
 ------------
@@ -398,7 +398,7 @@ chain needs a lockup latch.
 The chains are stitched by location after placement, so their order and lengths change from
 run to run. The flow writes each chain's clock, length, first and last flop to
 reports/scan_chains_final.txt in its build folder (``make final``), by the names of the
-delivered netlist. The patched block keeps the base's chains, and the scan shift of run r14
+delivered netlist. The patched block keeps the base's chains, and the scan shift of run r15
 found the lengths below in its routed netlist.
 
 .. list-table::
@@ -406,7 +406,7 @@ found the lengths below in its routed netlist.
 
    * - Chains
      - Clock
-     - Flops per chain, run r14
+     - Flops per chain, run r15
    * - 0 to 5
      - core_clk
      - 950 or 951 (5,703 in all)
@@ -508,7 +508,7 @@ read register at the slow corner and the worst hold path into the macro's inputs
 corner. Where the A_CLK and B_CLK figures of a macro differ, by 1 ps at most, the table gives
 A_CLK. The offsets are internal to the block, and you balance nothing for them.
 
-.. list-table:: Skew schedule, run r14 (ns)
+.. list-table:: Skew schedule, run r15 (ns)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -575,42 +575,28 @@ offset moves slack between the read and write halves of a loop and never adds to
 Sign-off status
 ---------------
 
-Release 1.2 is not signed off, for one item that is a fault of the command. Run r14 ran
-sign-off on the base and on the patched block. The base ended in ``SIGNOFF PASS`` with 28
-checks passing; lock, frozen, rebuilt, levels, faults and record do not apply to it. On the
-patched block 30 checks pass, lock, levels and record do not apply, and the rtl check is open,
-so that run ends in ``SIGNOFF OPEN``. Every setup and hold endpoint meets its slack in both modes
-at the three corners.
+Release 1.2 is signed off. Run r15 ran sign-off on the base and on the patched block. The base
+ended in ``SIGNOFF PASS`` with 28 checks passing; lock, frozen, rebuilt, levels, faults and
+record do not apply to it. The patched block ended in ``SIGNOFF PASS`` with 31 checks passing;
+lock, levels and record do not apply. Every setup and hold endpoint meets its slack in both
+modes at the three corners. ``signoff run signoff/savona_rx_eco.toml --release`` (run rel3, on
+r15's build) ends in ``SIGNOFF PASS`` with 33 checks passing, lock and record among them.
+Sign-off's DRC does not check metal density.
 
-The rtl check of the patched block fails on one register of the FFT's delay lines, which the
-ECO does not touch. On the patched RTL the check names the delay-line registers of bit 11 in
-u_fft.u_stage_3 line_q[0][11] to line_q[14][11] and cannot pair them with the netlist's
-line_q[11+12k]; these 15 registers go unmatched, and u_fft.u_stage_3.delayed_q[11] fails. With
-another draw of the check's samples (``--seed 7``) u_fft.u_stage_3 passes and bit 12 of
-u_fft.u_stage_4's delay line goes unpaired instead, and the base's check, which passes at the
-default draw, fails with that draw on registers of 2-D arrays in u_packer that go unpaired.
-At the default draw the base's rtl check proves every register
-of the same u_fft netlist against the frozen RTL, which differs from the patched RTL only in
-rtl/packer.sv. signoff/pending therefore lists the item as a fault of the command
-(savona_rx_eco:rtl:registers). What stands in: equivalence of the patched netlist with the
-patched RTL's synthesis passes register by register, and the testbench, the loss_flag run
-included, passes on the patched RTL and on both of its netlists.
-
-``signoff run signoff/savona_rx_eco.toml --release`` (run rel2, on r14's build) ends
-in ``SIGNOFF FAIL`` on that item alone, since the release bars fail any open item; the other 31
-checks pass. Sign-off's DRC does not check metal density.
+The rtl check of the patched block, open in runs r13 and r14 on registers of the FFT's delay
+lines that the ECO does not touch, passes since the delivered netlist names those registers as
+the RTL does (Changes from release 1.1). signoff/pending holds no item of the command.
 
 The project's own scripts that ``make signoff`` runs with the command passed on the base and
 on the patched block: the scan shift, the four-state simulation, scripts/check_floorplan.py,
 scripts/check_views.py, the synchronizer pair check and the record port report. The spare
 cell check passed, and the ECO script stopped on each of its four faulty change files as it
-should. ``make signoff`` ended without an error in run r14, since the command's verdict on the
-patched block is open rather than failed; the SIGNOFF lines of its output give the verdicts.
+should.
 
 Unless a row says otherwise, the figures are those of the patched block at the slow corner in
 the functional mode.
 
-.. list-table:: Sign-off figures of the patched block, run r14
+.. list-table:: Sign-off figures of the patched block, run r15
    :header-rows: 1
    :widths: 30 36 18 16
 
@@ -620,7 +606,7 @@ the functional mode.
      - Status
    * - Setup, func
      - +0.079 ns slow (u_disc.s5_lag_re[31] to u_disc.s6_y0[8]), +1.369 ns typical and
-       +2.060 ns fast (rec_ready to u_packer.ahead_word[97])
+       +2.060 ns fast (rec_ready to u_packer.ahead_word[0][1])
      - 0
      - pass
    * - Hold, func
@@ -677,10 +663,10 @@ the functional mode.
      - none
      - pass
    * - RTL against the routed netlist (rtl check)
-     - 1 of 6,185 registers' next states differ (u_fft.u_stage_3.delayed_q[11]), listed as a
-       fault of the command
+     - 6,006 of 6,200 registers' next states proved equal to the patched RTL and the other
+       194 equal over 20,000 random cycles; every clock, reset, macro input and output proved
      - 0
-     - open
+     - pass
    * - Frozen base
      - No change to the base layers, pins, pin order, outline or clock tree. 0 cells added,
        removed, moved or resized, and 12 nets rerouted.
@@ -707,7 +693,6 @@ the functional mode.
      - about 32,000 planned
      - fail
 
-signoff/pending holds two rows. The first is placed_cells_plan. The cell count is far above
-the requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
-planned size is corrected, and the locked limit states 64,000 cells. The second is the rtl
-check's fault of the command described above.
+signoff/pending holds one row, placed_cells_plan. The cell count is far above the
+requirement's estimate even with NUM_HYP at the bottom of its range, so the specification's
+planned size is corrected, and the locked limit states 64,000 cells.

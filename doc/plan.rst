@@ -1305,9 +1305,10 @@ flow also renames the 288 tie cells that it named after these registers.
   is ``reports/scan_chains_final.txt``, which lists each chain's ends by their final names.
 
 This changes the frozen base's synthesis and final scripts, which the rule for ECOs keeps as
-they are. Only names change: every database up to the final stage is the one that the
-scripts of release 1.2's earlier runs built, and trial n1 found the final netlist and DEF
-equal to run r14's up to names and the order of their lines.
+they are. Only names change. Trial n1 found the final netlist and DEF equal to run r14's up to
+names and the order of their lines, run r15 repeated every sign-off figure of r14, and r15's
+final DEF equals the DEF of its database before the rename, line for line once the names are
+applied.
 
 Hand-off views
 --------------
@@ -1412,26 +1413,26 @@ Sizes and results
    * - Core and die outline
      - core 1,817.28 x 1,391.04 um, die 1,837.84 x 1,413.72 um (run ties-3)
    * - Setup and hold slack at both corners
-     - Routed, release 1.2 (run r14 on 5319843, base and patched block alike): setup
+     - Routed, release 1.2 (run r15 on 6837977, base and patched block alike, as run r14): setup
        +0.079 ns at the slow corner; hold +0.079 ns slow and +0.036 ns fast in ``func``,
        +0.063 ns fast in ``shift``. Release 1.1 (run full19): setup +0.010 ns, hold +0.046 ns slow and
        +0.011 ns fast in ``func``, +0.059 ns fast in ``shift``. Release 1.0 (run full16): setup
        +0.038 ns, hold +0.070 and +0.050 ns in ``func``, +0.062 ns in ``shift``.
    * - Skew schedule and hold-buffer share
-     - run r14 after routing (``make skew``): latest core flop 2.018 ns (late arrival), skew
+     - run r15 after routing (``make skew``): latest core flop 2.018 ns (late arrival), skew
        0.276 ns among flops without an offset (0.140 ns at the fast corner), macro offsets
        0.439 to 0.592 ns early at the slow corner and 0.194 to 0.261 ns at the fast, hold
        buffers 1.18% of the standard-cell area (684 cells, 244 at macro inputs)
    * - Static IR drop and power
-     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run r14)
+     - 0.060% on VDD and 0.084% on VSS at 94.02 mW on the workload (run r15)
    * - Routed cells and utilization
-     - 56,647 placed cells with 1,576 spares, 58.1% placed; 60,950 cells and 62.2% of the core routed (run r14)
+     - 56,647 placed cells with 1,576 spares, 58.1% placed; 60,950 cells and 62.2% of the core routed (run r15)
    * - Spare cells
      - 105 clusters, 1,577 cells and 15,945 um2 with the split tie, 1.69% of the
-       standard-cell area, every gate within 97.9 um of a cluster's centre (run r14)
+       standard-cell area, every gate within 97.9 um of a cluster's centre (run r15)
    * - Record port and synchronizers
      - record registers at their pins and 22 synchronizer pairs on one leaf net each, as in
-       release 1.1 (run r14)
+       release 1.1 (run r15)
    * - Frame cycles and decisions per frame (workload)
      - 144.00 and 79.00 on the RTL (``scripts/run_bench.sh workload``)
 

@@ -185,6 +185,21 @@ RTL frozen at e4040fa, and every run here is at the Makefile's 8 threads.
        listed net that the database lacks ("cannot rename net") and on a listed register that
        it lacks ("1756 registers found of the 1757"). ``make array-names-test`` passes six
        designs, and fails when the one-bit stop is taken out of a copy of the script.
+   * - r15
+     - 6837977
+     - ``make signoff RECORD=1`` from a clean checkout at 8 threads, with the register names.
+       Base: SIGNOFF PASS, 28 checks. Patched block: SIGNOFF PASS, 31 checks (rtl 7 of 7,
+       equiv 6 of 6, frozen 5 of 5 with 12 nets rerouted, rebuilt 6 of 6). The final stage
+       renamed 1,756 registers, 288 tie cells and 1,594 nets. Every figure of runs/signoff.csv
+       equals r14's, and every own script passes on both blocks with r14's figures. Read
+       after the run: the base's 6_final.def equals a DEF written from its 5_5_opens.odb, line
+       for line once the list's names are applied (1,146,034 lines each).
+   * - rel3
+     - 5af499c
+     - ``signoff run signoff/savona_rx_eco.toml --release`` from a clean clone beside the
+       lock, on r15's build: SIGNOFF PASS, 33 checks
+       (lock 1 of 1, record 17 of 17, rebuilt 6 of 6, rtl, faults and frozen among them;
+       levels does not apply).
 
 Runs r12a-1 to r12c-2 built on a clean clone of 6986d04, with synthesis and the floorplan
 copied from place-sp (their stamps matched, and both stages repeat byte for byte); each later
@@ -291,31 +306,63 @@ The trace now stops with an error at its limit (24 levels) instead of leaving ce
 
 Release 1.1's databases trace within 12 levels, so the higher limit changed no placement.
 
+Register names
+--------------
+
+The rtl check of the patched block failed in r13 and r14 on registers that the ECO does not
+touch, and trials x5 and x6 showed that the failure followed the check's sample draw: it
+paired the registers of the RTL's unpacked arrays (line_q[k][b]) with the netlist's flat
+names (line_q[n]) and went wrong on some draws, the base's included. Probes y2 and y3 renamed
+those registers in copies of r14's databases, and the check passed at both draws on both
+blocks. Trials s1 and s2 showed that placement follows the names, so the flow renames at the
+final stage (n1), and the review of the change added the checks of n2. Run r15 is the first
+full build with the names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rtl, patched block
+     - Verdict, patched block
+     - ``--release``
+   * - r14 and rel2
+     - open, u_fft.u_stage_3.delayed_q[11] through 15 unpaired registers
+     - SIGNOFF OPEN, 30 checks pass
+     - SIGNOFF FAIL, 31 pass
+   * - r15 and rel3
+     - pass, 6,006 of 6,200 registers proved and 194 over 20,000 random cycles
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 33 checks
+
+Not checked: the databases of r15 were not compared byte for byte with r14's, whose build is
+gone; every sign-off figure and every own script's figure is equal.
+
 Timing
 ------
 
 Worst paths of each mode and corner in sign-off's reports (``scripts/worst_paths.py`` on the
-report.json of each run):
+report.json of each run). Run r15 gave every slack of r14 unchanged; its paths carry the RTL's
+register names (u_packer.ahead_word[0][1] was ahead_word[97] in r14):
 
 .. list-table::
    :header-rows: 1
 
    * - Kind, mode, corner
      - Release 1.1 (full19)
-     - Base (r14)
-     - Patched block (r14)
+     - Base (r15)
+     - Patched block (r15)
    * - setup, func, slow
      - +0.010 ns, u_disc.u_prev_bin.rd_data[17]$_DFF_P_/Q to u_disc.s4_product1_sum[28]$_DFF_P_/D
      - +0.079 ns, u_disc.s5_lag_re[31]$_DFF_P_/Q to u_disc.s6_y0[8]$_DFF_P_/D
      - +0.079 ns, u_disc.s5_lag_re[31]$_DFF_P_/Q to u_disc.s6_y0[8]$_DFF_P_/D
    * - setup, func, typ
      - +1.465 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
-     - +1.369 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
-     - +1.369 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
+     - +1.369 ns, rec_ready to u_packer.ahead_word[0][1]$_DFFE_PP_/D
+     - +1.369 ns, rec_ready to u_packer.ahead_word[0][1]$_DFFE_PP_/D
    * - setup, func, fast
      - +2.117 ns, rec_ready to u_packer.ahead_head[1]$_DFF_PN0_/D
-     - +2.060 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
-     - +2.060 ns, rec_ready to u_packer.ahead_word[97]$_DFFE_PP_/D
+     - +2.060 ns, rec_ready to u_packer.ahead_word[0][1]$_DFFE_PP_/D
+     - +2.060 ns, rec_ready to u_packer.ahead_word[0][1]$_DFFE_PP_/D
    * - setup, shift, slow
      - +24.414 ns, core_rst_n to u_cfg.g_sync[1].u_hi_gate.u_cell/GATE
      - +24.419 ns, core_rst_n to u_cfg.g_sync[0].u_hi_gate.u_cell/GATE
@@ -342,22 +389,22 @@ report.json of each run):
      - +0.036 ns, u_corr.read_ch[6]$_DFF_P_/Q to u_corr.u_win_lo.u_mem/A_ADDR[6]
    * - hold, shift, slow
      - +0.240 ns, u_fft.u_stage_4.line_q[19]$_DFF_P_/Q to u_packer.buffer_write_addr[0]$_DFF_PN0_/SCD
-     - +0.264 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
-     - +0.264 ns, u_fft.u_stage_3.line_q[164]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
+     - +0.264 ns, u_fft.u_stage_3.line_q[2][8]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
+     - +0.264 ns, u_fft.u_stage_3.line_q[2][8]$_DFF_P_/Q to u_disc.s9_cfo[10]$_DFF_P_/SCD
    * - hold, shift, typ
      - +0.136 ns, u_fft.u_stage_4.line_q[19]$_DFF_P_/Q to u_packer.buffer_write_addr[0]$_DFF_PN0_/SCD
-     - +0.146 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
-     - +0.146 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+     - +0.146 ns, u_fft.u_stage_2.line_q[26][6]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+     - +0.146 ns, u_fft.u_stage_2.line_q[26][6]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
    * - hold, shift, fast
      - +0.059 ns, u_ring.data_hold[5]$_DFFE_PP_/Q to u_ring.reg_wdata[5]$_DFFE_PP_/D
-     - +0.063 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
-     - +0.063 ns, u_fft.u_stage_2.line_q[61]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+     - +0.063 ns, u_fft.u_stage_2.line_q[26][6]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
+     - +0.063 ns, u_fft.u_stage_2.line_q[26][6]$_DFF_P_/Q to u_corr.s11_first1$_DFF_P_/SCD
 
-The two thin paths of release 1.1 stay positive in r14: the u_disc.u_prev_bin read into the
-stage 4 adder and the window word into u_corr.u_win_hi. r12s's only miss, rec_ready to
+The two thin paths of release 1.1 stay positive in r14 and r15: the u_disc.u_prev_bin read
+into the stage 4 adder and the window word into u_corr.u_win_hi. r12s's only miss, rec_ready to
 u_packer.ahead_head[1] at the slow corner (-0.016 ns), is closed; the worst setup path at the
 slow corner is now inside u_disc (+0.079 ns), and rec_ready's worst path ends on
-u_packer.ahead_word[97] (+1.369 ns typical, +2.060 ns fast).
+u_packer.ahead_word[0][1] (+1.369 ns typical, +2.060 ns fast).
 
 The cause of r12s's miss, read in trial t1: the path crosses the record buffer's macro between
 the record channel and the strip below the stack (u_packer._3291_, a NOR2, drives the record

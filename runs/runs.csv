@@ -65,3 +65,5 @@ y2 y3,RTL at e4040fa (fe2cf2c) and the loss-flag ECO,rtl check on copies of r14'
 s1 s2,RTL at e4040fa (working tree),synthesis with RTL register names: same logic but global placement differs (257 of about 60700 cells in r14's places after 3_1_global),,,,,not routed,724384,,15_release_1_2.rst
 n1,RTL at e4040fa (working tree),final stage renames r14's 5_5_opens by array_names.txt: 1756 flops and 1594 nets; netlist and DEF equal r14's up to names; rtl and equiv pass,,,,,not checked,724384,58.1,15_release_1_2.rst
 n2,RTL at e4040fa (6837977),fail-once runs of the final stage's rename checks and make array-names-test,,,,,not checked,724384,,15_release_1_2.rst
+r15,RTL at e4040fa (6837977) and the loss-flag ECO,make signoff RECORD=1 from a clean checkout with RTL register names: base SIGNOFF PASS (28 checks); ECO SIGNOFF PASS (31 checks; rtl passes); own scripts pass; figures equal r14's,0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst
+rel3,RTL at e4040fa (5af499c) and the loss-flag ECO,signoff run --release of the ECO configuration on r15's build: SIGNOFF PASS (33 checks; lock and record pass),0.079,,0.036,0,0 markers; 0 antenna nets,724384,58.1,15_release_1_2.rst

@@ -8,7 +8,7 @@ packets leave as timestamped 32-bit records on a valid/ready port. The block is 
 SystemVerilog and built flat for IHP SG13G2 at 144 MHz, with seven SRAM macros, three clocks,
 full scan and clock gating.
 
-![Routed layout of the patched block, runs r13 and r14 (release 1.2)](runs/layout.png)
+![Routed layout of the patched block, run r15 (release 1.2)](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them
@@ -18,49 +18,39 @@ The integration notes for the chip are in [doc/integration.rst](doc/integration.
 
 ## Status
 
-Release 1.2 puts 105 clusters of spare cells into the base layout and fixes the loss flag of
-a DECISION record refused in the cycle of a packet event as a metal-only ECO on four of them
-(see [doc/plan.rst](doc/plan.rst), sections Spare cells and ECO on spare cells). It is not
-signed off: the base is, and on the patched block one check stays open on a fault of the
-command.
+Release 1.2 is signed off. It puts 105 clusters of spare cells into the base layout and fixes
+the loss flag of a DECISION record refused in the cycle of a packet event as a metal-only ECO
+on four of them (see [doc/plan.rst](doc/plan.rst), sections Spare cells and ECO on spare
+cells).
 
-`make signoff RECORD=1` from a clean checkout of commit 5319843 at the Makefile's 8 threads
-(run r14) signs off the base with `signoff/savona_rx.toml` and the patched block with
+`make signoff RECORD=1` from a clean checkout of commit 6837977 at the Makefile's 8 threads
+(run r15) signs off the base with `signoff/savona_rx.toml` and the patched block with
 `signoff/savona_rx_eco.toml`:
 
 - Base: `SIGNOFF PASS`, 28 checks passing (lock, frozen, rebuilt, levels, faults and record
-  do not apply).
-- Patched block: `SIGNOFF OPEN`, 30 checks passing; rtl is open on its row in
-  [signoff/pending](signoff/pending) as a fault of the command (below). Its `[frozen]`
-  figures are 0 cells added, removed, moved and resized, with 12 nets rerouted.
+  do not apply). It covers the frozen RTL, its bench, coverage and mutants, and the base
+  layout with its spares: timing in both modes at three corners, the power grid and IR drop,
+  DRC, LVS and antennas, and equivalence of its netlist with the frozen RTL.
+- Patched block: `SIGNOFF PASS`, 31 checks passing (lock, levels and record do not apply).
+  It covers the patched RTL and bench (the loss_flag run included), the patched layout with
+  the same checks, the committed views against a rebuild, and the `[frozen]` figures against
+  the base's final database: 0 cells added, removed, moved and resized, with 12 nets
+  rerouted.
+- `signoff run signoff/savona_rx_eco.toml --release` on that build (run rel3, from a clean
+  clone of 5af499c beside the locked limits): `SIGNOFF PASS`, 33 checks
+  passing (lock and record included; levels does not apply).
 - The project's own scripts pass on both blocks: scan shift through 8 of 8 chains, four-state
   after reset, floorplan check, view check, 22 synchronizer pairs, record port, spare cells and
   the four ECO fault runs.
 
 Worst setup is +0.079 ns and worst functional hold +0.036 ns (fast corner), on both blocks.
-Release 1.2's earlier miss (rec_ready to u_packer.ahead_head[1], -0.016 ns in run r12s) came
-from the ECO's router rerouting a net that no repair had touched; the ECO's last pass now
-repairs setup on the extracted result by sizing cells (three in this build). The record is
+The rtl check, open on the patched block in runs r13 and r14, now passes: it paired the
+registers of the RTL's unpacked arrays with the netlist's flat names by its sample draw and
+failed on some draws. The netlist for sign-off and the final databases now name those 1,756
+registers as the RTL does (u_fft.u_stage_3.line_q[0][11] rather than line_q[191]), while
+placement and routing still run on the synthesized names (see [doc/plan.rst](doc/plan.rst),
+section Register names). Every figure of run r15 equals run r14's. The record is
 [runs/15_release_1_2.rst](runs/15_release_1_2.rst).
-
-Open items of release 1.2:
-
-- The rtl check of the patched block fails on one register of the FFT's delay lines, which
-  the ECO does not touch: it cannot pair bit 11 of u_fft.u_stage_3's delay-line words with
-  the netlist's registers, so u_fft.u_stage_3.delayed_q[11] fails. The failure moves with the
-  check's sample draw: with `--seed 7` it is bit 12 of u_fft.u_stage_4's words instead, and the
-  base, which passes at the default draw, fails with `--seed 7` on 2-D packer registers that
-  go unpaired (u_packer.stage_word[3][22] and more). It stands in signoff/pending
-  as a 'tool:' row; equiv proves the patched netlist equal to the patched RTL's synthesis
-  register by register, and the bench (the loss_flag run included) passes on the patched RTL
-  and on both of its netlists. Every unpaired register belongs to a 2-D array whose bits the
-  netlist names flat (line_q[14][11] against line_q[179]); synthesis that kept the RTL's 2-D
-  names might let the check pair them by name, but it renames registers of the base, so it
-  needs a new base and was not tried.
-- `signoff run signoff/savona_rx_eco.toml --release` therefore ends in `SIGNOFF FAIL` on that
-  item alone (31 checks pass): the release bars fail any open item. Run rel2 ran it from a
-  clean clone of a78fe38 (which records r14's figures) on r14's build; rel1 gave the same on
-  r13's build.
 
 Release 1.1 is commit 9f2a2ec, signed off by run full19 (`SIGNOFF PASS`, 31 checks, and 32
 with `--release`), recorded in [runs/14_release_1_1.rst](runs/14_release_1_1.rst). Release
@@ -71,15 +61,14 @@ The RTL is frozen at e4040fa (NUM_HYP 4), and the base is built from it. The ECO
 `eco/loss_flag.patch`, applied by make to a copy under `build/eco`; the bench run
 `+test=loss_flag` fails on the frozen RTL (7 misplaced loss flags) and passes on the patched
 copy. The outline is frozen in the floorplan script, and the LEF's pins, size and
-obstructions are those of release 1.1. [signoff/pending](signoff/pending) holds the project's
-own row on the placed cell count against the requirement's estimate of about 32,000 (the
-locked limits state 64,000) and the rtl row above.
+obstructions are those of release 1.1. [signoff/pending](signoff/pending) holds one row, the
+project's own, on the placed cell count against the requirement's estimate of about 32,000
+(the locked limits state 64,000).
 
-The figures below are run r14's, on the base (B) and the patched block (P) where they
-differ. Run r13 (a clean checkout of 12efb8a, which differs only in the committed views) wrote
-the same databases byte for byte and gave the same figures.
+The figures below are run r15's, on the base (B) and the patched block (P) where they
+differ.
 
-| Target (specification) | Limit | Measured, release 1.2 (run r14) | Release 1.1 (full19) |
+| Target (specification) | Limit | Measured, release 1.2 (run r15) | Release 1.1 (full19) |
 |---|---|---|---|
 | Throughput, core cycles per frame | at most 144 | 144 | 144 |
 | Channel decisions per frame | at least 79 | 79 | 79 |
@@ -100,7 +89,7 @@ the same databases byte for byte and gave the same figures.
 | Power on the workload | reported | 94.02 mW | 94.02 mW |
 | DRC and LVS | no marker | pass, B and P (kit deck with 862 rules, no marker; LVS with the macros as black boxes) | pass |
 | Antenna | no net over the ratio | pass, 0 nets, B and P | pass |
-| Equivalence and RTL | proved | equiv pass, B and P; rtl pass on B, **open on P**: a fault of the command (pending 'tool:' row) | pass |
+| Equivalence and RTL | proved | pass, B and P | pass |
 | Committed views against a rebuild (sign-off's rebuilt, P) | equal | pass: LEF, both Liberty, both SDC and the skew schedule | pass |
 | Hand-off views against the routed block (own script) | 10 ps or 1% at 0, 15 and 50 fF | pass on B and P: arcs within 1.4 ps slow and 0.6 ps fast at 15 fF, 3.0 and 2.8 ps at 50 fF (ring_out); LEF exact | pass (3.0 ps at 50 fF) |
 | Scan shift through every chain at 25 MHz (own script) | every chain shifts | 8 of 8 chains on the base and on the patched netlist | 8 of 8 |
@@ -113,9 +102,18 @@ The cell count is far above the requirement's estimate of 32,000 even with NUM_H
 bottom of its range, so the specification's planned size is corrected (section "Sizes and
 results" of the specification) and no logic was added or cut to reach a size.
 
-Known weaknesses, besides the open items above:
+Known weaknesses:
 
-- The functional hold margin at the fast corner is +0.036 ns (run r14). The ECO's functional
+- Global placement with its timing-driven repair places a netlist differently when only its
+  register names change (trial s2), and the cause in the placer was not traced. The RTL names
+  are therefore given at the final stage, so the databases and reports before it (3_place to
+  5_5_opens, reports/scan_chains.txt and the flow's logs) use the synthesized vector names;
+  array_names.txt in the build folder maps them. The renaming stops synthesis on an array of
+  a form that it cannot name (one-bit elements, a packed range that does not end at 0, an
+  array in a generate scope), so such an array in later RTL needs the script extended first.
+- `make signoff` ends without an error when a verdict is `SIGNOFF OPEN`, which is the
+  command's exit status for an open item; read the SIGNOFF lines of its output.
+- The functional hold margin at the fast corner is +0.036 ns (runs r14 and r15). The ECO's functional
   pass times the nets that it changes by their placement, and its router reroutes nets that
   no repair touched (893 nets changed by more than 2 fF in run r12s); the last pass mends
   setup by sizing alone, so a miss that sizing cannot mend would stay. The flow's skew script
@@ -171,8 +169,8 @@ It runs `signoff run signoff/savona_rx.toml --only lock,design,bench,coverage,mu
 same with `--only lock,design,bench` on the ECO's configuration `signoff/savona_rx_eco.toml`
 (after `make eco-rtl` writes the patched copy), then the flow through placement (which fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the floorplan and scan target check, the record-port trace test, and
-`signoff run --early` on the placed database.
+unconnected supply), the floorplan and scan target check, the record-port trace test, the
+register naming test, and `signoff run --early` on the placed database.
 
 Other targets:
 
@@ -192,6 +190,7 @@ Other targets:
 | `make spares` | the spare clusters of the base and of the patched block: count, mix, area share, the largest distance from a gate to a cluster, the used spares and a picture |
 | `make eco-faults` | the ECO script on four bad change files (a missing spare, a wrong cell, a spare beyond 200 um, a used spare), each of which it must refuse |
 | `make record-trace-test` | plants a chain of 30 buffers behind rec_ready and expects the record-port trace to stop at its limit |
+| `make array-names-test` | runs `scripts/array_names.py`, which names the registers of unpacked arrays as the RTL does, on six small designs in `tests/cases/array_names`: a delay line whose flops must hold the bits their names say, and five arrays that it must refuse |
 | `make sync-pairs` | the 22 synchronizer pairs of the final database: a cell between the two flops, flops more than 4 um apart or on two leaf clock nets fail it, and each pair's distance, arrival difference, setup and hold slack are written to `build/flow/reports/sync_pairs.txt` |
 | `make record-port` | the record port of the final database at both corners: each pin's register, its distance and wire to the pin, the transition at 15 and 50 fF, and the Liberty arcs against flat timing, in `build/flow/reports/record_port_*.txt` |
 | `make check` | floorplan and scan targets of the placed database |

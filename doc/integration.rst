@@ -338,6 +338,10 @@ comes up only while both of its clocks run. It also assumes that the reset laste
 for the other side to acknowledge it, up to four cycles of the other side's clock. A shorter
 pulse is allowed and only delays the link by the rest of that time.
 
+Each clock may stop and start again in operation. While core_clk is stopped, ADC words beyond
+the FIFO are dropped and set adc_overflow, and ring accesses are refused with status 1. A
+stopped adc_clk gives one gap restart.
+
 While the logic behind a port is in reset, the port accepts nothing. rec_valid is 0 during a
 core reset, ADC words are dropped until the ADC link is up, and the ring node refuses accesses
 with status 1 until the core link is up. The edge counts after each release are given in

@@ -179,10 +179,13 @@ The samples are 128 MS/s complex baseband with the local oscillator on channel 3
 is the DC bin.
 
 Words cross into the core through an 8-word FIFO, and the core takes at most one sample per
-core cycle. A sustained 64 MHz word rate (128 MS/s) needs 128 of every 144 core cycles. A word
-that arrives while the FIFO is full is dropped and sets the sticky STATUS bit adc_overflow,
-which only an ADC or core reset clears. While the crossing is not linked (during and just
-after a reset of either side) words are dropped without setting adc_overflow.
+core cycle. The FIFO holds 8 words besides the one that the core has read out (the core reads a
+word one cycle before it takes the word's first sample), and an entry read out takes a new word
+from the third ``adc_clk`` edge after the read, or the fourth when the synchronizer's first flop
+resolves late. A sustained 64 MHz word rate (128 MS/s) needs 128 of every 144 core cycles. A
+word that arrives while the FIFO is full is dropped and sets the sticky STATUS bit
+adc_overflow, which only an ADC or core reset clears. While the crossing is not linked (during
+and just after a reset of either side) words are dropped without setting adc_overflow.
 
 Frames and restarts
 ~~~~~~~~~~~~~~~~~~~
@@ -208,12 +211,14 @@ next frame's samples arrive, so the last frame before a gap is cut too. A restar
 every channel's second valid bit, so each channel's next visit starts from cleared history and
 closes an open packet with an END record of reason TRUNC (or LOST).
 
-The restart is a pulse of one core cycle. A bin that is in the FFT's output register in that
-cycle or earlier has read both valid bits of its channel there, and its visit completes with
-them, so it writes its history and window, queues its packet records and counts in its frame as
-usual. The FFT emits no bin after the pulse until position 0 of the first whole frame after the
-restart, which comes with sample 142, and every visit from then on sees the cleared second
-valid bits.
+The restart is a pulse of one core cycle. A bin that is in the FFT's output register in the
+pulse's cycle or earlier has read both valid bits of its channel there, and its visit completes
+with them, so it writes its history and window, queues its packet records and counts in its
+frame as usual. The FFT emits no bin after the pulse until position 0 of the first whole frame
+after the restart, which comes with sample 142, and every visit from then on sees the cleared
+second valid bits. The pulse of an ADC reset is in the cycle that begins at the second
+``core_clk`` edge after the one at which the core side sees the ADC side's hold, and a word that
+the core read out before that edge can still hand on a sample until then.
 
 GAP_COUNT adds 1 for each restart by an ADC reset or a gap. A gap is detected only while the
 crossing is linked, and an ADC reset restarts when the core side first sees the ADC side held,
@@ -331,7 +336,9 @@ side (a word counts there from its read until the port takes it). With ``rec_rea
 the packer therefore holds at most 261 words, 256 counted in N and 5 at the port side.
 
 In every cycle the packer decides on the DECISION record first and on the packet event second,
-with N and the staging queue's word count S as they stand at the start of the cycle.
+with N and the staging queue's word count S as they stand at the start of the cycle. A packet
+event is decided in cycle T + 15 of its visit, and a frame's DECISION record in cycle T + 16 of
+its position 127, with T as in Record formats.
 
 .. list-table::
    :header-rows: 1
@@ -361,13 +368,12 @@ A refused event or DECISION record leaves the loss flag pending, and the first r
 a later cycle carries it in bit [28] and clears it. Within one cycle the DECISION record comes
 first, so a DECISION record taken in the cycle of a packet event carries a pending flag and the
 event's word carries 0. A DECISION record refused in the cycle in which a packet event is queued
-gives its flag to that event, and leaves no flag pending. Release 1.2 brings this rule. Up to
-release 1.1 that event carried only a flag that was already pending, and the refusal's flag went
-to the next record queued in a later cycle. The reference model, which has no cycles, puts the
-flag on the same record when the event follows the refused DECISION record in its own order,
-which is the case in the same cycle. Within the window in which frame f + 1's packet records
-and frame f's DECISION record interleave freely, the model's order can differ from the port's,
-so the flag is checked against the port's order. The refusals have these outcomes.
+gives its flag to that event, and leaves no flag pending. The reference model, which has no
+cycles, puts the flag on the same record when the event follows the refused DECISION record in
+its own order, which is the case in the same cycle. Within the window in which frame f + 1's
+packet records and frame f's DECISION record interleave freely, the model's order can differ
+from the port's, so the flag is checked against the port's order. The refusals have these
+outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +458,10 @@ An acting node does the following.
        in the cycle after it samples the frame's last hop-count bit (input bit 5), when the
        core-side link is down in the cycle after it samples input bit 11 of a read or bit 43
        of a write, or when the core's acknowledge is not back before the node outputs data bit
-       12 (read) or the status bit (write).
+       12 (read) or the status bit (write). A request closes at the third ``ring_clk`` edge
+       after the core toggles its acknowledge (the fourth when the synchronizer's first flop
+       resolves late), so a frame whose bit 5 is sampled at that edge or later is not refused
+       for it.
 
 The node issues its request to the core at the edge that samples input bit 12 of a read or bit
 44 of a write, once the address or the write data is complete. The core's acknowledge must
@@ -687,7 +696,7 @@ synchronizers that resolve late.
    * - core_rst_n
      - Ring frames served (input bit 11 of a read, or bit 43 of a write, sampled at or after
        the edge)
-     - ``ring_clk`` edge 4, 3 to 5
+     - ``ring_clk`` edge 3 or 4, 5 at most
    * - adc_rst_n
      - ADC words taken (``adc_valid`` sampled at or after the edge)
      - ``adc_clk`` edge 8 or 9, 10 at most

@@ -187,8 +187,10 @@ same integers. Butterflies never overflow, and the output is 16 bits. After stag
 at position p is X[bitrev7(p)], and the bins leave in position order.
 
 Inputs within +-180 never saturate a rotation, and against a floating-point FFT the output then
-differs by at most 8.3 LSB (2.2 LSB rms, ``python3 model/check_model.py``). Full-scale random
-input saturates a few values in 100,000, at the stage 2 rotation.
+differs by 2.2 LSB rms. The largest difference in 50,000 random frames with I and Q uniform in
+-180 to 180 is 11.1 LSB (8.9 LSB in one component, ``python3 model/check_model.py --fft-frames
+50000``). It is the largest of that sample and not a bound. Full-scale random input
+saturates a few values in 100,000, at the stage 2 rotation.
 
 Channel map
 ~~~~~~~~~~~
@@ -352,6 +354,9 @@ correlator:
      - Without energy or at count = MAX_BITS, END(LOST) and IDLE. Otherwise the bit is
        counted.
 
+The bit count has 12 bits and wraps from 4095 to 0. A MAX_BITS written below an open packet's
+bit count therefore ends that packet only when its count comes round to the new value.
+
 The record formats, the room rule and the outcome of each refused event are in
 *savona_rx interface*, section Order and loss. The room rule checks an occupancy count of the
 words in the packer's 4-word staging queue, the words of a DECISION record taken and not yet
@@ -457,9 +462,10 @@ on its D pin, with no buffer between, so that the whole cycle less one clock-to-
 setup time is left for the first flop to settle. The two flops stand next to each other, the
 second stacked on the first in the neighbouring row at the same x (centres 3.78 um apart), and
 hang on one leaf clock net, so that the capturing flop's clock is the launching flop's and
-no skew between two leaf nets comes off the settling time. The netlist has 20 pairs: the
-ADC FIFO's write pointer (5 bits) and read pointer (4 bits), the hold and acknowledge of the
-four link_reset sides (2 bits each), and the three reset synchronizers.
+no skew between two leaf nets comes off the settling time. The netlist has 22 pairs: the
+ADC FIFO's write pointer with the overflow flag (5 bits) and read pointer (4 bits), the ring
+node's request and acknowledge toggles (1 bit each), the hold and acknowledge of the four
+link_reset sides (2 bits each), and the three reset synchronizers.
 
 Placement stacks each pair and locks both flops, so that no later legalization moves them.
 The clock tree step joins each pair on one leaf net right after the builder's tree, ahead of
@@ -469,7 +475,7 @@ limit of 8. With both nets full, the second flop's clock pin is exchanged with t
 first net's flop nearest the second net's driver that belongs to no synchronizer, and the
 flow stops if there is none. The routing stage's tree pass repeats the join after its
 balancing, and the ECO's clock delays move whole nets. A join adds one load to a leaf net,
-and sign-off's clock pin slew check judges the result. ``make sync-pairs`` checks all 20
+and sign-off's clock pin slew check judges the result. ``make sync-pairs`` checks all 22
 pairs on the final database: it fails a pair with a cell between its flops, with flops more
 than 4 um apart, or on two leaf nets, and reports for each pair the distance, the difference
 of the clock arrivals, the setup slack at the slow corner and the hold slack at the fast.

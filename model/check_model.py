@@ -20,16 +20,22 @@ def check(name, passed, detail=""):
     print(f"{'PASS' if passed else 'FAIL'} {name} {detail}", flush=True)
 
 
+# Frames of the FFT check: python3 model/check_model.py --fft-frames N draws N instead of 2000
+FFT_FRAMES = int(sys.argv[sys.argv.index("--fft-frames") + 1]) if "--fft-frames" in sys.argv else 2000
+
+
 def check_fft():
     # Inputs within +-180 never saturate a twiddle stage, so only rounding is left
     rng = np.random.default_rng(11)
-    samples_i = rng.integers(-180, 181, (2000, 128))
-    samples_q = rng.integers(-180, 181, (2000, 128))
+    samples_i = rng.integers(-180, 181, (FFT_FRAMES, 128))
+    samples_q = rng.integers(-180, 181, (FFT_FRAMES, 128))
     out_i, out_q = model.fft128(samples_i, samples_q)
     reference = np.fft.fft(samples_i + 1j * samples_q, axis=1)[:, model.BITREV]
     error = np.abs(out_i + 1j * out_q - reference)
     rms = float(np.sqrt(np.mean(error ** 2)))
-    check("fft against numpy", error.max() <= 32 and rms <= 4, f"max {error.max():.2f} rms {rms:.2f} LSB")
+    component = max(np.abs(out_i - reference.real).max(), np.abs(out_q - reference.imag).max())
+    check("fft against numpy", error.max() <= 32 and rms <= 4,
+          f"{FFT_FRAMES} frames, max {error.max():.2f} ({component:.2f} in one component) rms {rms:.2f} LSB")
 
     # Full scale stays within 16 bits
     full = np.full((1, 128), 255)

@@ -609,7 +609,7 @@ class Receiver:
             else:
                 data = ((partial << 1) | bit) & 0xFFFF
                 partial = ((partial << 1) | bit) & 0x7FFF
-                count += 1
+                count = (count + 1) & 0xFFF
                 if count % 16 == 0:
                     if self._room(1):
                         header = (REC_DATA << 29) | (channel << 21) | data
@@ -623,7 +623,7 @@ class Receiver:
                 self._queue_end(channel, position, END_LOST, 0, 0)
                 state = IDLE
             else:
-                count += 1
+                count = (count + 1) & 0xFFF
         self.pkt_state[channel] = state
         self.pkt_count[channel] = count
         self.pkt_partial[channel] = partial

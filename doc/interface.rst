@@ -746,7 +746,9 @@ Requests that meet
    * - Register write while visits are in flight
      - The new value is used within a few core cycles. Which visit first uses it is free, and
        a 64-bit sync word written in two halves can be seen half written, so you change
-       configuration between packets.
+       configuration between packets. The two fields of SLICER can reach different visits:
+       FB_WEIGHT is used in stage 4 and CFO_SHIFT in stage 9, so up to five visits can use the
+       new CFO_SHIFT with the old FB_WEIGHT.
    * - Clearing a MASK bit
      - The channel's next visit clears its second valid bit, makes no decision (its bit is 0
        and it is not counted) and does not touch its packet state. When the bit is set again,
